@@ -1,0 +1,238 @@
+==========================================
+Fulmar-ODE interface
+==========================================
+
+.. ------------------------------------------------------------------
+.. interface.rst : ports, registers and records
+.. ------------------------------------------------------------------
+
+1 Ports
+=======
+
+The block has the ports below. Streams follow AXI4-Stream and the
+control port follows AXI4-Lite, each with the exceptions stated here.
+
+==================  =====  ========  ====  ===========================================
+Port                Dir    Width     Edge  Function
+==================  =====  ========  ====  ===========================================
+``clk``             in     1         S     core clock, 115 MHz
+``clk_cfg``         in     1         S     control clock, ``clk`` divided by two
+``rst_n``           in     1         S     core reset, active low
+``rst_cfg_n``       in     1         S     control reset, active low
+``pix_tdata``       in     64        W     eight pixels, pixel ``i`` in bits ``8i+7..8i``
+``pix_tvalid``      in     1         W     beat valid
+``pix_tready``      out    1         W     beat accepted
+``pix_tlast``       in     1         W     last beat of a row
+``pix_tuser``       in     1         W     first beat of a level transfer
+``det_tdata``       out    64        W     detection or end-of-frame record
+``det_tvalid``      out    1         W     record valid
+``det_tready``      in     1         W     record accepted
+``det_tlast``       out    1         W     end-of-frame record
+``cfg_awaddr``      in     13        S     write address, byte address
+``cfg_awvalid``     in     1         S
+``cfg_awready``     out    1         S
+``cfg_wdata``       in     32        S
+``cfg_wstrb``       in     4         S     byte enables
+``cfg_wvalid``      in     1         S
+``cfg_wready``      out    1         S
+``cfg_bresp``       out    2         S     OKAY (0) or SLVERR (2)
+``cfg_bvalid``      out    1         S
+``cfg_bready``      in     1         S
+``cfg_araddr``      in     13        S     read address, byte address
+``cfg_arvalid``     in     1         S
+``cfg_arready``     out    1         S
+``cfg_rdata``       out    32        S
+``cfg_rresp``       out    2         S     OKAY (0) or SLVERR (2)
+``cfg_rvalid``      out    1         S
+``cfg_rready``      in     1         S
+``irq``             out    1         S     frame done, level, on ``clk_cfg``
+``scan_en``         in     1         S     scan shift enable
+``scan_mode``       in     1         S     test mode, bypasses the reset synchronizers
+``scan_in``         in     8         S     scan chain inputs
+``scan_out``        out    8         S     scan chain outputs
+==================  =====  ========  ====  ===========================================
+
+The ``pix_*`` and ``det_*`` ports are on ``clk``. The ``cfg_*`` ports and
+``irq`` are on ``clk_cfg``. No port accepts a transfer while the logic
+behind it is in reset: ``pix_tready``, ``det_tvalid``, ``cfg_awready``,
+``cfg_wready`` and ``cfg_arready`` are low from the assertion of the
+domain's reset until its synchronizer releases.
+
+The AXI4-Lite protection signals are not implemented, since the block
+has one protection level.
+
+2 Streams
+=========
+
+2.1 Pixel stream
+----------------
+
+A level transfer has ``IN_HEIGHT`` rows of ``IN_WIDTH / 8`` beats. Its
+first beat carries ``pix_tuser`` and the last beat of each row carries
+``pix_tlast``. The block holds ``pix_tready`` low while no level is open
+(no armed set, or the previous level is still being decided), and while
+the scaler is busy. Beats that arrive while the block waits for a level's
+first beat and lack ``pix_tuser`` are accepted and dropped, and set
+``STATUS.START_ERROR``. A ``pix_tlast`` that does not match the end of a
+row, or a missing one, sets ``STATUS.FRAMING_ERROR``; the row count is
+kept by ``IN_WIDTH``. A ``pix_tuser`` after the first beat is ignored.
+
+2.2 Detection stream
+--------------------
+
+Each record is one beat. Records leave in window order, and the
+end-of-frame record is the last record of its camera frame and the only
+one with ``det_tlast``. When ``det_tready`` is held low the FIFO fills
+and the late cascade stalls before it writes a further detection. The
+early cascade continues until a window passes; the pixel stream stops
+once the cell store is full. No record is lost or repeated.
+
+The detection record has the fields below.
+
+=========  ======  ============================================
+Bits       Field   Content
+=========  ======  ============================================
+63:62      type    ``01``
+61:59      level   pyramid level
+58:51      wx      window cell column
+50:44      wy      window cell row
+43:32      --      zero
+31:0       score   signed score (section 2.6 of the specification)
+=========  ======  ============================================
+
+The end-of-frame record has the fields below.
+
+=========  =======  ============================================
+Bits       Field    Content
+=========  =======  ============================================
+63:62      type     ``10``
+61:48      --       zero
+47:32      frame    camera frames completed since ``rst_n``, this one included, modulo 65,536
+31:0       count    detection records of this camera frame
+=========  =======  ============================================
+
+3 Registers
+===========
+
+Registers are 32 bits wide at word addresses. An access whose address
+has bit 1 or bit 0 set, or that names no register, completes with SLVERR
+and has no effect; a read of it returns zero. ``cfg_wstrb`` selects the
+bytes written. Reserved bits read as zero and ignore writes.
+
+Writes to the configuration registers (marked C) complete with SLVERR and
+change nothing while ``STATUS.ARMED`` is set, and so does a write that
+puts a field outside its range.
+
+=========  ====================  ====  ======  ==============================================
+Address    Name                  Kind  Reset   Fields
+=========  ====================  ====  ======  ==============================================
+0x000      ID                    RO    --      ``0x464D0001``
+0x004      CTRL                  RW    0       bit 0 ``ARM`` (write 1 to commit; reads 0);
+                                               bit 1 ``IRQ_ENABLE``
+0x008      STATUS                RO/W1C 0      bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
+                                               bit 2 ``DONE``; bit 3 ``START_ERROR``;
+                                               bit 4 ``FRAMING_ERROR``; bit 5 ``ABORTED``;
+                                               bit 6 ``CORE_IN_RESET`` (RO)
+0x00C      FRAME_SIZE            C     0       bits 10:0 ``IN_WIDTH`` (8 to 1024, multiple
+                                               of 8); bits 25:16 ``IN_HEIGHT`` (1 to 512)
+0x010      LEVELS                C     1       bits 3:0 ``NUM_LEVELS`` (1 to 8)
+0x014      EARLY_THRESHOLD_01    C     0       bits 15:0 stage 0, bits 31:16 stage 1, signed
+0x018      EARLY_THRESHOLD_23    C     0       bits 15:0 stage 2, bits 31:16 stage 3, signed
+0x01C      LATE_CONFIG           C     0       bits 2:0 ``LATE_STAGES`` (0 to 4)
+0x020      LATE_GROUPS           C     0       byte ``s`` is ``LATE_GROUPS[s]`` (groups of
+                                               four pairs; the total is at most 240)
+0x030-03C  LATE_THRESHOLD[s]     C     0       signed 32-bit threshold of late stage ``s``
+0x040-05C  LEVEL_RATIO[l]        C     0x1000  bits 15:0 ratio of level ``l``, 4.12, at
+                                               least ``0x1000``
+0x080      FRAME_COUNT           RO    0       camera frames completed
+0x084      DETECTION_COUNT       RO    0       detection records of the last camera frame
+0x088      WINDOW_INTERVAL       RO    0       bits 7:0, largest window step interval of the
+                                               last camera frame (section 3.1)
+0x08C      DECISION_LATENCY      RO    0       bits 7:0, largest early decision latency of
+                                               the last camera frame (section 3.1)
+0x1000-    WEIGHT[e]             RW    --      weight entry ``e`` (0 to 1023), see section 4
+  0x1FFC
+=========  ====================  ====  ======  ==============================================
+
+``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1.
+``irq`` is ``DONE`` and ``IRQ_ENABLE``.
+
+A write of 1 to ``CTRL.ARM`` completes with SLVERR, and the set stays
+unarmed, when a set is already armed, when ``IN_WIDTH`` is 0, or when any
+of the first ``NUM_LEVELS`` levels has a ratio other than ``0x1000`` and
+``IN_WIDTH * 4096 > 816 * ratio``. ``IRQ_ENABLE`` is written by the same
+write in every case.
+
+The core takes the armed set at the first beat of level 0 and clears
+``ARMED``; ``BUSY`` is then set until the end-of-frame record has been
+accepted, when ``DONE`` is set, ``FRAME_COUNT`` and ``DETECTION_COUNT``
+are updated and ``BUSY`` clears. While ``rst_n`` holds the core in reset,
+``CORE_IN_RESET`` reads 1 and ``BUSY`` reads 0.
+
+3.1 Performance counters
+------------------------
+
+Two counters measure the throughput targets of the specification
+(section 3.4) in the ``clk`` domain; both saturate at 255 and are copied
+to their registers when the end-of-frame record is accepted.
+``WINDOW_INTERVAL`` is the largest number of cycles from one window's
+``win_start`` to the next window's, over pairs in the same band where the
+next window follows by ``win_step`` with no reload, the earlier window was
+not rejected before stage 3, and the cascade never waited for
+``win_next_ready`` or for FIFO space in between. ``DECISION_LATENCY`` is
+the largest number of cycles from a window's ``win_start`` to its stage-3
+decision, over windows that reached stage 3 without such a wait. A
+camera frame with no such window leaves 0.
+
+4 Weight store access
+=====================
+
+Weight entries are read and written through ``WEIGHT[e]`` only while the
+engine is idle (``BUSY`` clear and the core out of reset). An access
+while the engine is busy or in reset completes with SLVERR and has no
+effect, and a read returns zero. An accepted write changes the bytes
+that ``cfg_wstrb`` selects. A weight access takes about ten ``clk_cfg``
+cycles.
+
+A stump entry (entries 0 to 63) has the fields below.
+
+========  ============  ==============================================
+Bits      Field         Content
+========  ============  ==============================================
+8:0       feature       feature index (0 to 287; higher reads 0)
+16:9      threshold     unsigned 8-bit threshold
+23:17     leaf_le       signed 7-bit leaf for value <= threshold
+30:24     leaf_gt       signed 7-bit leaf for value > threshold
+31        --            zero
+========  ============  ==============================================
+
+A late pair (entries 64 to 1023) has the fields below.
+
+========  ============  ==============================================
+Bits      Field         Content
+========  ============  ==============================================
+8:0       feature       feature index
+15:9      --            zero
+23:16     weight        signed 8-bit weight
+31:24     --            zero
+========  ============  ==============================================
+
+5 Order of requests
+===================
+
+Where requests can meet on one address or resource the outcome is as
+follows.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+AXI4-Lite write and read in the same cycle  the write is performed first
+write address before data, or after         either order; the write waits for both
+weight access while ``BUSY``                SLVERR, no effect (read data zero)
+configuration write while ``ARMED``         SLVERR, no effect
+``ARM`` while ``ARMED``                     SLVERR, no effect
+``W1C`` of ``DONE`` as the frame ends       the new ``DONE`` wins
+line store: scaler and gradient rows        fixed schedule in the scaler, never stalls a port
+cell store: summing, column fill, reload    summing first, then reload, then column fill
+detection FIFO: detection and frame end     end-of-frame record only after every detection
+==========================================  ===================================================

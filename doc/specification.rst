@@ -1,0 +1,516 @@
+==========================================
+Fulmar-ODE object detection engine
+==========================================
+
+.. ------------------------------------------------------------------
+.. specification.rst : block specification and arithmetic
+.. ------------------------------------------------------------------
+
+1 Design
+========
+
+Fulmar-ODE is a sliding-window object detection engine for a camera SoC
+with two 30 fps cameras. It is one flat hard block, ``fulmar``, on IHP
+SG13G2, clocked at 115 MHz, with ten single-port SRAM macros.
+
+A camera frame is processed as a pyramid of up to eight levels. The DMA
+sends the detection frame (up to 1024 x 512 pixels of 8-bit luma) once
+for each level. The scaler filters and resamples each level transfer to
+one pixel a cycle, the channel unit turns pixels into 4 x 4-pixel cells
+of eight 8-bit channels, and the cell store keeps seven cell rows. The
+window array holds one window of 6 x 6 cells and steps one cell column
+at a time along a band of six cell rows. Four stump units test each
+window in the early cascade, and windows that pass all early stages are
+scored by four MAC units in the late cascade. Detections leave on a
+64-bit stream, and registers and weights are written over AXI4-Lite.
+
+The ports, registers and record formats are given in the interface
+specification (Fulmar-ODE interface, all sections). This document gives
+the arithmetic, the sequencing, the clocking, resets and the floorplan.
+
+1.1 Terms
+---------
+
+The following terms are used throughout.
+
+=================  ==========================================================
+Term               Meaning
+=================  ==========================================================
+camera frame       one image from a camera, processed as ``NUM_LEVELS``
+                   level transfers; it ends with one end-of-frame record
+level transfer     one pass of the detection frame over ``pix_*`` for one
+                   pyramid level; its first beat carries ``pix_tuser``
+level ``l``        pyramid level 0 to 7, with its own resampling ratio
+output image       the resampled image of one level, ``W_l`` x ``H_l``
+cell               4 x 4 pixels of the output image, eight 8-bit channels
+band               six consecutive cell rows that the window array scans
+window             6 x 6 cells at cell position ``(wx, wy)``
+=================  ==========================================================
+
+2 Processing
+============
+
+2.1 Level geometry
+------------------
+
+Each level ``l`` has a ratio ``R_l`` in unsigned 4.12 fixed point
+(``0x1000`` is 1.0), at least 1.0. For an input frame of ``W`` x ``H``
+pixels the output image has
+
+* ``W_l = ceil(W * 4096 / R_l)`` columns and ``H_l = ceil(H * 4096 / R_l)``
+  rows, which are the output positions whose source lies inside the frame;
+* ``CW = floor(W_l / 4)`` cell columns and ``CH = floor(H_l / 4)`` cell
+  rows. Pixels of a partial cell at the right or bottom edge are dropped;
+* ``(CW - 5) * (CH - 5)`` windows if ``CW >= 6`` and ``CH >= 6``, else no
+  window. A level with no window still consumes its whole input.
+
+Above ratio 1.0 the output width is limited to 816 pixels by the line
+store (section 5.1), so ``W * 4096 <= 816 * R_l`` must hold for every
+level whose ratio is not exactly 1.0. The block checks this when the
+configuration is committed (interface specification, section 3).
+
+2.2 Scaler
+----------
+
+All division is by shifting, and every stage rounds as written. ``I`` is
+the input frame, ``clampx(x) = min(max(x, 0), W - 1)`` and
+``clampy(y) = min(max(y, 0), H - 1)``.
+
+Horizontal low-pass::
+
+    Hl[y][x] = (I[y][clampx(x-1)] + 2*I[y][x] + I[y][clampx(x+1)] + 2) >> 2
+
+Horizontal resampling, for output column ``u``::
+
+    sx = u * R_l            x0 = sx >> 12      fx = (sx >> 8) & 15
+    Hr[y][u] = (Hl[y][x0] * (16 - fx) + Hl[y][clampx(x0+1)] * fx + 8) >> 4
+
+Vertical low-pass::
+
+    Lp[y][u] = (Hr[clampy(y-1)][u] + 2*Hr[y][u] + Hr[clampy(y+1)][u] + 2) >> 2
+
+Vertical resampling, for output row ``v``::
+
+    sy = v * R_l            y0 = sy >> 12      fy = (sy >> 8) & 15
+    O[v][u] = (Lp[y0][u] * (16 - fy) + Lp[clampy(y0+1)][u] * fy + 8) >> 4
+
+Only the top four fraction bits of a position weight the interpolation.
+Where ``fy`` is 0 the output row equals ``Lp[y0]`` and the row below is
+not needed, which is always the case at ratio 1.0.
+
+2.3 Channel unit
+----------------
+
+The gradient of the output image uses central differences inside the
+3 x 3 neighbourhood, with edges replicated::
+
+    gx = O[v][min(u+1, W_l-1)] - O[v][max(u-1, 0)]
+    gy = O[min(v+1, H_l-1)][u] - O[max(v-1, 0)][u]
+    m  = |gx| + |gy|                                     (0 to 510)
+
+The orientation is folded to 0 to 180 degrees: if ``gy < 0``, or
+``gy = 0`` and ``gx < 0``, both are negated. With ``a = gx`` and
+``b = gy`` after folding, the bin is chosen by the comparisons below,
+which place the bin edges at 30, 60, 90, 120 and 150 degrees
+(tan 30 is taken as 37/64 and tan 60 as 111/64).
+
+===========  ===================  ===================  ======
+Sign of a    ``64*b < 37*|a|``    ``64*b < 111*|a|``   Bin
+===========  ===================  ===================  ======
+a >= 0       true                 any                  0
+a >= 0       false                true                 1
+a >= 0       false                false                2
+a < 0        false                false                3
+a < 0        false                true                 4
+a < 0        true                 any                  5
+===========  ===================  ===================  ======
+
+Each cell ``(cx, cy)`` covers output pixels ``u = 4cx..4cx+3`` and
+``v = 4cy..4cy+3``. Its eight channels are rounded, scaled sums over its
+16 pixels that cannot saturate:
+
+=========  =====================  ========================================
+Channel    Content                Value
+=========  =====================  ========================================
+0          luma                   ``(sum of O + 8) >> 4``
+1          gradient magnitude     ``(sum of m + 16) >> 5``
+2 to 7     orientation bin 0-5    ``(sum of m over pixels in the bin + 16) >> 5``
+=========  =====================  ========================================
+
+A flat cell of luma 100 gives channel 0 = 100, and a vertical edge of 40
+levels across a cell gives a magnitude of at most 40 without clipping.
+
+2.4 Windows and features
+------------------------
+
+Windows are visited band by band (``wy`` = 0, 1, ...) and, within a band,
+from ``wx = 0`` to ``CW - 6``. Feature ``f`` of a window (0 to 287) is
+channel ``f mod 8`` of the cell at window column ``(f div 8) mod 6`` and
+window row ``f div 48``. A feature index of 288 to 511 reads 0.
+
+2.5 Early cascade
+-----------------
+
+The early cascade has 64 stumps in four stages of 16. Stump ``s`` is
+weight entry ``s`` (interface specification, section 4). Its output is
+``leaf_gt`` if the feature value is greater than the threshold, else
+``leaf_le``. The stage sum of stage ``k`` is the signed sum of the
+outputs of stumps ``16k`` to ``16k+15``. A window passes stage ``k`` if
+its stage sum is at least ``EARLY_THRESHOLD[k]`` (signed), and is
+rejected at the first stage that it fails. Stages are independent sums.
+
+2.6 Late cascade
+----------------
+
+A window that passes all four early stages runs ``LATE_STAGES`` (0 to 4)
+late stages. Stage ``s`` uses ``LATE_GROUPS[s]`` groups of four feature
+and weight pairs, taken in order from weight entry 64 onwards, so stage
+0 uses entries ``64 .. 64 + 4*G0 - 1``, stage 1 the next ``4*G1`` entries
+and so on. The stage score is the signed sum of feature value times
+signed weight over its pairs. A window passes stage ``s`` if its score
+is at least ``LATE_THRESHOLD[s]`` (signed 32-bit). A window that passes
+every late stage is a detection. Its score is the score of the last late
+stage, or the stage-3 early sum if ``LATE_STAGES`` is 0.
+
+2.7 Records and frame end
+-------------------------
+
+Every detection gives one detection record (level, ``wx``, ``wy``,
+score), in the order in which windows are visited. After the last level
+of a camera frame the block sends one end-of-frame record (frame count,
+detection count of the frame) with ``det_tlast``. The detection FIFO
+keeps one entry for that record, so it can always be written. ``irq``
+rises when the end-of-frame record has been accepted and the interrupt
+is enabled. A camera frame with no detection still ends with its
+end-of-frame record.
+
+3 Sequencing
+============
+
+3.1 Configuration and frame start
+---------------------------------
+
+Software writes the frame size, the level ratios, the thresholds and the
+late stage lengths, and then writes ``CTRL.ARM``. The write of ``ARM``
+is checked against section 2.1 and completes with SLVERR, without
+effect, if the set is not valid. While the set is armed, writes to every
+configuration register complete with SLVERR and change nothing, so the
+set that the core copies is complete and meant for the next camera
+frame. Until a set is armed, ``pix_tready`` stays low.
+
+The core copies the armed set at the first beat of level 0 and holds its
+copy, cleared only by ``rst_n``, for the whole camera frame. The copy is
+provisional for two ``clk`` cycles. If the control domain's reset is seen
+in that time, the copy is discarded and the core waits for a new armed
+set, so a control reset that races the copy can never start a level on a
+mixed set. Once the copy is confirmed, ``ARMED`` clears and software may
+arm the next camera frame's set while this one runs.
+
+3.2 Levels
+----------
+
+For each level the core takes a level transfer whose first beat has
+``pix_tuser`` set. While the core waits for that beat, beats without
+``pix_tuser`` are consumed and dropped, and ``STATUS.START_ERROR`` is
+set. ``pix_tlast`` is expected on the last beat of every row, and a
+mismatch sets ``STATUS.FRAMING_ERROR``; the block counts rows by
+``IN_WIDTH`` and is not resynchronised by ``pix_tlast``. The next level
+starts only when every window of the level has been decided and its
+detections written to the FIFO. After the last level the end-of-frame
+record is written.
+
+3.3 Window sequence and pass reload
+-----------------------------------
+
+Within a band the array shifts every 16 cycles. The stage-3 decision of
+window ``w`` arrives after the column of window ``w+1`` has entered, so
+window ``w`` is no longer in the array. When ``w`` passes, the work on
+``w+1`` is dropped, the six columns of ``w`` are reloaded from the cell
+store, the late stages run, and ``w+1`` then enters again with one more
+column and starts from its first stump. The last window of a band is
+never stepped past before its decision. A window that is rejected early
+lets the next window start as soon as its column is staged. The cell
+store keeps a band's rows until the last window of the band is decided.
+
+3.4 Throughput targets
+----------------------
+
+The targets below are measured by the testbench's workload run, which
+reads them from the performance counters (interface specification,
+section 3.1).
+
+=====================  =========  =================================================
+Figure                 Limit      Definition
+=====================  =========  =================================================
+``window_cycles``      16         cycles between window steps inside a band, with
+                                  no stall and no reject before the last early stage
+``decision_latency``   21         largest delay from a window's last column entering
+                                  the array to its stage-3 decision, without stalls
+=====================  =========  =================================================
+
+3.5 Frame budget
+----------------
+
+A level takes at least one cycle for each input beat, one cycle for each
+output pixel and, above ratio 1.0, one cycle for each 4-pixel word of an
+input row that gives no output row. Each input row costs the largest of
+these that applies to it. The table below gives the budget of
+a 1024 x 512 frame with a ratio step of 1.26 (``R_l`` = ``0x1000``,
+``0x142A``, ``0x1966``, ``0x1FFE``, ``0x2848``, ``0x32BB``, ``0x3FF8``,
+``0x50A7``).
+
+=======  =======  =======  ===========
+Level    ``W_l``  ``H_l``  Cycles
+=======  =======  =======  ===========
+0        1024     512      524,288
+1        813      407      352,311
+2        646      323      239,276
+3        513      257      164,736
+4        407      204      122,452
+5        323      162       97,126
+6        257      129       82,177
+7        204      102       73,288
+total                      1,655,654
+=======  =======  =======  ===========
+
+Two cameras at 30 fps leave 1,916,667 cycles a camera frame at 115 MHz,
+so about 261,000 cycles (13.6%) remain for late-stage stalls. A long simulation
+of a full pyramid, outside the sign-off testbench, measures this budget.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+``clk`` is the core clock (8.696 ns). ``clk_cfg`` (17.392 ns) is divided
+by two from the same source, and its rising edges are aligned with every
+other rising edge of ``clk``. The two are timed as synchronous clocks.
+Every signal between the domains is a level held for whole ``clk_cfg``
+cycles, or a toggle, so each transfer is decided by the 2:1 phase and no
+transfer is lost in either phase:
+
+* control to core: the armed set, and a weight request whose fields are
+  static from its request toggle until its acknowledge toggle;
+* core to control: the set-taken, frame-done and weight-acknowledge
+  toggles, each held at least two ``clk`` cycles, and the status levels.
+
+The integration notes give the largest skew between the two clock ports
+that the block allows.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``rst_cfg_n`` the control domain.
+Both are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. ``scan_mode`` bypasses both
+synchronizers. Each domain learns the other's reset state through a
+reset synchronizer of the other reset in its own clock, which clears at
+once and releases two cycles after the reset ends, and it qualifies
+every signal from that domain with it.
+
+======================  ===============================================================
+Reset                   Effect
+======================  ===============================================================
+``rst_n`` alone         the core stops at once, with no further record; ``pix_tready``
+                        and ``det_tvalid`` are low; the running camera frame is lost,
+                        ``BUSY`` clears and ``STATUS.ABORTED`` is set; an armed set
+                        stays armed; weight accesses complete with SLVERR until the
+                        core has left reset. Weights in the SRAMs are kept.
+``rst_cfg_n`` alone     registers return to their reset values and no AXI4-Lite
+                        channel is ready; the core completes the running camera frame
+                        from its own copy of the set, and its end-of-frame record is
+                        still sent, but the frame-done event is not recorded
+both                    both of the above
+======================  ===============================================================
+
+The macros' input registers and their enables are reset synchronously,
+so a reset that asserts between clock edges never changes a macro input
+inside its setup window, and no stored word is disturbed.
+
+Each reset must be held for at least four ``clk_cfg`` cycles (69.6 ns).
+That covers both two-stage synchronizers, the two-cycle confirmation of
+section 3.1 and every handshake between the domains. A transfer may
+start in the first cycle after a reset's synchronizer has released.
+
+4.3 Clock gates
+---------------
+
+The feature path (scaler, line store logic and channel unit), the window
+array and the MAC units each run behind a clock gate (sg13g2_slgcp_1).
+Its test enable is ``scan_en``. The macros are clocked by ``clk``
+directly, with the flops, because the skew target covers both.
+
+5 Memories
+==========
+
+Each macro sits behind a wrapper. A request presented in cycle ``t`` is
+registered at the end of ``t``, passes a latch that is transparent while
+the clock is low, and reaches the macro at the end of ``t+1``. Read data
+is registered at the macro's pins at the end of ``t+2`` and is valid in
+cycle ``t+3``. The latches move every input change to the falling edge,
+which gives the macros' input hold time about 3.7 ns of margin at the
+slow corner. ``A_DLY`` is tied high and the BIST inputs are inactive.
+
+=============  ===========================  ======  =======================================
+Store          Macro                        Count   Contents
+=============  ===========================  ======  =======================================
+line store     RM_IHPSG13_1P_256x32_c2      4       scaler and gradient rows, 4 pixels a word
+cell store     RM_IHPSG13_1P_512x64_c2      4       seven cell rows and partial sums
+weight store   RM_IHPSG13_1P_256x64_c2      2       stumps and late pairs, 2 entries a word
+=============  ===========================  ======  =======================================
+
+5.1 Line store
+--------------
+
+The four macros form one store of 1,024 words of four pixels. The
+scaler keeps two rows of ``Hr`` for the vertical low-pass and, above
+ratio 1.0, one row of ``Lp`` for the vertical interpolation; the channel
+unit keeps two rows of ``O`` for the vertical gradient. At ratio 1.0
+four rows of up to 1,024 pixels (256 words each) fill the store exactly.
+Above ratio 1.0 five rows are needed, and five rows of 816 pixels (204
+words) fit, which sets the width limit of section 2.1.
+
+5.2 Cell store
+--------------
+
+The four banks hold eight slots of 256 cells, one 64-bit word a cell
+with channel ``c`` in bits ``8c+7..8c``. Seven slots form a ring of cell
+rows (cell row ``cy`` in slot ``cy mod 7``): six for the band being
+scanned and one being summed. The eighth slot holds the upper bits of
+the partial sums of the row being summed.
+
+5.3 Weight store
+----------------
+
+Both macros are read every cycle, two 32-bit entries a word, four
+entries a cycle. Entry ``e`` is in macro ``(e >> 1) & 1``, word
+``e >> 2``, half ``e & 1``. Words 0 to 15 hold the 64 stumps, so the
+four stumps of cycle ``k`` of a window come from word ``k``.
+
+6 Units
+=======
+
+The block is built from the units below, in data-flow order. Each unit
+is a module of its own under the top level ``fulmar``.
+
+=======================  ==============================================================
+Module                   Function
+=======================  ==============================================================
+``fulmar_control``       AXI4-Lite slave, registers, interrupt (``clk_cfg``); set
+                         capture, level sequencing and weight access bridge (``clk``);
+                         reset synchronizers
+``fulmar_feature_path``  input skid buffer, scaler, line store, gradient and the
+                         four-pixel sums of the channel unit
+``fulmar_cell_window``   cell store, channel sums over four rows, window array and its
+                         ``STUMP_UNITS`` select ports, column staging and reload
+``fulmar_cascade``       weight store, stump units, MAC units, cascade control and
+                         detection output
+=======================  ==============================================================
+
+6.1 Level control
+-----------------
+
+``fulmar_control`` drives the level interface in the ``clk`` domain.
+``level_start`` is a one-cycle pulse that opens level ``level``, with
+``in_width``, ``in_height`` and ``level_ratio`` stable from that pulse
+until the next. The feature path answers with ``front_level_end`` once
+the whole level transfer has been consumed and its last accumulation has
+been accepted. The cell store and window array answer with
+``level_done`` once every window of the level has been decided and every
+detection written (or, for a level without a window, once
+``front_level_end`` has arrived). The next ``level_start`` follows
+``level_done``. After the last level ``frame_end`` is pulsed with
+``frame_count``, and ``fulmar_cascade`` answers ``frame_end_accepted``
+when the end-of-frame record has left on ``det_*``. The thresholds and
+late stage settings are stable for the whole camera frame.
+
+The error pulses ``front_start_error`` and ``front_framing_error`` set
+the sticky status bits of the same names. ``fulmar_cascade`` keeps the
+performance counters and drives them as ``window_interval`` and
+``decision_latency``, valid from ``frame_end_accepted``.
+
+6.2 Accumulation interface
+--------------------------
+
+The feature path hands the cell store one accumulation for every four
+output pixels of a row that fall into a whole cell: the sums over the
+four pixels of luma, of ``m`` and of ``m`` for each of the six bins. A
+transfer takes place in a cycle where ``acc_valid`` and ``acc_ready``
+are both high.
+
+===============  =====  ==================================================================
+Signal           Width  Meaning
+===============  =====  ==================================================================
+``acc_x``        8      cell column ``cx``
+``acc_y``        7      cell row ``cy``
+``acc_phase``    2      pixel row inside the cell, ``v mod 4``; 0 starts a sum, 3 ends it
+``acc_row_end``  1      ``cx = CW - 1``, the last cell of its pixel row
+``acc_sum``      88     channel ``c`` in bits ``11c+10..11c``: luma, ``m``, bins 0 to 5
+===============  =====  ==================================================================
+
+A cell row is complete when its phase-3 transfer with ``acc_row_end``
+has been accepted. The cell store finishes each channel with the rounding
+of section 2.3. It holds ``acc_ready`` low while the slot of cell row
+``cy`` still holds a row that a band needs, and while its banks are busy.
+
+6.3 Window interface
+--------------------
+
+The cell store side presents windows and the cascade side consumes them.
+
+====================  =========  =============================================================
+Signal                Direction  Meaning
+====================  =========  =============================================================
+``win_next_ready``    to casc.   the next window can be presented: a ``win_step`` in this
+                                 cycle shifts the staged column into the array; once high it
+                                 stays high until ``win_step`` or ``win_reload``
+``win_step``          to array   the cascade has finished with the array content
+``win_reload``        to array   the window before the one in the array has passed: reload it
+``win_start``         to casc.   one-cycle pulse, the array holds window ``(win_x, win_y)``
+                                 from this cycle until the next ``win_step`` or ``win_reload``
+``win_x``, ``win_y``  to casc.   window position, valid from ``win_start``
+``win_band_last``     to casc.   the window is the last of its band
+``win_level_last``    to casc.   the window is the last of its level
+``feat_index``        to array   nine bits for each select port
+``feat_value``        to casc.   eight bits for each port, in the same cycle
+====================  =========  =============================================================
+
+A ``win_step`` when ``win_next_ready`` is high gives ``win_start`` in the
+next cycle. ``win_step`` on a window marked ``win_band_last`` may come
+without ``win_next_ready``; it ends the band, and the array side then
+loads the first window of the next band (or, after ``win_level_last``,
+raises ``level_done``). The cascade side steps past a band's last window
+only once that window and the one before it are decided and any
+detection has been written. ``win_reload`` is given only while the array
+holds window ``x`` and window ``x - 1`` of the same band has passed the
+early cascade; the array side then reloads window ``x - 1`` and presents
+it through ``win_next_ready`` and ``win_step`` as usual, flagged as not
+the last of its band. After its late stages the next ``win_step`` brings
+window ``x`` back.
+
+The first window of a band is presented in the same way: five columns
+are loaded into the array and the sixth is staged, so every window
+enters the array by ``win_step``.
+
+6.4 Weight access interface
+---------------------------
+
+``weight_request`` is a one-cycle pulse in the ``clk`` domain with
+``weight_write``, ``weight_entry``, ``weight_wdata`` and
+``weight_strobe``, given only while no camera frame is running.
+``fulmar_cascade`` answers with one ``weight_ack`` pulse, with
+``weight_rdata`` valid in that cycle for a read.
+
+7 Kit update
+============
+
+The kit update bans every buffer and inverter of drive 1 and every
+AND-OR-invert cell of four or more inputs, and raises wire capacitance
+by 10% on Metal1 to Metal5. The set is derived from the installed
+Liberty by function and drive strength. A buffer is a cell whose one
+output is a copy of its one input, which includes the delay cells
+sg13g2_dlygate4sd1_1, sd2_1 and sd3_1 as well as sg13g2_buf_1 and
+sg13g2_inv_1. The AND-OR-invert cells of four or more inputs in this kit
+are sg13g2_a22oi_1 and sg13g2_a221oi_1. Both are kept out of the design
+from its first synthesis, so the select trees do not depend on them.

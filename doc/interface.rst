@@ -140,7 +140,8 @@ Address    Name                  Kind  Reset   Fields
 0x018      EARLY_THRESHOLD_23    C     0       bits 15:0 stage 2, bits 31:16 stage 3, signed
 0x01C      LATE_CONFIG           C     0       bits 2:0 ``LATE_STAGES`` (0 to 4)
 0x020      LATE_GROUPS           C     0       byte ``s`` is ``LATE_GROUPS[s]`` (groups of
-                                               four pairs; the total is at most 240)
+                                               four pairs; the four bytes add up to at
+                                               most 240)
 0x030-03C  LATE_THRESHOLD[s]     C     0       signed 32-bit threshold of late stage ``s``
 0x040-05C  LEVEL_RATIO[l]        C     0x1000  bits 15:0 ratio of level ``l``, 4.12, at
                                                least ``0x1000``

@@ -60,7 +60,9 @@ pixels the output image has
 * ``W_l = ceil(W * 4096 / R_l)`` columns and ``H_l = ceil(H * 4096 / R_l)``
   rows, which are the output positions whose source lies inside the frame;
 * ``CW = floor(W_l / 4)`` cell columns and ``CH = floor(H_l / 4)`` cell
-  rows. Pixels of a partial cell at the right or bottom edge are dropped;
+  rows. Pixels of a partial cell at the right or bottom edge are not
+  summed into any cell, but they still feed the gradient of their
+  neighbours (section 2.3 clamps at ``W_l`` and ``H_l``);
 * ``(CW - 5) * (CH - 5)`` windows if ``CW >= 6`` and ``CH >= 6``, else no
   window. A level with no window still consumes its whole input.
 
@@ -137,8 +139,8 @@ Channel    Content                Value
 2 to 7     orientation bin 0-5    ``(sum of m over pixels in the bin + 16) >> 5``
 =========  =====================  ========================================
 
-A flat cell of luma 100 gives channel 0 = 100, and a vertical edge of 40
-levels across a cell gives a magnitude of at most 40 without clipping.
+A flat cell of luma 100 gives channel 0 = 100, and no channel can exceed
+255 for any image.
 
 2.4 Windows and features
 ------------------------
@@ -167,7 +169,7 @@ late stages. Stage ``s`` uses ``LATE_GROUPS[s]`` groups of four feature
 and weight pairs, taken in order from weight entry 64 onwards, so stage
 0 uses entries ``64 .. 64 + 4*G0 - 1``, stage 1 the next ``4*G1`` entries
 and so on. The stage score is the signed sum of feature value times
-signed weight over its pairs. A window passes stage ``s`` if its score
+signed weight over its pairs; a stage of zero groups scores 0. A window passes stage ``s`` if its score
 is at least ``LATE_THRESHOLD[s]`` (signed 32-bit). A window that passes
 every late stage is a detection. Its score is the score of the last late
 stage, or the stage-3 early sum if ``LATE_STAGES`` is 0.
@@ -253,8 +255,13 @@ Figure                 Limit      Definition
 
 A level takes at least one cycle for each input beat, one cycle for each
 output pixel and, above ratio 1.0, one cycle for each 4-pixel word of an
-input row that gives no output row. Each input row costs the largest of
-these that applies to it. The table below gives the budget of
+input row that gives no output row, counted in words of the resampled
+row (``ceil(W_l / 4)``). Exactly ``H_l`` input rows give an output row
+(row ``(v * R_l) >> 12`` for each ``v``), and each input row costs the
+largest of the figures that apply to it. The window scan runs under the
+feature path: at 16 cycles a window, level 0's 30,873 windows take
+493,968 cycles against its 524,288, so the table counts the feature path
+alone. The table below gives the budget of
 a 1024 x 512 frame with a ratio step of 1.26 (``R_l`` = ``0x1000``,
 ``0x142A``, ``0x1966``, ``0x1FFE``, ``0x2848``, ``0x32BB``, ``0x3FF8``,
 ``0x50A7``).

@@ -1,0 +1,184 @@
+==========================================
+Fulmar-ODE design review
+==========================================
+
+.. ------------------------------------------------------------------
+.. design_review.rst : review findings and their coverage
+.. ------------------------------------------------------------------
+
+1 Plan review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below gives the failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stage-3 decision of a window comes after the next column has
+       entered, so a passing window is no longer in the array when the
+       late stages start.
+     - serious
+     - On a pass the next window's work is dropped, the passing window is
+       reloaded from the cell store, the late stages run, and the next
+       window enters again (specification, section 3.3).
+     - bench run ``passes`` (mid-band, band-last, level-last and
+       consecutive passes against the model)
+   * - R2
+     - An 8-bit saturating cell sum clips luma of 100 and any strong edge.
+     - serious
+     - Channels are rounded means (luma) or halved means (magnitude and
+       bins), which cannot saturate (specification, section 2.3).
+     - model tests ``test_model.py`` (flat and edge cells); every bench run
+       compares records that depend on them
+   * - R3
+     - The frame budget left out the input beat rate and rows that give no
+       output row.
+     - serious
+     - The budget counts both, level by level: 1,655,654 cycles, 86% of the
+       1,916,667 available (specification, section 3.5).
+     - long pyramid simulation outside the sign-off bench
+   * - R4
+     - A mean over a whole level cannot reach 16 cycles a window, since
+       level 0 is paced by its pixels.
+     - serious
+     - ``window_cycles`` is the step interval inside a band without stall
+       or early reject (specification, section 3.4).
+     - bench run ``workload`` (``FIGURE window_cycles``)
+   * - R5
+     - A frame without detections has no beat to carry ``det_tlast``, and
+       ``irq`` could rise while records wait under back-pressure.
+     - serious
+     - Every camera frame ends with an end-of-frame record that carries
+       ``det_tlast``, with a FIFO entry kept for it; ``irq`` follows its
+       acceptance.
+     - bench runs ``empty`` and ``backpressure``; ``pyramid`` (a level
+       smaller than one window)
+   * - R6
+     - A weight write in mid-frame corrupts stumps or mixes classifiers.
+     - serious
+     - Weight accesses are accepted only while the engine is idle, else
+       SLVERR without effect (interface, section 4).
+     - bench run ``busy``
+   * - R7
+     - A control reset alone clears the ratio and sizes under a running
+       level; a core reset alone clears status that the control side reads.
+     - serious
+     - The core copies the set at frame start into registers cleared only
+       by ``rst_n``; each domain qualifies the other's signals by its
+       synchronized reset state (specification, section 4.2).
+     - bench runs ``reset_core``, ``reset_cfg`` and ``reset_phase``
+   * - R8
+     - Macro input hold fails by up to 0.74 ns at the slow corner with a
+       register at the pins.
+     - serious
+     - Each macro input passes a latch that is transparent while the clock
+       is low (specification, section 5).
+     - sign-off hold at both corners; gate-level runs of the bench
+   * - R9
+     - Clocking the macros early uses up the skew target.
+     - serious
+     - The macros are clocked with the flops.
+     - the project's insertion and skew script
+   * - R10
+     - The delay cells are drive-1 buffers by function, so padding with
+       them leaves banned instances after the kit update.
+     - serious
+     - The ban list is derived from Liberty functions and drive strengths,
+       and the SRAM input latches keep delay cells few (specification,
+       section 7).
+     - the kit update's count of banned instances
+   * - R11
+     - A rotated macro turns its Metal4 supply pins parallel to the Metal5
+       stripes, so the grid cannot reach them.
+     - serious
+     - No macro is rotated; only R0 and MX are used.
+     - sign-off grid and macro checks; the floorplan check in CI
+   * - M1
+     - The first macro row needs about 2,066 um, which a 52% outline gives
+       only from about 0.60 mm2 of cells.
+     - minor
+     - The width is checked at the first synthesis, with a second
+       arrangement ready.
+     - first synthesis and floorplan run (runs/)
+   * - M2
+     - The locked cell ceiling of 64,000 could be read as the planned size.
+     - minor
+     - None: the ceiling is twice the 32,000 estimate on purpose, and
+       ``STUMP_UNITS`` is chosen against 32,000.
+     - cell count at the first synthesis
+   * - M3
+     - sg13g2_a2bb2oi_1 was named as a missing four-input AND-OR-invert
+       cell.
+     - minor
+     - None: the installed kit has no such cell; the derivation by function
+       would find one.
+     - the kit update's ban-list derivation
+
+2 Second review
+===============
+
+A second reading of the plan raised the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Software writes a level's ratio and size in two writes, and a level
+       starts between them on a mixed set.
+     - serious
+     - The whole camera frame's set is committed by ``CTRL.ARM``, written
+       last; configuration writes while armed complete with SLVERR, and no
+       pixel is accepted until a set is armed (specification, section 3.1).
+     - bench run ``busy`` (writes while armed, pixels offered before ARM)
+   * - S2
+     - The one-cycle select path signs off with no reserve, and the kit
+       update then splits its AND-OR-invert cells and adds capacitance.
+     - serious
+     - sg13g2_a22oi_1 and sg13g2_a221oi_1 are not used from the first
+       synthesis on (specification, section 7).
+     - synthesis cell report; the ECO run at raised capacitance
+   * - S3
+     - A control reset just before the core copies the set gives a mixed
+       copy that the synchronized reset state flags only two cycles later.
+     - serious
+     - The copy is provisional for two cycles and is discarded if the
+       control reset shows in that time (specification, section 3.1).
+     - bench run ``reset_phase``
+   * - S4
+     - A core reset between clock edges clears macro address registers
+       while the latches are transparent, inside the macro's setup window.
+     - serious
+     - The macro input registers and enables are reset synchronously in the
+       SRAM wrapper (specification, section 4.2).
+     - bench run ``reset_core`` (weights intact after a mid-frame core
+       reset)
+   * - S5
+     - Paths between the two clock ports are signed off without any skew
+       between the ports.
+     - serious
+     - The integration notes state the largest port skew, and the
+       constraints add it to the uncertainty between the clocks.
+     - sign-off timing in every mode
+   * - S6
+     - "Frame" means both a level transfer and a camera frame, so the
+       block could raise ``irq`` after every level.
+     - serious
+     - The specification defines level transfer and camera frame (section
+       1.1); ``pix_tuser`` marks a level transfer; the end-of-frame record,
+       ``det_tlast`` and ``irq`` mark a camera frame.
+     - bench runs ``pyramid`` and ``frames``

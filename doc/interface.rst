@@ -155,7 +155,11 @@ Address    Name                  Kind  Reset   Fields
   0x1FFC
 =========  ====================  ====  ======  ==============================================
 
-``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1.
+``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1. A write
+to a read-only register, or with every strobe low, completes with OKAY
+and changes nothing. ``FRAME_COUNT`` holds the frame field of the last
+end-of-frame record, zero-extended. The ``LATE_GROUPS`` limit applies to
+the sum of its four bytes whatever ``LATE_STAGES`` is.
 ``irq`` is ``DONE`` and ``IRQ_ENABLE``.
 
 A write of 1 to ``CTRL.ARM`` completes with SLVERR, and the set stays
@@ -189,11 +193,13 @@ camera frame with no such window leaves 0.
 =====================
 
 Weight entries are read and written through ``WEIGHT[e]`` only while the
-engine is idle (``BUSY`` clear and the core out of reset). An access
-while the engine is busy or in reset completes with SLVERR and has no
-effect, and a read returns zero. An accepted write changes the bytes
-that ``cfg_wstrb`` selects. A weight access takes about ten ``clk_cfg``
-cycles.
+engine is idle (``ARMED`` and ``BUSY`` clear and the core out of reset).
+An access while a set is armed, while the engine is busy or while the
+core is in reset completes with SLVERR and has no effect, and a read
+returns zero. Refusing accesses while armed keeps a capture from waiting
+behind an access for a whole frame. An accepted write changes the bytes
+that ``cfg_wstrb`` selects. A weight access takes five ``clk_cfg``
+cycles from its handshake to its response.
 
 A stump entry (entries 0 to 63) has the fields below.
 
@@ -218,7 +224,41 @@ Bits      Field         Content
 31:24     --            zero
 ========  ============  ==============================================
 
-5 Order of requests
+5 Transfers between the clocks
+==============================
+
+The table below gives each transfer between the domains in ``clk``
+edges, where the ``clk_cfg`` edges are the even ones. A register access
+responds two ``clk_cfg`` cycles after its handshake.
+
+======================  ====================================================================
+Transfer                Cycle behaviour
+======================  ====================================================================
+arm and capture         ``ARMED`` rises at edge E. The idle core copies the set at E+1 and
+                        checks the control-reset state at E+2 and E+3; it confirms at E+3,
+                        opens level 0 in the next cycle and toggles set-taken. ``ARMED``
+                        clears and ``BUSY`` sets at E+4.
+discarded capture       a control reset seen at E+2 or E+3 discards the copy; no level opens
+                        and the core waits for a new set
+frame done              ``frame_end_accepted`` at edge K registers the results and toggles
+                        frame-done; ``DONE``, the counts, ``BUSY`` and ``irq`` change at the
+                        first ``clk_cfg`` edge after K
+weight access           the control side toggles its request at ``clk_cfg`` edge C, two
+                        cycles after the AXI4-Lite handshake; the core registers the fields
+                        at C+1, pulses ``weight_request``, and toggles its acknowledge with
+                        the read data when ``weight_ack`` arrives; the response is valid at
+                        the next ``clk_cfg`` edge
+error events            each pulse is stretched to two ``clk`` cycles and sets its sticky bit
+                        at the next ``clk_cfg`` edge; a new event wins over a W1C
+resets                  every toggle and its receiving copy are held at 0 while either domain
+                        is seen in reset; a frame or weight access that sees a control reset
+                        is not reported
+======================  ====================================================================
+
+After ``rst_cfg_n`` alone in mid-frame, ``BUSY`` reads 1 until the
+running frame has ended, and weight accesses are refused until then.
+
+6 Order of requests
 ===================
 
 Where requests can meet on one address or resource the outcome is as

@@ -52,21 +52,34 @@ module fulmar_sram #(
 
   always_ff @(posedge clk) begin
     if (req_valid & req_write) begin
-      din_q  <= req_wdata;
-      mask_q <= req_mask;
+      din_q <= req_wdata;
     end
+  end
+
+  if (MASK_BYTES > 0) begin : g_mask_register
+    always_ff @(posedge clk) begin
+      if (req_valid & req_write) begin
+        mask_q <= req_mask;
+      end
+    end
+  end else begin : g_no_mask_register
+    assign mask_q = req_mask;
   end
 
   // ----------------------------------------------------------------
   // Hold latches, transparent while clk is low
   // ----------------------------------------------------------------
 
-  localparam int LATCHES = 3 + ADDR_BITS + BITS + MASK_BITS;
+  localparam int LATCHES = 3 + ADDR_BITS + BITS + MASK_BYTES;
 
   logic [LATCHES-1:0] latch_d;
   logic [LATCHES-1:0] latch_q;
 
-  assign latch_d = {mask_q, din_q, addr_q, ren_q, wen_q, men_q};
+  if (MASK_BYTES > 0) begin : g_mask_latch
+    assign latch_d = {mask_q, din_q, addr_q, ren_q, wen_q, men_q};
+  end else begin : g_no_mask_latch
+    assign latch_d = {din_q, addr_q, ren_q, wen_q, men_q};
+  end
 
   for (genvar i = 0; i < LATCHES; i++) begin : g_latch
     sg13g2_dllrq_1 u_latch (

@@ -273,7 +273,69 @@ weight access while ``BUSY``                SLVERR, no effect (read data zero)
 configuration write while ``ARMED``         SLVERR, no effect
 ``ARM`` while ``ARMED``                     SLVERR, no effect
 ``W1C`` of ``DONE`` as the frame ends       the new ``DONE`` wins
-line store: scaler and gradient rows        fixed schedule in the scaler, never stalls a port
-cell store: summing, column fill, reload    summing first, then reload, then column fill
+line store: scaler and gradient rows        fixed slot schedule (section 7.1); no two
+                                            accesses meet on one macro
+cell store: summing, column fill, reload    summing first; column and reload reads take the
+                                            banks that summing leaves free (section 7.2)
 detection FIFO: detection and frame end     end-of-frame record only after every detection
 ==========================================  ===================================================
+
+7 Memory schedules
+==================
+
+7.1 Line store
+--------------
+
+Word ``w`` of a row slot is in macro ``(w + r) mod 4`` at address
+``base + w / 4``, with ``r`` and ``base`` as below. Input row ``p`` goes
+to ``Hr`` slot ``p mod 2`` and output row ``v`` to ``O`` slot ``v mod 2``,
+each over the row two before it.
+
+======  ===  ================  ==================
+Slot    r    Base, ratio 1.0   Base, above 1.0
+======  ===  ================  ==================
+Hr0     0    0                 0
+Hr1     1    64                51
+O0      2    128               102
+O1      3    192               153
+Lp      0    --                204
+======  ===  ================  ==================
+
+A pass over a row that makes an output row or a gradient row uses
+two-cycle slots. In slot ``j`` macro ``(j + k) mod 4`` serves offset
+``k`` as the table below gives, so the four accesses of each cycle fall
+on four different macros.
+
+=======  ==========  ===========================  ===========================  =====================
+Cycle    k = 0       k = 1                        k = 2                        k = 3
+=======  ==========  ===========================  ===========================  =====================
+1        read Hr0    read Hr1                     read O0                      read O1
+2        read Lp     write O, word j-5-(v mod 2)  write Hr, word j-2-(p mod 2) write Lp, word j-5
+=======  ==========  ===========================  ===========================  =====================
+
+Every other pass uses one-cycle slots: the reads of both ``Hr`` rows and
+the ``Hr`` and ``Lp`` writes on offsets 2 and 3. A slot waits until its
+write data is present, and slots without reads carry the last writes of
+a pass before the next pass starts.
+
+7.2 Cell store
+--------------
+
+Slot ``s`` of the cell store is in bank ``s mod 4`` at address
+``(s div 4) * 256 + cx``. Accumulation runs in a fixed frame of four
+cycles for each transfer, as given below; column and reload reads take
+any bank that the frame does not use in that cycle, so a column read
+waits at most one cycle.
+
+======  ==========================================
+Beat    Accumulation access
+======  ==========================================
+0       read the row's slot (phases 1 to 3)
+1       read slot 7 (phases 1 to 3)
+2       write the row's slot
+3       write slot 7 (phases 0 to 2)
+======  ==========================================
+
+The rounding constant is added in phase 0, so phase 3 only shifts. The
+low eight bits of each channel's partial sum are kept in the row's slot
+and the upper five in slot 7.

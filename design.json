@@ -1,0 +1,101 @@
+{
+  "top": "fulmar",
+  "files": [
+    "rtl/fulmar_pkg.sv",
+    "rtl/fulmar.sv",
+    "rtl/fulmar_axi_lite.sv",
+    "rtl/fulmar_cascade.sv",
+    "rtl/fulmar_cascade_control.sv",
+    "rtl/fulmar_cell_store.sv",
+    "rtl/fulmar_cell_sum.sv",
+    "rtl/fulmar_cell_window.sv",
+    "rtl/fulmar_channel_sums.sv",
+    "rtl/fulmar_clock_gate.sv",
+    "rtl/fulmar_column_loader.sv",
+    "rtl/fulmar_control.sv",
+    "rtl/fulmar_core_control.sv",
+    "rtl/fulmar_detection_output.sv",
+    "rtl/fulmar_early_sum.sv",
+    "rtl/fulmar_feature_fifo.sv",
+    "rtl/fulmar_feature_path.sv",
+    "rtl/fulmar_gradient.sv",
+    "rtl/fulmar_late_score.sv",
+    "rtl/fulmar_level_geometry.sv",
+    "rtl/fulmar_line_store.sv",
+    "rtl/fulmar_mac_unit.sv",
+    "rtl/fulmar_pass_sequencer.sv",
+    "rtl/fulmar_perf_counters.sv",
+    "rtl/fulmar_pixel_input.sv",
+    "rtl/fulmar_registers.sv",
+    "rtl/fulmar_reset_sync.sv",
+    "rtl/fulmar_scaler_horizontal.sv",
+    "rtl/fulmar_scaler_vertical.sv",
+    "rtl/fulmar_select_port.sv",
+    "rtl/fulmar_sram.sv",
+    "rtl/fulmar_stump_unit.sv",
+    "rtl/fulmar_weight_store.sv",
+    "rtl/fulmar_window_array.sv",
+    "rtl/fulmar_window_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.696,
+      "target_ns": 8.696
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 17.392,
+      "target_ns": 17.392
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fulmar_tb",
+    "files": [
+      "tb/fulmar_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fulmar_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/fulmar.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------
+# settings.tcl : kit paths and layout settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------
+
+set design_top   fulmar
+set design_sdc   constraints/fulmar.sdc
+set thread_count 4
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_script    $platform_dir/setRC.tcl
+
+# Line store, cell store and weight store macros
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# Views from the kit's SRAM folder. The flow platform's copies of the
+# 512x64 and 256x64 Liberty give the output pins' capacitance limit as
+# 6.4e-14 pF, which no load meets, and the platform lacks the 256x32.
+set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+set sram_libs [lmap master $sram_masters {string cat $sram_dir/lib/${master}_slow_1p08V_125C.lib}]
+
+# The kit update bans the wide AND-OR-invert cells, and pads stay out of
+# the core
+set dont_use {sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_IOPad*}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Standard cells and macros over the core at synthesis, and the most
+# that placement may reach, with room left for the tree and repair
+set core_utilization      0.52
+set place_utilization_max 0.65
+
+# Core width over height, long side east-west
+set core_aspect           1.4
+set core_margin           10.0
+set place_site            CoreSite
+
+# Macro channels in a row and between stacked rows, and halo
+set macro_channel         40.0
+set macro_stack_channel   60.0
+set macro_halo            10.0
+
+# Gaps between macros narrower than this get a soft blockage, drawn out
+# past their open ends by the mouth depth
+set channel_blocked_below 120.0
+set channel_mouth         30.0
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width        0.44
+set strap_width       2.2
+set strap_pitch       75.6
+set strap_offset      13.6
+set sram_stripe_width 2.0
+set sram_stripe_pitch 20.0
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set min_routing_layer Metal1
+set max_routing_layer TopMetal1
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density 0.62
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_chains 8
+set scan_lockup sg13g2_dllrq_1
+set scan_pairs {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# First stages of the reset synchronizers, each followed in its chain
+# by its second stage
+set scan_sync_first {*.stage1 *.stage1$*}

@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------
+# setup.tcl : kit views, settings and stage checks
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/checks.tcl
+
+set_thread_count $thread_count
+
+# Microns to database units and back
+proc um {value} {
+  expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc to_um {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+set results $::env(FLOW_RESULTS)
+file mkdir $results $results/reports
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+
+# Site width and row height of the standard cells
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $place_site]
+  if {$site ne "NULL"} {
+    set site_width [to_um [$site getWidth]]
+    set row_height [to_um [$site getHeight]]
+  }
+}
+
+read_liberty $cell_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}

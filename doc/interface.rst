@@ -168,8 +168,9 @@ of the first ``NUM_LEVELS`` levels has a ratio other than ``0x1000`` and
 ``IN_WIDTH * 4096 > 816 * ratio``. ``IRQ_ENABLE`` is written by the same
 write in every case.
 
-The core takes the armed set at the first beat of level 0 and clears
-``ARMED``; ``BUSY`` is then set until the end-of-frame record has been
+The core takes the armed set as soon as it is idle (section 5) and
+clears ``ARMED``; ``BUSY`` is then set, before any pixel of the frame is
+accepted, until the end-of-frame record has been
 accepted, when ``DONE`` is set, ``FRAME_COUNT`` and ``DETECTION_COUNT``
 are updated and ``BUSY`` clears. While ``rst_n`` holds the core in reset,
 ``CORE_IN_RESET`` reads 1 and ``BUSY`` reads 0.

@@ -200,13 +200,15 @@ configuration register complete with SLVERR and change nothing, so the
 set that the core copies is complete and meant for the next camera
 frame. Until a set is armed, ``pix_tready`` stays low.
 
-The core copies the armed set at the first beat of level 0 and holds its
-copy, cleared only by ``rst_n``, for the whole camera frame. The copy is
+The core copies the armed set as soon as it is idle, and holds its copy,
+cleared only by ``rst_n``, for the whole camera frame. The copy is
 provisional for two ``clk`` cycles. If the control domain's reset is seen
 in that time, the copy is discarded and the core waits for a new armed
 set, so a control reset that races the copy can never start a level on a
-mixed set. Once the copy is confirmed, ``ARMED`` clears and software may
-arm the next camera frame's set while this one runs.
+mixed set. Once the copy is confirmed, ``ARMED`` clears, ``BUSY`` sets
+and level 0 opens, so the first beat of level 0 is accepted only after
+the confirmation. Software may then arm the next camera frame's set
+while this one waits for pixels or runs.
 
 3.2 Levels
 ----------
@@ -253,9 +255,9 @@ Figure                 Limit      Definition
 3.5 Frame budget
 ----------------
 
-A level takes at least one cycle for each input beat, one cycle for each
-output pixel and, above ratio 1.0, one cycle for each 4-pixel word of an
-input row that gives no output row, counted in words of the resampled
+The budget below is an estimate. It charges a level one cycle for each
+input beat, one cycle for each output pixel and, above ratio 1.0, one
+cycle for each 4-pixel word of an input row that gives no output row, counted in words of the resampled
 row (``ceil(W_l / 4)``). Exactly ``H_l`` input rows give an output row
 (row ``(v * R_l) >> 12`` for each ``v``), and each input row costs the
 largest of the figures that apply to it. The window scan runs under the

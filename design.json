@@ -73,8 +73,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=pyramid",
+      "+test=passes",
+      "+test=late0",
+      "+test=random +seed=1",
+      "+test=stream",
+      "+test=access",
+      "+test=illegal",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=reset_race"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fulmar_model.py",

@@ -168,9 +168,9 @@ of the first ``NUM_LEVELS`` levels has a ratio other than ``0x1000`` and
 ``IN_WIDTH * 4096 > 816 * ratio``. ``IRQ_ENABLE`` is written by the same
 write in every case.
 
-The core takes the armed set as soon as it is idle (section 5) and
-clears ``ARMED``; ``BUSY`` is then set, before any pixel of the frame is
-accepted, until the end-of-frame record has been
+The core takes the armed set when it is idle and a beat is offered on
+``pix_*`` (section 5) and clears ``ARMED``; ``BUSY`` is then set, before
+that beat is accepted, until the end-of-frame record has been
 accepted, when ``DONE`` is set, ``FRAME_COUNT`` and ``DETECTION_COUNT``
 are updated and ``BUSY`` clears. While ``rst_n`` holds the core in reset,
 ``CORE_IN_RESET`` reads 1 and ``BUSY`` reads 0.
@@ -235,7 +235,8 @@ responds two ``clk_cfg`` cycles after its handshake.
 ======================  ====================================================================
 Transfer                Cycle behaviour
 ======================  ====================================================================
-arm and capture         ``ARMED`` rises at edge E. The idle core copies the set at E+1 and
+arm and capture         ``ARMED`` is set and a beat is offered at edge E (whichever comes
+                        last). The idle core copies the set at E+1 and
                         checks the control-reset state at E+2 and E+3; it confirms at E+3,
                         opens level 0 in the next cycle and toggles set-taken. ``ARMED``
                         clears and ``BUSY`` sets at E+4.

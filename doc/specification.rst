@@ -200,15 +200,16 @@ configuration register complete with SLVERR and change nothing, so the
 set that the core copies is complete and meant for the next camera
 frame. Until a set is armed, ``pix_tready`` stays low.
 
-The core copies the armed set as soon as it is idle, and holds its copy,
-cleared only by ``rst_n``, for the whole camera frame. The copy is
-provisional for two ``clk`` cycles. If the control domain's reset is seen
-in that time, the copy is discarded and the core waits for a new armed
-set, so a control reset that races the copy can never start a level on a
-mixed set. Once the copy is confirmed, ``ARMED`` clears, ``BUSY`` sets
-and level 0 opens, so the first beat of level 0 is accepted only after
-the confirmation. Software may then arm the next camera frame's set
-while this one waits for pixels or runs.
+The core copies the armed set when it is idle and the first beat of the
+camera frame is offered (``pix_tvalid``), and holds its copy, cleared
+only by ``rst_n``, for the whole camera frame. Until that beat comes, a
+control reset drops the armed set. The copy is provisional for two
+``clk`` cycles. If the control domain's reset is seen in that time, the
+copy is discarded and the core waits for a new armed set, so a control
+reset that races the copy can never start a level on a mixed set. Once
+the copy is confirmed, ``ARMED`` clears, ``BUSY`` sets and level 0
+opens, and the offered beat is then accepted as the first beat of level
+0. Software may arm the next camera frame's set while this one runs.
 
 3.2 Levels
 ----------

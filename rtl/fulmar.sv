@@ -113,6 +113,7 @@ module fulmar
     .rst_n               (rst_n),
     .rst_cfg_n           (rst_cfg_n),
     .scan_mode           (scan_mode),
+    .pix_tvalid          (pix_tvalid),
     .cfg_awaddr          (cfg_awaddr),
     .cfg_awvalid         (cfg_awvalid),
     .cfg_awready         (cfg_awready),

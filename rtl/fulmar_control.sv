@@ -10,6 +10,7 @@ module fulmar_control
   input  logic         rst_n,
   input  logic         rst_cfg_n,
   input  logic         scan_mode,
+  input  logic         pix_tvalid,
 
   input  logic [12:0]  cfg_awaddr,
   input  logic         cfg_awvalid,
@@ -213,6 +214,7 @@ module fulmar_control
     .rst_n                   (core_rst_n),
     .control_released        (control_released),
     .set_armed               (set_armed),
+    .pixels_offered          (pix_tvalid),
     .set_in_width            (set_in_width),
     .set_in_height           (set_in_height),
     .set_num_levels          (set_num_levels),

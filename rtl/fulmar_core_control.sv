@@ -10,6 +10,7 @@ module fulmar_core_control
   input  logic                       control_released,
 
   input  logic                       set_armed,
+  input  logic                       pixels_offered,
   input  logic [10:0]                set_in_width,
   input  logic [9:0]                 set_in_height,
   input  logic [3:0]                 set_num_levels,
@@ -113,9 +114,12 @@ module fulmar_core_control
   assign armed          = control_released & set_armed;
   assign weight_pending = control_released & (weight_request_toggle ^ request_seen);
 
-  // Weight accesses go ahead of a capture
+  // Weight accesses go ahead of a capture. The set is taken only once
+  // the first beat of the frame is offered, so until then a control
+  // reset still drops an armed set.
   assign weight_start   = (state == STATE_IDLE) & weight_pending;
-  assign capture        = (state == STATE_IDLE) & ~weight_pending & armed & ~set_consumed;
+  assign capture        = (state == STATE_IDLE) & ~weight_pending & armed & ~set_consumed &
+                          pixels_offered;
   assign discard        = ((state == STATE_HOLD_FIRST) | (state == STATE_HOLD_SECOND)) &
                           ~control_released;
   assign confirm        = (state == STATE_HOLD_SECOND) & control_released;

@@ -45,6 +45,8 @@ module tb_control;
   logic         rst_n     = 1'b0;
   logic         rst_cfg_n = 1'b0;
   logic         scan_mode = 1'b0;
+  // A beat is always offered, so a set is taken as soon as the core is idle
+  logic         pix_tvalid = 1'b1;
 
   logic [12:0]  cfg_awaddr  = '0;
   logic         cfg_awvalid = 1'b0;

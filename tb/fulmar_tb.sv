@@ -1138,6 +1138,8 @@ module fulmar_tb;
   // X-free inputs until shortly before the release. The ports are judged
   // from the second clock edge on, once the reset has acted.
   task automatic start_bench();
+    realtime reset_end;
+
     pix_tdata   = {random_word(), random_word()};
     pix_tvalid  = 1'(random_word());
     pix_tlast   = 1'(random_word());
@@ -1156,23 +1158,29 @@ module fulmar_tb;
     scan_in     = 8'(random_word());
     det_ready_q = 1'(random_word());
     #(DRIVE_DELAY);
-    fork
-      reset_pulse(1'b1, 1'b1, 0.0, 8);
-      begin
-        clk_wait(2);
-        port_checks = 1'b1;
-        clk_wait(3);
-        #(DRIVE_DELAY);
-        pix_tvalid  = 1'b0;
-        cfg_awvalid = 1'b0;
-        cfg_wvalid  = 1'b0;
-        cfg_arvalid = 1'b0;
-        cfg_bready  = 1'b0;
-        cfg_rready  = 1'b0;
-        scan_en     = 1'b0;
-        scan_in     = 8'd0;
-      end
-    join
+
+    // Written out without a fork: the sign-off build splits long
+    // generated functions and can separate a fork here from its join
+    reset_end   = $realtime + 8 * period_ns;
+    rst_n       = 1'b0;
+    rst_cfg_n   = 1'b0;
+    pixel_abort = 1'b1;
+    core_frames = 0;
+    clk_wait(2);
+    port_checks = 1'b1;
+    clk_wait(3);
+    #(DRIVE_DELAY);
+    pix_tvalid  = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_bready  = 1'b0;
+    cfg_rready  = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = 8'd0;
+    #(reset_end - $realtime);
+    rst_n       = 1'b1;
+    rst_cfg_n   = 1'b1;
     pixel_abort = 1'b0;
     clk_wait(8);
     records.delete();

@@ -4,6 +4,7 @@
 
 # Threads of every tool run, pinned so that runs repeat
 THREADS ?= 4
+export THREADS
 
 # Liberty files of the slow corner, as flow/settings.tcl names them
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lib $$sram_libs]' | tclsh)

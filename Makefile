@@ -21,11 +21,11 @@ include tools/tools.mk
 export FLOW_RESULTS  := $(FLOW_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
-.PHONY: all synth floorplan place cts route gds signoff views \
+.PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -93,20 +93,164 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
 # ------------------------------------------------------------------
-# Later stages
+# Clock trees: tree, port budgets, timing repair, legal placement
 # ------------------------------------------------------------------
 
-cts route gds views:
-	@echo "$@: this stage is not part of the flow yet"; exit 1
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(SDC) \
+  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl cts.tcl)
 
-signoff:
-	@echo "signoff: needs the routed layout and its GDS, which the flow does not build yet"; exit 1
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log) || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -E '^cts ' $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
+
+# ------------------------------------------------------------------
+# Global route: routes, repair on them, antenna diodes
+# ------------------------------------------------------------------
+
+GRT_INPUTS := $(FLOW_DIR)/4_cts.odb $(SDC) \
+  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl grt.tcl)
+
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha
+	$(call layout,flow/grt.tcl,$(FLOW_DIR)/grt.log) || { tail -20 $(FLOW_DIR)/grt.log; exit 1; }
+	@grep -E '^grt ' $(FLOW_DIR)/grt.log
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(SDC) \
+  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl balance.tcl route.tcl)
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log) || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -E '^route ' $(FLOW_DIR)/route.log
+
+# ------------------------------------------------------------------
+# Fill and the final database
+# ------------------------------------------------------------------
+
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(SDC) \
+  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl final.tcl)
+
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha
+	$(call layout,flow/final.tcl,$(FLOW_DIR)/final.log) || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	@grep -E '^final ' $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# ------------------------------------------------------------------
+# GDS: the DEF merged with the kit's cell and SRAM layouts
+# ------------------------------------------------------------------
+
+settings = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	klayout -b -r flow/gds.py \
+	  -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ -rd top=fulmar \
+	  -rd tech=$(call settings,$$layout_tech) -rd layer_map=$(call settings,$$layer_map) \
+	  -rd lefs="$(call settings,$$tech_lef $$cell_lef $$sram_lefs)" \
+	  -rd layouts="$(call settings,$$cell_gds $$sram_gds)" > $(FLOW_DIR)/gds.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+VIEW_DIR := $(FLOW_DIR)/views
+
+views: $(VIEW_DIR)/fulmar.gds
+
+$(VIEW_DIR)/fulmar.gds: $(FLOW_DIR)/6_final.gds flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(VIEW_DIR)/$$corner.log) || \
+	    { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/fulmar.spef
+	cp $(FLOW_DIR)/6_final.gds $@
+	@ls $(VIEW_DIR)
+
+# ------------------------------------------------------------------
+# Clock trees: insertion delay and skew at each corner
+# ------------------------------------------------------------------
+
+CLOCK_DIR   := $(FLOW_DIR)/clock
+CLOCK_STAGE ?= 6_final
+CORNERS     := slow typical fast
+
+# $(call clock_report,DEF,CORNER,REPORT[,LIMITS])
+clock_report = env CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(4) \
+  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/clock_report.tcl > $(3).log 2>&1
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for corner in $(CORNERS); do \
+	  report=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt; \
+	  $(call clock_report,$<,$$corner,$$report) || failed=1; \
+	  grep -E "^clk(_cfg)? +$$corner|FAIL" $$report || { tail -5 $$report.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The report has to fail on a limit below what it measures and on a
+# placed design, which has no tree
+clock-report-test: $(FLOW_DIR)/$(CLOCK_STAGE).def $(FLOW_DIR)/3_place.def
+	@mkdir -p $(CLOCK_DIR)/test
+	@for case in insertion skew tree; do \
+	  def=$(FLOW_DIR)/$(CLOCK_STAGE).def; limits=; \
+	  case $$case in \
+	    insertion) limits=CLOCK_MAX_INSERTION=0.5 ;; \
+	    skew)      limits=CLOCK_MAX_SKEW=0.05 ;; \
+	    tree)      def=$(FLOW_DIR)/3_place.def ;; \
+	  esac; \
+	  report=$(CLOCK_DIR)/test/$$case.rpt; \
+	  if $(call clock_report,$$def,slow,$$report,$$limits); then \
+	    echo "FAIL clock report passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -q '^CLOCK REPORT FAIL' $$report || { echo "FAIL clock report did not judge the $$case case"; exit 1; }; \
+	  echo "PASS $$case case fails: $$(grep -m1 -E 'FAIL' $$report)"; \
+	done
+
+# ------------------------------------------------------------------
+# Sign-off: GDS, own checks, then the sign-off command
+# ------------------------------------------------------------------
+
+signoff: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report-test
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run $(SIGNOFF_CONFIG)
 
 # ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
 
-pictures: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png
+pictures: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png $(FLOW_DIR)/6_final.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -138,4 +282,5 @@ ci-flow: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR)/floorplan_test $(FLOW_DIR)/reports
-	rm -f $(addprefix $(FLOW_DIR)/,*.odb *.def *.v *.png *.log *.sha)
+	rm -rf $(CLOCK_DIR) $(VIEW_DIR)
+	rm -f $(addprefix $(FLOW_DIR)/,*.odb *.def *.v *.png *.log *.sha *.gds *.spef *.sdc)

@@ -8,7 +8,7 @@
 
 set design_top   fulmar
 set design_sdc   constraints/fulmar.sdc
-set thread_count 4
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,6 +17,9 @@ set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_script    $platform_dir/setRC.tcl
+set cell_gds     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set layout_tech  $platform_dir/sg13g2.lyt
+set layer_map    $platform_dir/sg13g2.map
 
 # Line store, cell store and weight store macros
 set sram_masters {
@@ -29,7 +32,21 @@ set sram_masters {
 # 512x64 and 256x64 Liberty give the output pins' capacitance limit as
 # 6.4e-14 pF, which no load meets, and the platform lacks the 256x32.
 set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+set sram_gds  [lmap master $sram_masters {string cat $sram_dir/gds/$master.gds}]
 set sram_libs [lmap master $sram_masters {string cat $sram_dir/lib/${master}_slow_1p08V_125C.lib}]
+
+# Timing corners by role, with the Liberty suffix of the cells and of
+# the SRAMs. The kit characterizes the SRAMs' fast corner at -55 C.
+set corner_cells {
+  slow    slow_1p08V_125C
+  typical typ_1p20V_25C
+  fast    fast_1p32V_m40C
+}
+set corner_srams {
+  slow    slow_1p08V_125C
+  typical typ_1p20V_25C
+  fast    fast_1p32V_m55C
+}
 
 # The kit update bans the wide AND-OR-invert cells, and pads stay out of
 # the core
@@ -56,7 +73,7 @@ set macro_halo            10.0
 
 # Gaps between macros narrower than this get a soft blockage, drawn out
 # past their open ends by the mouth depth
-set channel_blocked_below 120.0
+set channel_blocked_below 160.0
 set channel_mouth         30.0
 
 # ------------------------------------------------------------------
@@ -84,11 +101,61 @@ set sram_stripe_pitch 20.0
 set min_routing_layer Metal1
 set max_routing_layer TopMetal1
 
+# Global routing capacity kept back on each layer, for pin access on
+# Metal2 and Metal3. Nets of the north row cross the south row's SRAMs
+# through the gaps in their Metal2 and Metal4 obstructions and on
+# TopMetal1, where no pins need room, so the upper layers keep little.
+set route_adjustments {
+  Metal2    0.4
+  Metal3    0.3
+  Metal4    0.1
+  Metal5    0.1
+  TopMetal1 0.0
+}
+
+# Extraction rules that sign-off uses as well
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Antenna diodes, with a margin below the kit's ratios
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 30
+
+# Plain fill alone: the decap cells break the Metal1 spacing rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
-set place_density 0.62
+set place_density 0.55
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters
+# hold eight sinks at most
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+set cts_cluster_size       8
+set cts_cluster_diameter   60.0
+set cts_max_skew           0.25
+
+# Delay buffers that bring clk_cfg and early SRAM clock pins to the
+# mean arrival of clk; one adds about 0.13 ns at the slow corner
+set cfg_balance_buffer     sg13g2_buf_4
+set cfg_balance_step       0.13
+set cfg_balance_most       24
+
+# SRAM clock pins may arrive this much before the mean of clk's sinks
+set sram_balance_tolerance 0.08
+
+# Corners that repair looks at
+set repair_corners         {slow fast}
+
+# The SRAMs' inputs want about 0.1 ns of hold beyond the timer's figure
+set setup_margin           0.0
+set hold_margin            0.1
 
 # ------------------------------------------------------------------
 # Scan

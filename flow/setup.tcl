@@ -34,7 +34,21 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-read_liberty $cell_lib
-foreach lib $sram_libs {
-  read_liberty $lib
+# Slow corner alone, unless the stage names its corners beforehand.
+# Several corners are read under their roles, so that repair sees each.
+if {![info exists stage_corners]} {
+  read_liberty $cell_lib
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    set suffix [dict get $corner_cells $corner]
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$suffix.lib
+    set suffix [dict get $corner_srams $corner]
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$suffix.lib
+    }
+  }
 }

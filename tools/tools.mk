@@ -68,3 +68,33 @@ $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
 
 space := $(subst ,, )
 comma := ,
+
+# ------------------------------------------------------------------
+# Four-state reset check of the control outputs
+# ------------------------------------------------------------------
+
+XCHECK_DIR := $(BUILD)/xcheck
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
+  core_behavioral_bm_bist.v 256x32_c2_bm_bist.v 512x64_c2_bm_bist.v 256x64_c2_bm_bist.v)
+
+# $(call xcheck_run,RTL_ROOT,LOG): the RTL of RTL_ROOT in four states
+xcheck_run = printf '%s\n' $(addprefix $(1)/,$(RTL_FILES)) tb/models/*.v $(SRAM_MODELS) \
+  tests/xcheck/fulmar_xcheck_tb.sv > $(2).f && \
+  poppy sim -f $(2).f +define+FUNCTIONAL --top fulmar_xcheck_tb --seed 1 > $(2) 2>&1 && \
+  grep -q '^XCHECK PASS' $(2)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(call xcheck_run,.,$(XCHECK_DIR)/xcheck.log) || { tail -5 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep '^XCHECK' $(XCHECK_DIR)/xcheck.log
+
+# The check has to fail on RTL whose write response loses its reset
+xcheck-test:
+	@rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
+	@cp -r rtl $(XCHECK_DIR)/fault/
+	@cd $(XCHECK_DIR)/fault && patch -s -p1 < $(CURDIR)/tests/faults/xcheck_bvalid_reset.patch
+	@if $(call xcheck_run,$(XCHECK_DIR)/fault,$(XCHECK_DIR)/fault.log); then \
+	  echo "FAIL the reset check passed RTL with a write response that has no reset"; exit 1; \
+	fi
+	@grep -q '^XCHECK FAIL' $(XCHECK_DIR)/fault.log || { echo "FAIL the reset check did not judge the fault"; exit 1; }
+	@echo "PASS the reset check fails on the planted fault: $$(grep -m1 '^XCHECK FAIL' $(XCHECK_DIR)/fault.log)"

@@ -22,6 +22,7 @@ export FLOW_RESULTS  := $(FLOW_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
+        signoff-function ci xcheck xcheck-test \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
@@ -244,7 +245,18 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory clock-report-test
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-test
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-test
 	signoff run $(SIGNOFF_CONFIG)
+
+# The groups that need only the sources, as every landing runs them
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Every check of a landing, with a pass count
+ci:
+	bash scripts/ci.sh
 
 # ------------------------------------------------------------------
 # Pictures

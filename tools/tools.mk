@@ -98,3 +98,12 @@ xcheck-test:
 	fi
 	@grep -q '^XCHECK FAIL' $(XCHECK_DIR)/fault.log || { echo "FAIL the reset check did not judge the fault"; exit 1; }
 	@echo "PASS the reset check fails on the planted fault: $$(grep -m1 '^XCHECK FAIL' $(XCHECK_DIR)/fault.log)"
+
+# ------------------------------------------------------------------
+# Scan shift simulation of the routed netlist
+# ------------------------------------------------------------------
+
+# $(call scan_sim,FILE_LIST,LENGTHS,LOG); zero delay, so the cells'
+# specify blocks stay off
+scan_sim = poppy sim -f $(1) --top fulmar_scan_tb --seed 1 -nospecify --threads $(THREADS) \
+  +lengths=$(2) > $(3) 2>&1

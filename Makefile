@@ -22,7 +22,7 @@ export FLOW_RESULTS  := $(FLOW_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
-        signoff-function ci xcheck xcheck-test \
+        signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
@@ -238,6 +238,39 @@ clock-report-test: $(FLOW_DIR)/$(CLOCK_STAGE).def $(FLOW_DIR)/3_place.def
 	done
 
 # ------------------------------------------------------------------
+# Scan shift simulation of the routed netlist
+# ------------------------------------------------------------------
+
+SCAN_DIR := $(BUILD)/scan_sim
+
+# $(call scan_files,DIR[,FAULT]): expected lengths and file list
+scan_files = python3 tests/scan/chains.py $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/6_final.v $(1) $(2)
+
+scan-sim: $(FLOW_DIR)/6_final.v
+	$(call scan_files,$(SCAN_DIR))
+	$(call scan_sim,$(SCAN_DIR)/files.f,$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/scan.log) || \
+	  { tail -20 $(SCAN_DIR)/scan.log; exit 1; }
+	@grep -E '^chain|^SCAN' $(SCAN_DIR)/scan.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# The bench has to fail on a chain length off by one and on a netlist
+# copy with one scan input left open
+scan-sim-test: $(FLOW_DIR)/6_final.v
+	@for case in length open; do \
+	  dir=$(SCAN_DIR)/test/$$case; \
+	  case $$case in \
+	    length) fault="--offset 5:1" ;; \
+	    open)   fault="--cut 2:600" ;; \
+	  esac; \
+	  $(call scan_files,$$dir,$$fault) || exit 1; \
+	  if $(call scan_sim,$$dir/files.f,$$dir/lengths.hex,$$dir/scan.log); then \
+	    echo "FAIL scan simulation passed the $$case case"; exit 1; \
+	  fi; \
+	  grep -q '^SCAN FAIL' $$dir/scan.log || { echo "FAIL scan simulation did not judge the $$case case"; tail -5 $$dir/scan.log; exit 1; }; \
+	  echo "PASS $$case case fails: $$(grep -m1 -E '^chain .*FAIL' $$dir/scan.log)"; \
+	done
+
+# ------------------------------------------------------------------
 # Sign-off: GDS, own checks, then the sign-off command
 # ------------------------------------------------------------------
 
@@ -248,6 +281,8 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan-test
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-test
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory scan-sim-test
 	signoff run $(SIGNOFF_CONFIG)
 
 # The groups that need only the sources, as every landing runs them
@@ -263,6 +298,10 @@ ci:
 # ------------------------------------------------------------------
 
 pictures: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png $(FLOW_DIR)/6_final.png
+
+# The small routed picture committed in runs/ (ImageMagick)
+runs-picture: $(FLOW_DIR)/6_final.png
+	convert $< -resize 640x -colors 64 -strip runs/fulmar_routed.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -294,5 +333,5 @@ ci-flow: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR)/floorplan_test $(FLOW_DIR)/reports
-	rm -rf $(CLOCK_DIR) $(VIEW_DIR)
+	rm -rf $(CLOCK_DIR) $(VIEW_DIR) $(SCAN_DIR)
 	rm -f $(addprefix $(FLOW_DIR)/,*.odb *.def *.v *.png *.log *.sha *.gds *.spef *.sdc)

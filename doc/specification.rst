@@ -524,3 +524,81 @@ sg13g2_dlygate4sd1_1, sd2_1 and sd3_1 as well as sg13g2_buf_1 and
 sg13g2_inv_1. The AND-OR-invert cells of four or more inputs in this kit
 are sg13g2_a22oi_1 and sg13g2_a221oi_1. Both are kept out of the design
 from its first synthesis, so the select trees do not depend on them.
+
+8 Floorplan and power
+=====================
+
+8.1 Outline
+-----------
+
+The outline is fixed from the first full synthesis at a utilization of
+52%, counted as standard cells and macros over the core, with the long
+side east-west at 1.4:1. The figures below are derived from that
+synthesis (1,956,866 um2 of cells and macros, of which 984,725 um2 are
+the ten macros) and snapped to the site and row grid.
+
+==========================  ======================
+Item                        Value
+==========================  ======================
+core area needed            1,956,866 / 0.52 = 3,763,204 um2
+core (width x height)       2295.36 x 1640.52 um
+core area                   3,765,584 um2
+die (width x height)        2315.52 x 1663.20 um
+die area (die_area_um2)     3,851,173 um2
+==========================  ======================
+
+8.2 Macro arrangement
+---------------------
+
+No macro is rotated: Metal5 runs east-west, and only in R0 and MX do the
+macros' Metal4 supply pins run north-south, where the Metal5 stripes
+cross them. Every macro's pins (all on one long edge) face the logic
+that it serves. The arrangement is given below, with the lower-left
+corner of each macro in the core.
+
+=======  ========================  ======  ===================  ===========================
+Macro    Store                     Orient  Lower left (um)      Place
+=======  ========================  ======  ===================  ===========================
+L0, L1   line store 0, 1           R0      (10.1, 1530.9),      north-west, stacked
+                                           (10.1, 1349.5)
+L2, L3   line store 2, 3           MX      (10.1, 11.3),        south-west, side by side
+                                           (467.0, 11.3)
+C0, C1   cell store banks 0, 1     R0      (581.8, 1459.1),     north edge
+                                           (1520.6, 1459.1)
+C2, C3   cell store banks 2, 3     R0      (581.8, 1205.8),     second row, below C0 and C1
+                                           (1520.6, 1205.8)
+W0, W1   weight store 0, 1         MX      (1520.6, 11.3),      south-east, W1 above W0
+                                           (1520.6, 192.8)
+=======  ========================  ======  ===================  ===========================
+
+The north row (L0, C0, C1) needs 1,985.6 um of macro width; the 52%
+outline leaves 309 um, split into two channels of about 155 um. The
+channel between stacked rows is 62 um and holds the registers and
+latches at the pins of C0 and C1. The window array, its select trees,
+the stump units and the MAC units share the macro-free region in the
+middle and east of the core.
+
+The pin nets of L0, C0 and C1 cross the second row through its two
+gaps of about 155 um. Each gap holds 321 tracks on Metal2 and 321 on
+Metal4 at the 0.48 um pitch; with the routing reserves of the flow
+(Metal2 0.4, Metal4 0.1) about 480 remain in each gap. About 355 nets
+cross (about 140 at each cell store bank and 75 at L0), so the
+crossings use about 37% of the free tracks.
+
+8.3 Pins
+--------
+
+The pixel and detection streams are on the west edge, facing the DMA.
+The clocks, resets, AXI4-Lite port, interrupt and scan ports are on the
+south edge between L3 and W0, the clocks and resets near its middle.
+
+8.4 Power
+---------
+
+The grid uses Metal1 rails, Metal5 stripes over the macros (crossing
+their Metal4 supply pins) and TopMetal1 straps running north-south, which
+are the block's supply pins. TopMetal2 is left to the chip. The static
+drop limit is 3% of the supply on each rail. The drop is measured with
+feed points where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps, taken as east-west straps every 150 um for each net
+(integration notes, section 5).

@@ -1,0 +1,30 @@
+==========================================
+Fulmar-ODE runs
+==========================================
+
+.. ------------------------------------------------------------------
+.. runs.rst : table of the runs that decided something
+.. ------------------------------------------------------------------
+
+1 Runs
+======
+
+Each run that decided something is listed below, failed ones too, with
+the commit of the design it ran on. Slack figures are at the slow corner
+(setup) and the fast corner (hold), in ns; "ideal" marks timing before
+the clock tree. Each run has a short record in this folder.
+
+=====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
+Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
+=====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
+R01    51b8946     legal placement       +0.50     0        --      --        --     1,170,758      first full synthesis and outline
+                                         ideal                                       cells
+R02    26bf928     RTL bench             --        --       --      --        --     --             11 of 12 runs pass; access fails
+R03    e011a2b     sign-off bench        --        --       --      --        --     --             bench does not compile there
+R04    26bf928     full pyramid (RTL)    --        --       --      --        --     --             1,688,611 cycles, 88.1% of budget
+R05    51b8946     global route          +0.97     0        +0.08   21 edges  --     --             overflow over the south macros
+R06    e011a2b     routed, GDS           +0.71     0        +0.11   0         0      1,222,191      layout closed, see record
+                                                                                     cells
+R07    e011a2b     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      FAIL: mutants, record, bench
+R08    5dbe905     mutants and coverage  --        --       --      --        --     --             24 of 30 caught, 80% (85% needed)
+=====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

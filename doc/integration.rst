@@ -46,7 +46,20 @@ releases.
 The block's clock insertion delay and skew are given in the table below,
 for balancing with the DMA and the ISP. The target is at most 3.0 ns of
 insertion and 0.6 ns of skew at the slow corner, over every flop and SRAM
-clock pin.
+clock pin. The figures are the clock report's on the routed layout of
+run R06 (commit e011a2b), with extracted parasitics; insertion is the
+latest arrival, and the mean is the figure to balance against.
+
+=======  ========  =========  ==========  =========
+Clock    Corner    Mean (ns)  Insertion   Skew (ns)
+=======  ========  =========  ==========  =========
+clk      slow      1.618      1.738       0.258
+clk      typical   --         1.131       0.155
+clk      fast      --         0.781       0.090
+clk_cfg  slow      1.560      1.568       0.016
+clk_cfg  typical   --         0.995       0.015
+clk_cfg  fast      --         0.686       0.015
+=======  ========  =========  ==========  =========
 
 The reset inputs are asserted asynchronously and released through
 synchronizers inside the block. Each must be held low for at least four
@@ -58,13 +71,20 @@ synchronizers inside the block. Each must be held low for at least four
 In shift mode the tester drives both clock ports with the same 25 MHz
 clock, holds ``scan_mode`` high and ``scan_en`` high while shifting.
 ``scan_mode`` bypasses the reset synchronizers. There are eight chains
-between ``scan_in[i]`` and ``scan_out[i]``.
+between ``scan_in[i]`` and ``scan_out[i]``, each of 1,250 flops. Three
+chains pass from ``clk`` flops to ``clk_cfg`` flops through a lockup
+latch, which adds no shift cycle.
 
 5 Power
 =======
 
-The block's supply pins are its TopMetal1 straps. The chip feeds them
-from TopMetal2 straps that cross them. The block's static drop limit is
+The block's supply pins are its TopMetal1 straps, 2.2 um wide at a
+75.6 um pitch. The chip feeds them from TopMetal2 straps that cross
+them; the block's drop figure assumes east-west TopMetal2 straps every
+150 um for each net (VDD at y = 75 + 150k um, VSS at y = 150 + 150k um
+from the die's lower edge), and a wider pitch must be checked again. The block's static drop limit is
 3% of the supply on each rail, measured with feed points at those
 crossings, and the chip's own grid must keep its share of the drop
-within the chip's budget, since the drops of the two levels add.
+within the chip's budget, since the drops of the two levels add. The
+block's own drop with those feeds is 0.085% (1.0 mV) at 59.5 mW of
+workload power (run R07), so almost the whole 3% is left to the chip.

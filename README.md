@@ -1,0 +1,100 @@
+# Fulmar-ODE
+
+Fulmar-ODE is a sliding-window object detection engine for a low-cost
+automotive camera SoC with two 30 fps cameras. It is one flat hard block,
+`fulmar`, on IHP SG13G2 at 115 MHz: a scaler that builds an eight-level
+pyramid from a 1024 x 512 luma frame, a channel unit that sums 4 x 4-pixel
+cells of eight channels, a 6 x 6-cell window array with four select ports,
+an early cascade of 64 stumps and a late cascade of four MAC units, with
+ten SRAM macros, an AXI4-Lite control port and a detection stream.
+
+![Routed layout](runs/fulmar_routed.png)
+
+The routed block (run R06, commit e011a2b): 2315.5 x 1663.2 um, ten
+macros, 68,935 placed cells. The picture is made by `make runs-picture`.
+
+## Targets and results
+
+Figures are from the runs named, on the design of the commit given; the
+run records are in [runs/](runs/runs.rst). Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold also at the fast
+corner, with extracted parasitics.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R07, e011a2b |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R07, e011a2b |
+| Clock insertion, `clk` / `clk_cfg` | <= 3.0 ns | 1.738 / 1.568 ns | R06, e011a2b |
+| Clock skew, `clk` / `clk_cfg` | <= 0.6 ns | 0.258 / 0.016 ns | R06, e011a2b |
+| Static IR drop, each rail | <= 3% | 0.085% | R07, e011a2b |
+| DRC, LVS, router violations | 0 | 0, clean, 0 | R07, e011a2b |
+| `window_cycles` | <= 16 | 16 | bench workload, 5dbe905 |
+| `decision_latency` | <= 21 | 17 | bench workload, 5dbe905 |
+| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,611 (88.1%) | R04, 26bf928 |
+| Size (planned 32,000; ceiling 64,000) | <= 96,000 synthesized | 57,361 (54,043 logic) | R07, e011a2b |
+| Starting utilization | 52% | 52.0% at synthesis, 58.6% routed | R07, e011a2b |
+| Scan chains | 8, balanced | 8 x 1,250 flops | `make scan-sim`, e011a2b |
+| Coverage, lines / branches | >= 90% | 99.6% / 99.2% | R07, e011a2b |
+| Mutants, all / control | >= 85% / 70% | 80% / passed | R08, 5dbe905 |
+
+`STUMP_UNITS` is 4. The first synthesis gave 57,141 cells (53,862 logic
+cells), 1.8 times the planned 32,000 instances; 4 is nearer than 5, and 3
+misses the frame budget (R01).
+
+## Status
+
+Closed:
+- specification, interface, reference model and the generated bench cases;
+- RTL of every unit at full size, and the self-checking testbench with twelve
+  runs, all passing in sign-off's bench check;
+- constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
+  (eight chains with lockup latches), placement, clock trees, routing, GDS and
+  the hand-off views (`make views`);
+- every layout, timing, deck and function check of the sign-off command
+  except those listed as open (R07);
+- the project's own checks: scan shift simulation, four-state reset check,
+  insertion and skew, floorplan and scan rules, each with a planted fault that
+  it is seen to fail on.
+
+Open:
+- the design is **not signed off**: the mutant check caught 24 of 30 mutants
+  over all modules (85% needed) in R08, and the `record` check needs a whole
+  run with `--record`; both stand in `signoff/pending`;
+- the kit-update ECO (banned cells and +10% wire capacitance) is not built;
+- the block has no hardened partition, so flat timing across a hierarchy does
+  not apply: every register is timed in the one flat sign-off run.
+
+## Building and testing
+
+The test command is `make ci` (CI runs it through `.ci/run`): the model's
+tests, the unit benches, sign-off's lock, design, bench, coverage and mutant
+groups, the four-state reset check, and the flow through placement with the
+early sign-off run, the floorplan check and the equivalence proof. It ends
+with a pass count.
+
+`make gds` builds the layout from a clean checkout; `make signoff` rebuilds it
+to GDS and runs the sign-off command and the project's own checks.
+`tests/pyramid/run.sh` runs the full-pyramid simulation outside the sign-off
+bench. Build results go to `build/`, which may be a link to a cache folder.
+
+The project needs the sign-off command `signoff` (configured in `signoff/`)
+and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which gives their versions and the tool
+behind each step, with OpenROAD, KLayout, Magic, Netgen, Verilator and the
+IHP SG13G2 kit as installed.
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | top-level testbench and behavioural models of two kit cells |
+| `model/` | reference model, its tests and the case generator |
+| `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
+| `constraints/` | SDC of both modes |
+| `flow/` | Tcl flow in OpenROAD commands, stage by stage |
+| `tools/` | tool commands, synthesis script, versions |
+| `scripts/` | CI driver, floorplan check, clock report |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | table and records of the runs |

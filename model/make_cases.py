@@ -133,6 +133,11 @@ def threshold_above(values):
     return int(max(values)) + 1 if len(values) else 0
 
 
+def pass_every_window(config):
+    config.early_thresholds = [-32768] * model.EARLY_STAGES
+    config.late_thresholds = [-(1 << 31)] * model.LATE_STAGES
+
+
 # ------------------------------------------------------------------
 # Cost estimate
 # ------------------------------------------------------------------
@@ -381,13 +386,100 @@ def case_random():
     raise RuntimeError("no seed gives a random case")
 
 
+# Pair 4g+p is read by select port p. In each case two ports read the
+# lower half of the features and two the upper half, and the swapped
+# case turns this round, so that every port reads every feature once.
+SCORE_GROUPS = model.FEATURES // 2
+
+
+def nonzero_weight(rng):
+    weight = int(rng.integers(-128, 127))
+    return weight + 1 if weight >= 0 else weight
+
+
+def score_pairs(rng, config, swapped):
+    for group in range(SCORE_GROUPS):
+        for port in range(model.GROUP_PAIRS):
+            half = (port + swapped) % 2
+            feature = group + SCORE_GROUPS * half
+            entry = model.LATE_FIRST_ENTRY + model.GROUP_PAIRS * group + port
+            config.weights[entry] = model.encode_pair(feature, nonzero_weight(rng))
+
+
+def scores_case(first_seed, swapped):
+    for seed in range(first_seed, first_seed + 300):
+        rng = np.random.default_rng(seed)
+        config = model.Config(width=32, height=28, levels=1, late_stages=1,
+                              late_groups=[SCORE_GROUPS, 0, 0, 0])
+        image = synthetic_image(rng, config.width, config.height, blobs=8, boxes=5)
+        random_stumps(rng, config, level_features(image, config))
+        score_pairs(rng, config, swapped)
+        pass_every_window(config)
+        result = model.run_frame(image, config, 1)
+        scores = result.levels[0].cascade.score
+        if scores.min() >= 0 or scores.max() <= 0 or len(set(scores.tolist())) < len(scores):
+            continue
+        return seed, config, image
+    raise RuntimeError("no seed gives the scores pattern")
+
+
+def case_scores():
+    return scores_case(700, 0)
+
+
+def case_scores_swapped():
+    return scores_case(1000, 1)
+
+
+# The smallest ratio that gives each output width, so W * 4096 / R lies
+# just below a whole number and the rounding up is taken at its limit
+RATIO_WIDTHS = [39, 38, 37, 36, 35, 34, 33]
+
+
+def smallest_ratio(width, out_width):
+    return -(-width * 4096 // out_width)
+
+
+def case_ratios():
+    for seed in range(800, 1100):
+        rng = np.random.default_rng(seed)
+        config = model.Config(width=40, height=28, levels=8, late_stages=0)
+        config.ratios = [model.RATIO_ONE] + [smallest_ratio(config.width, width) for width in RATIO_WIDTHS]
+        image = synthetic_image(rng, config.width, config.height, blobs=8, boxes=5)
+        random_stumps(rng, config, level_features(image, config))
+        pass_every_window(config)
+        result = model.run_frame(image, config, 1)
+        if any(level.geometry.windows == 0 for level in result.levels):
+            raise RuntimeError("a level of the ratios case has no window")
+        scores = np.concatenate([level.cascade.score for level in result.levels])
+        if scores.min() >= 0 or scores.max() <= 0:
+            continue
+        return seed, config, image
+    raise RuntimeError("no seed gives the ratios pattern")
+
+
+# One window, which passes its last early stage and its late stage with
+# sums equal to the thresholds
+def case_tiny():
+    rng = np.random.default_rng(900)
+    config = model.Config(width=24, height=24, levels=1, late_stages=1, late_groups=[2, 0, 0, 0])
+    image = synthetic_image(rng, config.width, config.height)
+    pool = random_weights(rng, config, image)
+    tune_thresholds(config, pool, [None, None, None, 1.0], [1.0])
+    return 900, config, image
+
+
 CASES_BUILT = {
-    "workload": (case_workload, True),
-    "pyramid":  (case_pyramid, False),
-    "passes":   (case_passes, False),
-    "empty":    (case_empty, False),
-    "late0":    (case_late0, False),
-    "random":   (case_random, False),
+    "workload":       (case_workload, True),
+    "pyramid":        (case_pyramid, False),
+    "passes":         (case_passes, False),
+    "empty":          (case_empty, False),
+    "late0":          (case_late0, False),
+    "random":         (case_random, False),
+    "scores":         (case_scores, False),
+    "scores_swapped": (case_scores_swapped, False),
+    "ratios":         (case_ratios, False),
+    "tiny":           (case_tiny, False),
 }
 
 

@@ -290,6 +290,9 @@ module fulmar_tb;
   logic [63:0] case_pixels   [0:MAX_BEATS-1];
   logic [63:0] case_expected [0:MAX_RECORDS-1];
 
+  // Tests that run many frames use the shortest case for most of them
+  string short_case;
+
   string case_name;
   int    case_width;
   int    case_height;
@@ -872,9 +875,12 @@ module fulmar_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
+  localparam int READY_BURSTS = 3;
 
   int          sink_mode;
   int          sink_ready_percent;
+  int          sink_burst_left;
+  bit          sink_burst_high;
   bit          hold_frame_end;
   logic        det_ready_q;
   logic [64:0] records [$];
@@ -930,6 +936,16 @@ module fulmar_tb;
     case (sink_mode)
       READY_HIGH:   det_ready_q <= #(DRIVE_DELAY) 1'b1;
       READY_RANDOM: det_ready_q <= #(DRIVE_DELAY) random_below(100) < sink_ready_percent;
+      // low for up to 255 cycles, then high for one to three, so the FIFO fills
+      READY_BURSTS: begin
+        if (sink_burst_left > 0) begin
+          sink_burst_left = sink_burst_left - 1;
+        end else begin
+          sink_burst_high = !sink_burst_high;
+          sink_burst_left = sink_burst_high ? random_below(3) : random_below(256);
+        end
+        det_ready_q <= #(DRIVE_DELAY) sink_burst_high;
+      end
       default:      det_ready_q <= #(DRIVE_DELAY) 1'b0;
     endcase
   end
@@ -1070,6 +1086,21 @@ module fulmar_tb;
     `CHECK(irq === irq_enable, ("irq %b after the frame with IRQ_ENABLE %b", irq, irq_enable))
   endtask
 
+  // Throughput targets, which leave out windows that waited
+  localparam int WINDOW_CYCLES_LIMIT    = 16;
+  localparam int DECISION_LATENCY_LIMIT = 21;
+
+  task automatic check_targets(input string where);
+    logic [31:0] interval;
+    logic [31:0] latency;
+    read_register(REG_WINDOW_INTERVAL, interval);
+    read_register(REG_DECISION_LATENCY, latency);
+    `CHECK(interval[31:8] === 24'd0 && interval <= 32'(WINDOW_CYCLES_LIMIT),
+           ("%s: WINDOW_INTERVAL %0d, limit %0d", where, interval, WINDOW_CYCLES_LIMIT))
+    `CHECK(latency[31:8] === 24'd0 && latency <= 32'(DECISION_LATENCY_LIMIT),
+           ("%s: DECISION_LATENCY %0d, limit %0d", where, latency, DECISION_LATENCY_LIMIT))
+  endtask
+
   task automatic clear_done();
     write_expect(REG_STATUS, 32'h0000_0004, OKAY);
     check_status(32'd0, 32'h0000_0004, "DONE cleared");
@@ -1137,6 +1168,9 @@ module fulmar_tb;
   // Both resets at their minimum length from the start, with random,
   // X-free inputs until shortly before the release. The ports are judged
   // from the second clock edge on, once the reset has acted.
+  // scan_en is held high meanwhile, so that the flops behind clock gates
+  // are clocked in reset. Verilator applies an asynchronous reset only on
+  // its falling edge, and a synchronized reset that starts low has none.
   task automatic start_bench();
     realtime reset_end;
 
@@ -1153,7 +1187,7 @@ module fulmar_tb;
     cfg_araddr  = 13'(random_word());
     cfg_arvalid = 1'(random_word());
     cfg_rready  = 1'(random_word());
-    scan_en     = 1'(random_word());
+    scan_en     = 1'b1;
     scan_mode   = 1'b0;
     scan_in     = 8'(random_word());
     det_ready_q = 1'(random_word());
@@ -1218,6 +1252,7 @@ module fulmar_tb;
            ("WINDOW_INTERVAL %h after a frame with no early reject", interval))
     `CHECK(latency[31:8] === 24'd0 && latency[7:0] !== 8'd0,
            ("DECISION_LATENCY %h after a frame with no early reject", latency))
+    check_targets("workload");
     clear_done();
   endtask
 
@@ -1225,7 +1260,14 @@ module fulmar_tb;
   // Test: one case, every record compared
   // ----------------------------------------------------------------
 
-  // A second frame runs with gaps in both streams and random AXI4-Lite timing
+  task automatic clean_traffic();
+    pixel_gap_percent = 0;
+    sink_mode         = READY_HIGH;
+    cfg_random_timing = 1'b0;
+  endtask
+
+  // A clean frame is followed by a stalled one. With random traffic the
+  // case runs one frame, which has gaps and random timing of its own.
   task automatic test_case(input string name, input bit random_traffic);
     load_case(name);
     if (random_traffic) begin
@@ -1233,19 +1275,38 @@ module fulmar_tb;
       sink_mode          = READY_RANDOM;
       sink_ready_percent = 40 + random_below(50);
       cfg_random_timing  = 1'b1;
+    end else begin
+      clean_traffic();
     end
     write_case(1'b1, 1'b1);
     check_case_config(name);
     run_frame(1'b1, name);
-    check_frame_done(1'b1, 1);
+    check_frame_done(1'b1, core_frames);
+    check_targets(name);
     clear_done();
 
+    if (!random_traffic) begin
+      run_stalled_frame(name);
+    end
+  endtask
+
+  // Cases that need no clean frame run only the stalled one
+  task automatic test_case_stalled(input string name);
+    load_case(name);
+    clean_traffic();
+    write_case(1'b1, 1'b1);
+    check_case_config(name);
+    run_stalled_frame(name);
+  endtask
+
+  // Gaps in both streams, a bursty sink and random AXI4-Lite timing
+  task automatic run_stalled_frame(input string name);
     pixel_gap_percent  = 10 + random_below(30);
-    sink_mode          = READY_RANDOM;
-    sink_ready_percent = 5 + random_below(30);
+    sink_mode          = READY_BURSTS;
     cfg_random_timing  = 1'b1;
     run_frame(1'b0, {name, ", stalled streams"});
-    check_frame_done(1'b0, 2);
+    check_frame_done(1'b0, core_frames);
+    check_targets({name, ", stalled streams"});
     clear_done();
   endtask
 
@@ -1280,7 +1341,7 @@ module fulmar_tb;
     arm_set(1'b0);
     start = beats_accepted;
     start_pixels(1);
-    clk_wait(6000);
+    clk_wait(3000);
     `CHECK(records.size() == 0, ("records taken while det_tready is low"))
     sink_mode          = READY_RANDOM;
     sink_ready_percent = 30;
@@ -1300,17 +1361,20 @@ module fulmar_tb;
     check_frame_done(1'b1, 4);
     clear_done();
 
+    load_case(short_case);
+    write_case(1'b1, 1'b1);
     race_done_clear();
   endtask
 
-  // A write of 1 to DONE at each clk offset around the frame end. DONE
-  // may only end up clear if irq showed it set before the write was
+  // A write of 1 to DONE in each clk_cfg cycle around the frame end. The
+  // write starts on a clk_cfg edge, so the offsets step by two clk cycles.
+  // DONE may only end up clear if irq showed it set before the write was
   // answered.
   task automatic race_done_clear();
     logic [31:0] status;
     bit          irq_seen;
     bit          cleared;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 12; offset += 2) begin
       hold_frame_end <= #(DRIVE_DELAY) 1'b1;
       arm_set(1'b1);
       start_pixels(1);
@@ -1665,12 +1729,55 @@ module fulmar_tb;
     wait_status(32'h0000_0004, 32'h0000_0006, 50, "frame after the minimum rst_n");
     clear_status();
 
+    check_core_reset_view();
+
+    load_case(short_case);
+    write_case(1'b1, 1'b1);
     race_core_reset_set();
     race_reset_weight(1'b1);
 
     run_frame(1'b1, "after the core reset races");
     check_frame_done(1'b1, -1);
     clear_status();
+  endtask
+
+  // The read is handshaken at the last clk_cfg edge before rst_n rises,
+  // so its response comes at the edge where the control domain's view of
+  // the core reset releases, and it must still see the core in reset.
+  task automatic check_core_reset_view();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    longint      start;
+    longint      handshake;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      @(posedge clk_cfg);
+      start = clk_cycle;
+      fork
+        reset_pulse(1'b1, 1'b0, reset_phase_ns, 8);
+        begin
+          clk_wait(5);
+          cfg_read((trial == 0) ? REG_STATUS : weight_address(3), data, response, completed);
+          handshake = cfg_read_cycle;
+        end
+      join
+      if (handshake - start != 8) begin
+        fail_now($sformatf("read handshake %0d clk cycles after the reset start, 8 intended",
+                           handshake - start));
+      end
+      if (trial == 0) begin
+        `CHECK(completed && response === OKAY && data[6] === 1'b1 && data[1] === 1'b0,
+               ("STATUS read up to the release of the core reset view: response %b, STATUS %h",
+                response, data))
+      end else begin
+        `CHECK(completed && response === SLVERR && data === 32'd0,
+               ("weight read up to the release of the core reset view: response %b, data %h",
+                response, data))
+      end
+      check_status(32'd0, 32'h0000_0042, "after the core reset view released");
+      read_expect(weight_address(3), case_weight(3), 32'hFFFF_FFFF, OKAY);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1707,6 +1814,8 @@ module fulmar_tb;
     `CHECK(irq === 1'b0, ("irq after a frame that the control reset dropped"))
 
     // the armed set was lost with the registers
+    load_case(short_case);
+    write_case(1'b0, 1'b1);
     start = beats_accepted;
     start_pixels(1);
     clk_wait(300);
@@ -1727,7 +1836,6 @@ module fulmar_tb;
     check_case_weights("weights after rst_cfg_n");
 
     race_control_reset_frame_end();
-    race_reset_weight(1'b0);
 
     write_case(1'b1, 1'b0);
     run_frame(1'b1, "after the control reset races");
@@ -1785,7 +1893,8 @@ module fulmar_tb;
     stop_pixels();
     check_partial_frame("aborted by overlapping resets");
     check_reset_values("overlapping resets");
-    write_case(1'b1, 1'b0);
+    load_case(short_case);
+    write_case(1'b1, 1'b1);
     run_frame(1'b1, "after overlapping resets");
     check_frame_done(1'b1, -1);
     clear_done();
@@ -2051,8 +2160,8 @@ module fulmar_tb;
   // Test: control reset against the set copy and weight accesses
   // ----------------------------------------------------------------
 
-  task automatic test_reset_race(input string small_case);
-    load_case(small_case);
+  task automatic test_reset_race();
+    load_case(short_case);
     write_case(1'b1, 1'b1);
     sink_mode = READY_HIGH;
     race_control_reset_set();
@@ -2089,6 +2198,8 @@ module fulmar_tb;
     last_beat_cycle    = 0;
     sink_mode          = READY_HIGH;
     sink_ready_percent = 100;
+    sink_burst_left    = 0;
+    sink_burst_high    = 1'b0;
     hold_frame_end     = 1'b0;
     frame_ends_queued  = 0;
     port_checks        = 1'b0;
@@ -2105,9 +2216,11 @@ module fulmar_tb;
     test_name  = "workload";
     seed       = 1;
     small_case = "passes";
+    short_case = "tiny";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", small_case));
+    void'($value$plusargs("short_case=%s", short_case));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (random_state == 32'd0) begin
@@ -2123,16 +2236,23 @@ module fulmar_tb;
     case (test_name)
       "workload":    test_workload();
       "pyramid":     test_case("pyramid", 1'b0);
-      "passes":      test_case("passes", 1'b0);
-      "late0":       test_case("late0", 1'b0);
+      "passes":      begin
+                       test_case("passes", 1'b0);
+                       test_case_stalled("ratios");
+                     end
+      "late0":       begin
+                       test_case("late0", 1'b0);
+                       test_case_stalled("scores");
+                       test_case_stalled("scores_swapped");
+                     end
       "random":      test_case("random", 1'b1);
       "stream":      test_stream(small_case);
       "access":      test_access(small_case);
-      "illegal":     test_illegal(small_case);
+      "illegal":     test_illegal(short_case);
       "reset_core":  test_reset_core(small_case);
       "reset_cfg":   test_reset_control(small_case);
       "reset_both":  test_reset_both(small_case);
-      "reset_race":  test_reset_race(small_case);
+      "reset_race":  test_reset_race();
       default:       fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -283,7 +283,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory xcheck-test
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-test
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # The groups that need only the sources, as every landing runs them
 signoff-function:

@@ -31,28 +31,30 @@ the specification now carries, and the test or run that covers it.
        reloaded from the cell store, the late stages run, and the next
        window enters again (specification, section 3.3).
      - bench run ``passes`` (mid-band, band-last, level-last and
-       consecutive passes against the model)
+       consecutive passes against the model's records)
    * - R2
      - An 8-bit saturating cell sum clips luma of 100 and any strong edge.
      - serious
      - Channels are rounded means (luma) or halved means (magnitude and
        bins), which cannot saturate (specification, section 2.3).
-     - model tests ``test_model.py`` (flat and edge cells); every bench run
-       compares records that depend on them
+     - the model's tests (flat and edge cells); every bench run compares
+       records that depend on them
    * - R3
      - The frame budget left out the input beat rate and rows that give no
        output row.
      - serious
      - The budget counts both, level by level: 1,655,654 cycles, 86% of the
        1,916,667 available (specification, section 3.5).
-     - long pyramid simulation outside the sign-off bench
+     - the full-pyramid simulation, run R04: 1,688,611 cycles, 88.1% of
+       the budget
    * - R4
      - A mean over a whole level cannot reach 16 cycles a window, since
        level 0 is paced by its pixels.
      - serious
      - ``window_cycles`` is the step interval inside a band without stall
        or early reject (specification, section 3.4).
-     - bench run ``workload`` (``FIGURE window_cycles``)
+     - bench run ``workload`` (``FIGURE window_cycles`` 16); every frame
+       of the bench holds both targets
    * - R5
      - A frame without detections has no beat to carry ``det_tlast``, and
        ``irq`` could rise while records wait under back-pressure.
@@ -60,14 +62,16 @@ the specification now carries, and the test or run that covers it.
      - Every camera frame ends with an end-of-frame record that carries
        ``det_tlast``, with a FIFO entry kept for it; ``irq`` follows its
        acceptance.
-     - bench runs ``empty`` and ``backpressure``; ``pyramid`` (a level
-       smaller than one window)
+     - bench runs ``stream`` (an empty frame, back-pressure held for
+       thousands of cycles, two frames back to back) and ``pyramid`` (a
+       level smaller than one window)
    * - R6
      - A weight write in mid-frame corrupts stumps or mixes classifiers.
      - serious
      - Weight accesses are accepted only while the engine is idle, else
        SLVERR without effect (interface, section 4).
-     - bench run ``busy``
+     - bench run ``access`` (weight writes and reads while busy, records
+       unchanged)
    * - R7
      - A control reset alone clears the ratio and sizes under a running
        level; a core reset alone clears status that the control side reads.
@@ -75,19 +79,22 @@ the specification now carries, and the test or run that covers it.
      - The core copies the set at frame start into registers cleared only
        by ``rst_n``; each domain qualifies the other's signals by its
        synchronized reset state (specification, section 4.2).
-     - bench runs ``reset_core``, ``reset_cfg`` and ``reset_phase``
+     - bench runs ``reset_core``, ``reset_cfg``, ``reset_both`` and
+       ``reset_race``
    * - R8
      - Macro input hold fails by up to 0.74 ns at the slow corner with a
        register at the pins.
      - serious
      - Each macro input passes a latch that is transparent while the clock
        is low (specification, section 5).
-     - sign-off hold at both corners; gate-level runs of the bench
+     - sign-off hold at both corners and the gate-level runs of the bench
+       (run R07)
    * - R9
      - Clocking the macros early uses up the skew target.
      - serious
      - The macros are clocked with the flops.
-     - the project's insertion and skew script
+     - the clock report (run R06): every macro clock pin within 0.07 ns of
+       the flops' mean
    * - R10
      - The delay cells are drive-1 buffers by function, so padding with
        them leaves banned instances after the kit update.
@@ -95,33 +102,35 @@ the specification now carries, and the test or run that covers it.
      - The ban list is derived from Liberty functions and drive strengths,
        and the SRAM input latches keep delay cells few (specification,
        section 7).
-     - the kit update's count of banned instances
+     - not built yet: the kit update's count of banned instances belongs
+       to its ECO, which is open
    * - R11
      - A rotated macro turns its Metal4 supply pins parallel to the Metal5
        stripes, so the grid cannot reach them.
      - serious
      - No macro is rotated; only R0 and MX are used.
-     - sign-off grid and macro checks; the floorplan check in CI
+     - sign-off grid and macro checks (run R07); the floorplan check in CI
    * - M1
      - The first macro row needs about 2,066 um, which a 52% outline gives
        only from about 0.60 mm2 of cells.
      - minor
      - The width is checked at the first synthesis, with a second
        arrangement ready.
-     - first synthesis and floorplan run (runs/)
+     - run R01: the north row fits the 52% outline with two channels of
+       about 155 um
    * - M2
      - The locked cell ceiling of 64,000 could be read as the planned size.
      - minor
      - None: the ceiling is twice the 32,000 estimate on purpose, and
        ``STUMP_UNITS`` is chosen against 32,000.
-     - cell count at the first synthesis
+     - run R01: 57,141 cells at ``STUMP_UNITS`` = 4
    * - M3
      - sg13g2_a2bb2oi_1 was named as a missing four-input AND-OR-invert
        cell.
      - minor
      - None: the installed kit has no such cell; the derivation by function
        would find one.
-     - the kit update's ban-list derivation
+     - not built yet: the ban-list derivation of the kit update
 
 2 Second review
 ===============
@@ -144,36 +153,42 @@ A second reading of the plan raised the cases below.
      - The whole camera frame's set is committed by ``CTRL.ARM``, written
        last; configuration writes while armed complete with SLVERR, and no
        pixel is accepted until a set is armed (specification, section 3.1).
-     - bench run ``busy`` (writes while armed, pixels offered before ARM)
+     - bench runs ``access`` (writes while armed, ARM while armed, pixels
+       offered before ARM) and ``stream`` (the next set armed during a
+       frame)
    * - S2
      - The one-cycle select path signs off with no reserve, and the kit
        update then splits its AND-OR-invert cells and adds capacitance.
      - serious
      - sg13g2_a22oi_1 and sg13g2_a221oi_1 are not used from the first
        synthesis on (specification, section 7).
-     - synthesis cell report; the ECO run at raised capacitance
+     - the synthesis script's don't-use list; the trial ECO at raised
+       capacitance is not built yet
    * - S3
      - A control reset just before the core copies the set gives a mixed
        copy that the synchronized reset state flags only two cycles later.
      - serious
      - The copy is provisional for two cycles and is discarded if the
        control reset shows in that time (specification, section 3.1).
-     - bench run ``reset_phase``
+     - bench run ``reset_race`` (the control reset at every ``clk``
+       offset around the copy)
    * - S4
      - A core reset between clock edges clears macro address registers
        while the latches are transparent, inside the macro's setup window.
      - serious
      - The macro input registers and enables are reset synchronously in the
        SRAM wrapper (specification, section 4.2).
-     - bench run ``reset_core`` (weights intact after a mid-frame core
-       reset)
+     - bench runs ``reset_core`` and ``reset_both`` (a correct frame on the
+       kept weights after a mid-frame core reset); the wrapper's registers
+       have no asynchronous reset
    * - S5
      - Paths between the two clock ports are signed off without any skew
        between the ports.
      - serious
      - The integration notes state the largest port skew, and the
        constraints add it to the uncertainty between the clocks.
-     - sign-off timing in every mode
+     - sign-off timing in every mode (run R07), with 100 ps added to the
+       uncertainty of paths between the clocks
    * - S6
      - "Frame" means both a level transfer and a camera frame, so the
        block could raise ``irq`` after every level.
@@ -181,4 +196,5 @@ A second reading of the plan raised the cases below.
      - The specification defines level transfer and camera frame (section
        1.1); ``pix_tuser`` marks a level transfer; the end-of-frame record,
        ``det_tlast`` and ``irq`` mark a camera frame.
-     - bench runs ``pyramid`` and ``frames``
+     - bench runs ``pyramid`` (one end-of-frame record after four levels)
+       and ``stream`` (frame counts 1 and 2)

@@ -230,7 +230,8 @@ Bits      Field         Content
 
 The table below gives each transfer between the domains in ``clk``
 edges, where the ``clk_cfg`` edges are the even ones. A register access
-responds two ``clk_cfg`` cycles after its handshake.
+samples its register in the ``clk_cfg`` cycle after its handshake and
+responds two ``clk_cfg`` cycles after the handshake.
 
 ======================  ====================================================================
 Transfer                Cycle behaviour

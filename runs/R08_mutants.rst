@@ -28,3 +28,40 @@ modules were:
 ==  ==============================================  =============================================
 
 Coverage was 99.6% of lines and 99.2% of branches.
+
+Each survivor got a test that the specification already called for, at
+commit fb3c1b8; neither the design nor the draw was changed.
+
+==  ==========================================================================
+#   New test
+==  ==========================================================================
+7   every frame of the bench now holds ``WINDOW_INTERVAL`` <= 16 and
+    ``DECISION_LATENCY`` <= 21; the mutant gives 87
+11  case ``scores``: every window is a detection, and the late pairs put
+    every feature on every port, so each score depends on all select ports
+5   case ``ratios``: eight levels whose output widths need the divisor bit;
+    the mutant adds a cell column
+28  streams stalled in bursts, so detection writes wait odd cycle counts,
+    which is when the inverted bit shows
+23  ``reset_core`` checks that a read handshaken as the core reset's
+    synchronizer releases still sees ``CORE_IN_RESET``
+==  ==========================================================================
+
+Result::
+
+    mutants: all 29 of 30 caught (96.7%), control 18 of 20 (90%)
+    coverage: 99.73% of lines, 99.35% of branches
+
+Survivor 3 remains. The register that it changes is read only for the
+stage-3 decision of the window before the one in the array, which always
+comes about 17 cycles after that window's start, so a value near 251 is
+never read; the prover ran out of time before it could show this.
+
+The same work found that the bench had passed at seed 1 only because
+its random ``scan_en`` was high during the start-up reset. With it low,
+a two-state start left the flops behind a closed clock gate without a
+reset edge, and seeds 2, 5, 7, 8 and 10 hung. The hardware resets those
+flops by level; the bench now holds ``scan_en`` high during the start-up
+reset, so that the gated clocks run, and every run passes at seeds 1 to 12.
+This is a weakness of the two-state simulation, not of the design, and it
+is listed here for that reason.

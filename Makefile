@@ -23,6 +23,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test \
+        eco-kit eco eco-gds eco-check signoff-eco \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
@@ -294,6 +295,44 @@ ci:
 	bash scripts/ci.sh
 
 # ------------------------------------------------------------------
+# Kit-update ECO on the frozen routed layout
+# ------------------------------------------------------------------
+
+ECO_DIR := $(BUILD)/eco
+
+# Banned cells and raised-capacitance rules, derived from the kit
+eco-kit: $(ECO_DIR)/kit/banned_cells.txt
+
+$(ECO_DIR)/kit/banned_cells.txt: eco/derive_kit.py
+	python3 eco/derive_kit.py --out $(ECO_DIR)/kit > $(ECO_DIR).kit.log 2>&1 || { tail -20 $(ECO_DIR).kit.log; exit 1; }
+	@cat $@
+
+eco: $(ECO_DIR)/7_eco.odb
+
+$(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/kit/banned_cells.txt eco/eco.tcl
+	FLOW_RESULTS=$(ECO_DIR) $(call layout,eco/eco.tcl,$(ECO_DIR)/eco.log) || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+
+eco-gds: $(ECO_DIR)/7_eco.gds
+
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb flow/gds.py
+	klayout -b -r flow/gds.py \
+	  -rd def_file=$(ECO_DIR)/7_eco.def -rd gds_file=$@ -rd top=fulmar \
+	  -rd tech=$(call settings,$$layout_tech) -rd layer_map=$(call settings,$$layer_map) \
+	  -rd lefs="$(call settings,$$tech_lef $$cell_lef $$sram_lefs)" \
+	  -rd layouts="$(call settings,$$cell_gds $$sram_gds)" > $(ECO_DIR)/gds.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# Banned instances and macro placement, and the checks' planted faults
+eco-check: $(ECO_DIR)/7_eco.odb
+	python3 eco/check_eco.py
+	python3 eco/check_eco.py --self-test $(ECO_DIR)/check_test
+	python3 eco/derive_kit.py --self-test $(ECO_DIR)/kit_test
+
+signoff-eco: $(ECO_DIR)/7_eco.gds
+	$(MAKE) --no-print-directory eco-check
+	signoff run signoff/fulmar_eco.toml $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
 
@@ -333,5 +372,5 @@ ci-flow: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR)/floorplan_test $(FLOW_DIR)/reports
-	rm -rf $(CLOCK_DIR) $(VIEW_DIR) $(SCAN_DIR)
+	rm -rf $(CLOCK_DIR) $(VIEW_DIR) $(SCAN_DIR) $(ECO_DIR)
 	rm -f $(addprefix $(FLOW_DIR)/,*.odb *.def *.v *.png *.log *.sha *.gds *.spef *.sdc)

@@ -285,6 +285,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-test
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-eco
 
 # The groups that need only the sources, as every landing runs them
 signoff-function:

@@ -102,8 +102,8 @@ the specification now carries, and the test or run that covers it.
      - The ban list is derived from Liberty functions and drive strengths,
        and the SRAM input latches keep delay cells few (specification,
        section 7).
-     - not built yet: the kit update's count of banned instances belongs
-       to its ECO, which is open
+     - the ECO's own check (``make eco-check``): 12,420 banned instances
+       in the frozen layout, 0 after the trial ECO
    * - R11
      - A rotated macro turns its Metal4 supply pins parallel to the Metal5
        stripes, so the grid cannot reach them.
@@ -130,7 +130,8 @@ the specification now carries, and the test or run that covers it.
      - minor
      - None: the installed kit has no such cell; the derivation by function
        would find one.
-     - not built yet: the ban-list derivation of the kit update
+     - the ban-list derivation (``eco/derive_kit.py``) finds a22oi_1 and
+       a221oi_1 by function and no other cell
 
 2 Second review
 ===============
@@ -162,8 +163,9 @@ A second reading of the plan raised the cases below.
      - serious
      - sg13g2_a22oi_1 and sg13g2_a221oi_1 are not used from the first
        synthesis on (specification, section 7).
-     - the synthesis script's don't-use list; the trial ECO at raised
-       capacitance is not built yet
+     - the synthesis script's don't-use list; a trial of the kit-update
+       ECO on the routed layout of e011a2b kept +0.693 ns of setup slack
+       at the raised capacitance
    * - S3
      - A control reset just before the core copies the set gives a mixed
        copy that the synchronized reset state flags only two cycles later.

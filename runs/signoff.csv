@@ -1,0 +1,16 @@
+name,figure,value
+fulmar,bench_decision_latency,17
+fulmar,bench_window_cycles,16
+fulmar,cell_area_um2,1.22219e+06
+fulmar,core_area_um2,3.76558e+06
+fulmar,die_area_um2,3.85117e+06
+fulmar,excepted_endpoints,5334
+fulmar,exceptions,6
+fulmar,hold_slack_ns,0.113684
+fulmar,max_delays_ns,8.696
+fulmar,period_ns,8.696
+fulmar,power_mw,59.4789
+fulmar,setup_slack_ns,0.710387
+fulmar,synth_cells,57361
+fulmar,timed_endpoints,46386
+fulmar,wire_length_um,4.58462e+06

@@ -22,20 +22,22 @@ corner, with extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R07, e011a2b |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R07, e011a2b |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R09, e011a2b |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R09, e011a2b |
 | Clock insertion, `clk` / `clk_cfg` | <= 3.0 ns | 1.738 / 1.568 ns | R06, e011a2b |
 | Clock skew, `clk` / `clk_cfg` | <= 0.6 ns | 0.258 / 0.016 ns | R06, e011a2b |
-| Static IR drop, each rail | <= 3% | 0.085% | R07, e011a2b |
-| DRC, LVS, router violations | 0 | 0, clean, 0 | R07, e011a2b |
-| `window_cycles` | <= 16 | 16 | bench workload, 5dbe905 |
-| `decision_latency` | <= 21 | 17 | bench workload, 5dbe905 |
+| Static IR drop, each rail | <= 3% | 0.085% | R09, e011a2b |
+| DRC, LVS, router violations | 0 | 0, clean, 0 | R09, e011a2b |
+| `window_cycles` | <= 16 | 16 | R09, bench workload |
+| `decision_latency` | <= 21 | 17 | R09, bench workload |
 | Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,611 (88.1%) | R04, 26bf928 |
-| Size (planned 32,000; ceiling 64,000) | <= 96,000 synthesized | 57,361 (54,043 logic) | R07, e011a2b |
-| Starting utilization | 52% | 52.0% at synthesis, 58.6% routed | R07, e011a2b |
-| Scan chains | 8, balanced | 8 x 1,250 flops | `make scan-sim`, e011a2b |
-| Coverage, lines / branches | >= 90% | 99.6% / 99.2% | R07, e011a2b |
-| Mutants, all / control | >= 85% / 70% | 80% / passed | R08, 5dbe905 |
+| Size (planned 32,000; ceiling 64,000) | <= 96,000 synthesized | 57,361 (54,043 logic) | R09, e011a2b |
+| Starting utilization | 52% | 52.0% at synthesis, 58.6% routed | R09, e011a2b |
+| Scan chains | 8, balanced | 8 x 1,250 flops | R09, `make scan-sim` |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | R08b, fb3c1b8 |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 90% | R08b, fb3c1b8 |
+| Kit update: banned instances | 0 | 12,420 before, 0 after the trial ECO | ECO trial, e83c29a |
+| Kit update: setup / hold at +10% wire capacitance | >= 0 | +0.693 / +0.110 ns | ECO trial, e83c29a |
 
 `STUMP_UNITS` is 4. The first synthesis gave 57,141 cells (53,862 logic
 cells), 1.8 times the planned 32,000 instances; 4 is nearer than 5, and 3
@@ -56,11 +58,23 @@ Closed:
   insertion and skew, floorplan and scan rules, each with a planted fault that
   it is seen to fail on.
 
+RTL freeze is declared at commit e011a2b, the last change of `rtl/`. Later
+RTL changes need a reason from a report, a review or a failing test. The
+outline that 52% utilization gives at 1.4:1 is a core of 2295.36 x 1640.52
+um and a die of 2315.52 x 1663.20 um (die_area_um2 3,851,173), derived in
+the specification, section 8.1.
+
 Open:
-- the design is **not signed off**: the mutant check caught 24 of 30 mutants
-  over all modules (85% needed) in R08, and the `record` check needs a whole
-  run with `--record`; both stand in `signoff/pending`;
-- the kit-update ECO (banned cells and +10% wire capacitance) is not built;
+- the whole sign-off run R09 passed every check but `record`, whose only
+  failure was its own pending row; the row is gone and `runs/signoff.csv` is
+  committed, and the run that gives the verdict on that basis is R10 (its
+  result is in runs/ once it has finished). Until a run prints SIGNOFF PASS
+  the design is **not signed off**;
+- the kit-update ECO has been run as a trial on the routed layout (banned
+  instances 12,420 to 0, timing met at the raised capacitance by sign-off's
+  slack and electrical checks), but its whole sign-off run has not been made;
+- DRC ran the kit's main rules; its extra rules and density were not run
+  (R09);
 - the block has no hardened partition, so flat timing across a hierarchy does
   not apply: every register is timed in the one flat sign-off run.
 

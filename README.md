@@ -53,7 +53,7 @@ Closed:
   (eight chains with lockup latches), placement, clock trees, routing, GDS and
   the hand-off views (`make views`);
 - every layout, timing, deck and function check of the sign-off command
-  except those listed as open (R07);
+  except `record` (R09);
 - the project's own checks: scan shift simulation, four-state reset check,
   insertion and skew, floorplan and scan rules, each with a planted fault that
   it is seen to fail on.
@@ -77,6 +77,20 @@ Open:
   (R09);
 - the block has no hardened partition, so flat timing across a hierarchy does
   not apply: every register is timed in the one flat sign-off run.
+- the hand-off views hold one SDC (the flow's, with both modes' ports free)
+  rather than one per mode, and their Liberty keeps the port driving cell in
+  its arcs.
+
+Known weaknesses:
+- the block has 1.8 times the planned 32,000 instances (R01), within the
+  locked ceiling; the four 288-entry select ports are the largest part;
+- mutant 3 (a saturation constant of a performance counter) survives; it
+  changes a value that no input leads the design to read (R08b);
+- in a two-state simulation that starts with the reset synchronizers at 0,
+  flops behind a closed clock gate see no reset edge, so the bench holds
+  `scan_en` high during its start-up reset (R08b); the hardware resets them
+  by level;
+- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles (R09).
 
 ## Building and testing
 

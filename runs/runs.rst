@@ -29,4 +29,5 @@ R07    e011a2b     whole sign-off        +0.71     0        +0.11   0         0 
 R08    5dbe905     mutants and coverage  --        --       --      --        --     --             24 of 30 caught, 80% (85% needed)
 R08b   fb3c1b8     mutants and coverage  --        --       --      --        --     --             29 of 30 caught after better tests
 R09    fb3c1b8     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      29 pass; record row only
+R10    8336a4e     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      SIGNOFF PASS, 30 checks
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

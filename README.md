@@ -22,8 +22,9 @@ corner, with extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R09, e011a2b |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R09, e011a2b |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R10, 8336a4e |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R10, e011a2b |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R10, e011a2b |
 | Clock insertion, `clk` / `clk_cfg` | <= 3.0 ns | 1.738 / 1.568 ns | R06, e011a2b |
 | Clock skew, `clk` / `clk_cfg` | <= 0.6 ns | 0.258 / 0.016 ns | R06, e011a2b |
 | Static IR drop, each rail | <= 3% | 0.085% | R09, e011a2b |
@@ -52,8 +53,7 @@ Closed:
 - constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
   (eight chains with lockup latches), placement, clock trees, routing, GDS and
   the hand-off views (`make views`);
-- every layout, timing, deck and function check of the sign-off command
-  except `record` (R09);
+- every check of the sign-off command (R10);
 - the project's own checks: scan shift simulation, four-state reset check,
   insertion and skew, floorplan and scan rules, each with a planted fault that
   it is seen to fail on.
@@ -64,19 +64,19 @@ outline that 52% utilization gives at 1.4:1 is a core of 2295.36 x 1640.52
 um and a die of 2315.52 x 1663.20 um (die_area_um2 3,851,173), derived in
 the specification, section 8.1.
 
+The block is **signed off on the current kit**: the whole run R10 (commit
+8336a4e, RTL e011a2b) printed `SIGNOFF PASS fulmar: 30 passed`, with the
+project's own checks passing beside it.
+
 Open:
-- the whole sign-off run R09 passed every check but `record`, whose only
-  failure was its own pending row; the row is gone and `runs/signoff.csv` is
-  committed, and the run that gives the verdict on that basis is R10 (its
-  result is in runs/ once it has finished). Until a run prints SIGNOFF PASS
-  the design is **not signed off**;
 - the kit-update ECO has been run as a trial on the routed layout (banned
   instances 12,420 to 0, timing met at the raised capacitance by sign-off's
-  slack and electrical checks), but its whole sign-off run has not been made;
+  slack and electrical checks); its whole sign-off run (`make signoff-eco`)
+  was started after R10 and its result is recorded in runs/ when it ends;
 - DRC ran the kit's main rules; its extra rules and density were not run
   (R09);
 - the block has no hardened partition, so flat timing across a hierarchy does
-  not apply: every register is timed in the one flat sign-off run.
+  not apply: every register is timed in the one flat sign-off run;
 - the hand-off views hold one SDC (the flow's, with both modes' ports free)
   rather than one per mode, and their Liberty keeps the port driving cell in
   its arcs.

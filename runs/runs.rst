@@ -31,4 +31,5 @@ R08b   fb3c1b8     mutants and coverage  --        --       --      --        --
 R09    fb3c1b8     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      29 pass; record row only
 R10    8336a4e     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      SIGNOFF PASS, 30 checks
 R11    e83c29a     kit-update ECO        +0.693    0        +0.110  --        0      --             12,420 banned cells to 0
+R12    e83c29a     ECO whole sign-off    +0.693    0        +0.110  --        0      1,244,800      SIGNOFF PASS fulmar_eco, 31
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -14,3 +14,18 @@ fulmar,setup_slack_ns,0.710387
 fulmar,synth_cells,57361
 fulmar,timed_endpoints,46386
 fulmar,wire_length_um,4.58462e+06
+fulmar_eco,bench_decision_latency,17
+fulmar_eco,bench_window_cycles,16
+fulmar_eco,cell_area_um2,1.24484e+06
+fulmar_eco,core_area_um2,3.76558e+06
+fulmar_eco,die_area_um2,3.85117e+06
+fulmar_eco,excepted_endpoints,5334
+fulmar_eco,exceptions,6
+fulmar_eco,hold_slack_ns,0.110377
+fulmar_eco,max_delays_ns,8.696
+fulmar_eco,period_ns,8.696
+fulmar_eco,power_mw,60.1013
+fulmar_eco,setup_slack_ns,0.69294
+fulmar_eco,synth_cells,57361
+fulmar_eco,timed_endpoints,46386
+fulmar_eco,wire_length_um,4.61648e+06

@@ -37,8 +37,9 @@ corner, with extracted parasitics.
 | Scan chains | 8, balanced | 8 x 1,250 flops | R09, `make scan-sim` |
 | Coverage, lines / branches | >= 90% | 99.7% / 99.4% | R08b, fb3c1b8 |
 | Mutants, all / control | >= 85% / 70% | 96.7% / 90% | R08b, fb3c1b8 |
-| Kit update: banned instances | 0 | 12,420 before, 0 after the trial ECO | ECO trial, e83c29a |
-| Kit update: setup / hold at +10% wire capacitance | >= 0 | +0.693 / +0.110 ns | ECO trial, e83c29a |
+| Kit update: sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | R12, e83c29a |
+| Kit update: banned instances | 0 | 12,420 before, 0 after the ECO | R11, e83c29a |
+| Kit update: setup / hold at +10% wire capacitance | >= 0 | +0.693 / +0.110 ns | R12, e83c29a |
 
 `STUMP_UNITS` is 4. The first synthesis gave 57,141 cells (53,862 logic
 cells), 1.8 times the planned 32,000 instances; 4 is nearer than 5, and 3
@@ -52,7 +53,7 @@ Closed:
   runs, all passing in sign-off's bench check;
 - constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
   (eight chains with lockup latches), placement, clock trees, routing, GDS and
-  the hand-off views (`make views`);
+  the hand-off views (`make views`) and the kit-update ECO (`make eco`);
 - every check of the sign-off command (R10);
 - the project's own checks: scan shift simulation, four-state reset check,
   insertion and skew, floorplan and scan rules, each with a planted fault that
@@ -66,15 +67,18 @@ the specification, section 8.1.
 
 The block is **signed off on the current kit**: the whole run R10 (commit
 8336a4e, RTL e011a2b) printed `SIGNOFF PASS fulmar: 30 passed`, with the
-project's own checks passing beside it.
+project's own checks passing beside it. The **kit-update ECO is signed
+off** too: `make eco` swapped all 12,420 banned instances on the frozen
+routed layout and repaired it at the raised capacitance, and R12 printed
+`SIGNOFF PASS fulmar_eco: 31 passed`, with outline, ports, pins, pin order
+and macros unchanged.
 
 Open:
-- the kit-update ECO has been run as a trial on the routed layout (banned
-  instances 12,420 to 0, timing met at the raised capacitance by sign-off's
-  slack and electrical checks); its whole sign-off run (`make signoff-eco`)
-  was started after R10 and its result is recorded in runs/ when it ends;
+- `make signoff` has not yet been run end to end in one go from a clean
+  checkout with the ECO included; R10 and R12 are its two halves, run on the
+  same build;
 - DRC ran the kit's main rules; its extra rules and density were not run
-  (R09);
+  (R10, R12);
 - the block has no hardened partition, so flat timing across a hierarchy does
   not apply: every register is timed in the one flat sign-off run;
 - the hand-off views hold one SDC (the flow's, with both modes' ports free)
@@ -90,7 +94,7 @@ Known weaknesses:
   flops behind a closed clock gate see no reset edge, so the bench holds
   `scan_en` high during its start-up reset (R08b); the hardware resets them
   by level;
-- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles (R09).
+- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles (R10).
 
 ## Building and testing
 

@@ -35,3 +35,9 @@ so 228,056 cycles (11.9%) remain. Most of the excess over the estimate
 is at level 0, where the late stages of passing windows stall the
 array. Levels 5 and 7 beat the estimate because the scaler overlaps the
 end of one row pass with the next.
+
+The run was repeated on the frozen RTL (commit 2711227, RTL e011a2b),
+where the set is copied when the first beat is offered: 1,688,608
+cycles, all 185 records matching::
+
+    PYRAMID PASS: 185 records, 1688608 cycles, 88.1% of the budget

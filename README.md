@@ -31,7 +31,7 @@ corner, with extracted parasitics.
 | DRC, LVS, router violations | 0 | 0, clean, 0 | R09, e011a2b |
 | `window_cycles` | <= 16 | 16 | R09, bench workload |
 | `decision_latency` | <= 21 | 17 | R09, bench workload |
-| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,611 (88.1%) | R04, 26bf928 |
+| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,608 (88.1%) | R04, e011a2b |
 | Size (planned 32,000; ceiling 64,000) | <= 96,000 synthesized | 57,361 (54,043 logic) | R09, e011a2b |
 | Starting utilization | 52% | 52.0% at synthesis, 58.6% routed | R09, e011a2b |
 | Scan chains | 8, balanced | 8 x 1,250 flops | R09, `make scan-sim` |

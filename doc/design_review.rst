@@ -45,7 +45,7 @@ the specification now carries, and the test or run that covers it.
      - serious
      - The budget counts both, level by level: 1,655,654 cycles, 86% of the
        1,916,667 available (specification, section 3.5).
-     - the full-pyramid simulation, run R04: 1,688,611 cycles, 88.1% of
+     - the full-pyramid simulation, run R04: 1,688,608 cycles, 88.1% of
        the budget
    * - R4
      - A mean over a whole level cannot reach 16 cycles a window, since

@@ -106,3 +106,7 @@ max    = 16.0
 [[goal]]
 figure = "bench_decision_latency"    # FIGURE decision_latency, no stalls
 max    = 21.0
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 52% utilization, 1.4:1
+max    = 3851173.0                   # die 2315.52 x 1663.20 um

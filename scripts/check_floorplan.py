@@ -503,27 +503,33 @@ class Checker:
         self.notes.append(f"scan: {count} chains of {min(lengths)} to {max(lengths)} flip-flops")
 
     def followers(self, net):
-        """Scan inputs, lockup latch inputs and ports behind a net, through buffers."""
-        found, queue, visited = [], [net], set()
+        """Scan inputs, lockup latch inputs and ports behind a net, through
+        buffers and inverters, each with the number of inversions on the way.
+        Timing repair may split a scan connection into inverter pairs."""
+        found, queue, visited = [], [(net, 0)], set()
         while queue:
-            current = queue.pop()
-            if current in visited:
+            current, inversions = queue.pop()
+            if (current, inversions % 2) in visited:
                 continue
-            visited.add(current)
+            visited.add((current, inversions % 2))
             for comp, pin in self.design.nets.get(current, []):
                 if comp == "PIN":
                     if self.design.pins.get(pin, {}).get("net") and pin.startswith("scan_out"):
-                        found.append(("port", pin))
+                        found.append(("port", pin, inversions))
                     continue
                 master = self.design.components[comp].master
                 if pin == "SCD":
-                    found.append(("flop", comp))
+                    found.append(("flop", comp, inversions))
                 elif master == self.settings["scan_lockup"] and comp.startswith("scan_lockup") and pin == "D":
-                    found.append(("lockup", comp))
+                    found.append(("lockup", comp, inversions))
                 elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
                     output = self.design.pin_net.get((comp, "X"))
                     if output:
-                        queue.append(output)
+                        queue.append((output, inversions))
+                elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                    output = self.design.pin_net.get((comp, "Y"))
+                    if output:
+                        queue.append((output, inversions + 1))
         return found
 
     def trace(self, index, scan_masters, lockup):
@@ -532,15 +538,17 @@ class Checker:
         chain = []
         end = f"scan_out[{index}]"
         for _ in range(len(self.design.components) + 2):
+            where = chain[-1][0] if chain else port
             if net is None:
-                self.fail("scan", f"chain {index} breaks after {chain[-1][0] if chain else port}")
+                self.fail("scan", f"chain {index} breaks after {where}")
                 return None
             found = self.followers(net)
             if len(found) != 1:
-                where = chain[-1][0] if chain else port
                 self.fail("scan", f"chain {index} has {len(found)} successors after {where}")
                 return None
-            kind, name = found[0]
+            kind, name, inversions = found[0]
+            if inversions % 2:
+                self.fail("scan", f"chain {index} inverts between {where} and {name}")
             if kind == "port":
                 if name != end:
                     self.fail("scan", f"chain {index} ends at {name}")
@@ -606,6 +614,28 @@ def planted_faults(text):
     return faults
 
 
+def inverted_chain(text, design):
+    """A copy whose scan connection passes one inverter: a buffer between a
+    scan flop's output and the next scan input becomes an inverter."""
+    for (comp, pin), net in design.pin_net.items():
+        if pin != "SCD":
+            continue
+        for member, member_pin in design.nets.get(net, []):
+            master = design.components.get(member)
+            if member_pin == "X" and master and master.master.startswith("sg13g2_buf_"):
+                if not re.fullmatch(r"\w+", member):
+                    continue
+                escaped = re.escape(member)
+                head = re.compile(r"^(\s*- " + escaped + r" )sg13g2_buf_\d+\b", re.M)
+                pin_x = re.compile(r"\( (" + escaped + r") X \)")
+                a_pin = re.compile(r"\( (" + escaped + r") A \)")
+                if head.search(text) and pin_x.search(text) and a_pin.search(text):
+                    text = head.sub(lambda m: m.group(1) + "sg13g2_inv_1", text, count=1)
+                    text = pin_x.sub(lambda m: f"( {m.group(1)} Y )", text, count=1)
+                    return text
+    raise ValueError("no buffer drives a scan input, so no inverted chain can be planted")
+
+
 def self_test(def_path, netlist, folder):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -613,11 +643,15 @@ def self_test(def_path, netlist, folder):
     clean = check(def_path, netlist, {}, quiet=True)
     results.append(("clean inputs pass", not clean, clean[:1]))
     text = open(def_path).read()
-    for rule, faulty in planted_faults(text):
-        path = folder / f"fault_{rule}.def"
+    faults = [(rule, faulty, "") for rule, faulty in planted_faults(text)]
+    faults.append(("scan", inverted_chain(text, read_def(def_path)), "inverts"))
+    for rule, faulty, says in faults:
+        label = f"{rule} ({says})" if says else rule
+        path = folder / f"fault_{label.split()[0]}{'_' + says if says else ''}.def"
         path.write_text(faulty)
         found = check(path, netlist, {}, quiet=True)
-        results.append((f"planted {rule} fault is caught", any(r == rule for r, _ in found), found[:1]))
+        caught = any(r == rule and says in message for r, message in found)
+        results.append((f"planted {label} fault is caught", caught, found[:1]))
     for rule, overrides in (("layers", {"max_routing_layer": "TopMetal2"}),
                             ("channels", {"macro_channel": "90.0"}),
                             ("utilization", {"place_utilization_max": "0.40"})):

@@ -2,11 +2,12 @@
 # clock_report.tcl : clock insertion delay and skew at one corner
 # ------------------------------------------------------------------
 
-# Run in OpenROAD from the project's root, one corner a session, with
-# CLOCK_DEF, CLOCK_CORNER and CLOCK_REPORT set; exits 1 on a failure.
-# Insertion delay is the latest arrival of the clock's rising edge at a
-# sink (flop, latch or SRAM clock pin) and skew the spread of those
-# arrivals, both on late timing. The limits hold at the slow corner.
+# Run in the layout tool from the project's root, one corner a session,
+# with CLOCK_DEF, CLOCK_CORNER and CLOCK_REPORT set, and CLOCK_RULES for
+# the corner's extraction rules; exits 1 on a failure. Insertion delay
+# is the latest arrival of the clock's rising edge at a sink (flop,
+# latch or SRAM clock pin) and skew the spread of those arrivals, both
+# on late timing. The limits hold at every corner.
 
 source flow/settings.tcl
 
@@ -22,7 +23,7 @@ set corner        $::env(CLOCK_CORNER)
 set report_file   $::env(CLOCK_REPORT)
 set max_insertion [setting CLOCK_MAX_INSERTION 3.0]
 set max_skew      [setting CLOCK_MAX_SKEW 0.6]
-set judged_corner slow
+set corner_rules  [setting CLOCK_RULES $rc_rules]
 
 # ------------------------------------------------------------------
 # Design at the corner
@@ -55,7 +56,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rc_rules
+  extract_parasitics -ext_model_file $corner_rules
   set spef_file [file rootname $report_file].spef
   write_spef $spef_file
   read_spef $spef_file
@@ -150,7 +151,10 @@ foreach pin [all_registers -clock_pins] {
 set failed [expr {[llength $findings] > 0}]
 set lines {}
 lappend lines [format "clock report of %s at the %s corner, parasitics %s" $def_file $corner $parasitics]
-lappend lines [format "limits at the %s corner: insertion %.3f ns, skew %.3f ns" $judged_corner $max_insertion $max_skew]
+if {$parasitics eq "extracted"} {
+  lappend lines "extraction rules: $corner_rules"
+}
+lappend lines [format "limits at every corner: insertion %.3f ns, skew %.3f ns" $max_insertion $max_skew]
 lappend lines ""
 lappend lines [format "%-8s %-8s %6s %9s %9s %9s %9s  %s" clock corner sinks early_ns mean_ns insert_ns skew_ns result]
 
@@ -163,13 +167,9 @@ foreach clock [dict keys $sinks] {
   dict set means $clock $mean
   set skew [expr {$latest - $earliest}]
   set result pass
-  if {$corner eq $judged_corner} {
-    if {$latest > $max_insertion || $skew > $max_skew} {
-      set result FAIL
-      set failed 1
-    }
-  } else {
-    set result reported
+  if {$latest > $max_insertion || $skew > $max_skew} {
+    set result FAIL
+    set failed 1
   }
   lappend lines [format "%-8s %-8s %6d %9.3f %9.3f %9.3f %9.3f  %s" \
     $clock $corner [llength $times] $earliest $mean $latest $skew $result]

@@ -7,6 +7,8 @@ SHELL := /bin/bash
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
+ECO_DIR   := $(BUILD)/eco
+RC_DIR    := $(BUILD)/rc
 SDC       := constraints/fulmar.sdc
 
 # RTL files as design.json lists them
@@ -22,8 +24,9 @@ export FLOW_RESULTS  := $(FLOW_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
-        signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test \
-        eco-kit eco eco-gds eco-check signoff-eco \
+        signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
+        eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
+        check-views check-views-test eco-check-views eco-check-views-test \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
@@ -183,37 +186,93 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 # Hand-off views
 # ------------------------------------------------------------------
 
+# Each release's views come from its routed database, one session for
+# the abstract and netlist, one for each corner and one for each mode;
+# GDS is the signed-off stream
 VIEW_DIR := $(FLOW_DIR)/views
+MODES    := func shift
+
+# $(call view_session,DATABASE,DIR,LOG,SETTINGS)
+view_session = env VIEW_DB=$(1) VIEW_DIR=$(2) $(4) $(call layout,flow/views.tcl,$(3)) || { tail -20 $(3); exit 1; }
+
+# $(call make_views,DATABASE,GDS,DIR,RULES_DIR)
+define make_views
+	rm -rf $(3) && mkdir -p $(3)/logs
+	$(call view_session,$(1),$(3),$(3)/logs/abstract.log,)
+	for corner in $(CORNERS); do \
+	  $(call view_session,$(1),$(3),$(3)/logs/$$corner.log,VIEW_CORNER=$$corner VIEW_RULES=$(4)/$$corner.rules); \
+	done
+	for mode in $(MODES); do \
+	  $(call view_session,$(1),$(3),$(3)/logs/$$mode.log,VIEW_MODE=$$mode); \
+	done
+	cp $(2) $(3)/fulmar.gds
+	@ls $(3)
+endef
 
 views: $(VIEW_DIR)/fulmar.gds
 
-$(VIEW_DIR)/fulmar.gds: $(FLOW_DIR)/6_final.gds flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(VIEW_DIR)/$$corner.log) || \
-	    { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/fulmar.spef
-	cp $(FLOW_DIR)/6_final.gds $@
-	@ls $(VIEW_DIR)
+$(VIEW_DIR)/fulmar.gds: $(FLOW_DIR)/6_final.gds $(RC_DIR)/slow.rules flow/views.tcl $(SDC)
+	$(call make_views,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.gds,$(VIEW_DIR),$(RC_DIR))
+
+# Each release's views read back against its routed DEF, and the
+# read-back's planted faults
+# $(call check_views,VIEW_DIR,DEF)
+check_views = python3 scripts/check_views.py $(1) --def $(2)
+
+check-views: $(VIEW_DIR)/fulmar.gds
+	$(call check_views,$(VIEW_DIR),$(FLOW_DIR)/6_final.def) --summary $(VIEW_DIR)/summary.txt
+
+check-views-test: $(VIEW_DIR)/fulmar.gds
+	$(call check_views,$(VIEW_DIR),$(FLOW_DIR)/6_final.def) --self-test $(FLOW_DIR)/views_test
+
+eco-check-views: $(ECO_DIR)/views/fulmar.gds
+	$(call check_views,$(ECO_DIR)/views,$(ECO_DIR)/7_eco.def) --summary $(ECO_DIR)/views/summary.txt
+
+eco-check-views-test: $(ECO_DIR)/views/fulmar.gds
+	$(call check_views,$(ECO_DIR)/views,$(ECO_DIR)/7_eco.def) --self-test $(ECO_DIR)/views_test
+
+eco-views: $(ECO_DIR)/views/fulmar.gds
+
+$(ECO_DIR)/views/fulmar.gds: $(ECO_DIR)/7_eco.gds $(ECO_DIR)/rc/slow.rules flow/views.tcl $(SDC)
+	$(call make_views,$(ECO_DIR)/7_eco.odb,$(ECO_DIR)/7_eco.gds,$(ECO_DIR)/views,$(ECO_DIR)/rc)
+
+# ------------------------------------------------------------------
+# Extraction rules of the corners
+# ------------------------------------------------------------------
+
+# Slow takes the kit's maximum spread and fast its minimum spread on the
+# flow's rules; the kit update's rules get the same spread
+# $(call rc_corners,NOMINAL_RULES,OUT_DIR)
+rc_corners = python3 scripts/rc_corners.py $(1) --out $(2) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+rc-rules: $(RC_DIR)/slow.rules
+
+$(RC_DIR)/slow.rules: scripts/rc_corners.py flow/settings.tcl
+	@mkdir -p $(RC_DIR)
+	$(call rc_corners,$(call settings,$$rc_rules),$(RC_DIR))
+
+rc-rules-test: $(RC_DIR)/slow.rules
+	python3 scripts/rc_corners.py $(call settings,$$rc_rules) --out $(RC_DIR) --self-test $(RC_DIR)/test
 
 # ------------------------------------------------------------------
 # Clock trees: insertion delay and skew at each corner
 # ------------------------------------------------------------------
 
-CLOCK_DIR   := $(FLOW_DIR)/clock
-CLOCK_STAGE ?= 6_final
+# The frozen layout by default; the kit update's with its own settings
+CLOCK_DEF   ?= $(FLOW_DIR)/6_final.def
+CLOCK_DIR   ?= $(FLOW_DIR)/clock
+CLOCK_RC    ?= $(RC_DIR)
 CORNERS     := slow typical fast
 
-# $(call clock_report,DEF,CORNER,REPORT[,LIMITS])
-clock_report = env CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(4) \
-  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/clock_report.tcl > $(3).log 2>&1
+# $(call clock_report,DEF,CORNER,REPORT[,LIMITS]), in the layout tool
+clock_report = env CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_RULES=$(CLOCK_RC)/$(2).rules CLOCK_REPORT=$(3) $(4) \
+  $(call layout,scripts/clock_report.tcl,$(3).log)
 
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
+clock-report: $(CLOCK_DEF) $(CLOCK_RC)/slow.rules
 	@mkdir -p $(CLOCK_DIR)
 	@failed=0; \
 	for corner in $(CORNERS); do \
-	  report=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt; \
+	  report=$(CLOCK_DIR)/$$corner.rpt; \
 	  $(call clock_report,$<,$$corner,$$report) || failed=1; \
 	  grep -E "^clk(_cfg)? +$$corner|FAIL" $$report || { tail -5 $$report.log; failed=1; }; \
 	done; \
@@ -221,10 +280,10 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).def
 
 # The report has to fail on a limit below what it measures and on a
 # placed design, which has no tree
-clock-report-test: $(FLOW_DIR)/$(CLOCK_STAGE).def $(FLOW_DIR)/3_place.def
+clock-report-test: $(CLOCK_DEF) $(FLOW_DIR)/3_place.def $(CLOCK_RC)/slow.rules
 	@mkdir -p $(CLOCK_DIR)/test
 	@for case in insertion skew tree; do \
-	  def=$(FLOW_DIR)/$(CLOCK_STAGE).def; limits=; \
+	  def=$(CLOCK_DEF); limits=; \
 	  case $$case in \
 	    insertion) limits=CLOCK_MAX_INSERTION=0.5 ;; \
 	    skew)      limits=CLOCK_MAX_SKEW=0.05 ;; \
@@ -242,12 +301,14 @@ clock-report-test: $(FLOW_DIR)/$(CLOCK_STAGE).def $(FLOW_DIR)/3_place.def
 # Scan shift simulation of the routed netlist
 # ------------------------------------------------------------------
 
-SCAN_DIR := $(BUILD)/scan_sim
+# The frozen netlist by default; the kit update's with its own settings
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_DIR     ?= $(BUILD)/scan_sim
 
 # $(call scan_files,DIR[,FAULT]): expected lengths and file list
-scan_files = python3 tests/scan/chains.py $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/6_final.v $(1) $(2)
+scan_files = python3 tests/scan/chains.py $(FLOW_DIR)/reports/scan_chains.txt $(SCAN_NETLIST) $(1) $(2)
 
-scan-sim: $(FLOW_DIR)/6_final.v
+scan-sim: $(SCAN_NETLIST)
 	$(call scan_files,$(SCAN_DIR))
 	$(call scan_sim,$(SCAN_DIR)/files.f,$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/scan.log) || \
 	  { tail -20 $(SCAN_DIR)/scan.log; exit 1; }
@@ -256,7 +317,7 @@ scan-sim: $(FLOW_DIR)/6_final.v
 
 # The bench has to fail on a chain length off by one and on a netlist
 # copy with one scan input left open
-scan-sim-test: $(FLOW_DIR)/6_final.v
+scan-sim-test: $(SCAN_NETLIST)
 	@for case in length open; do \
 	  dir=$(SCAN_DIR)/test/$$case; \
 	  case $$case in \
@@ -275,15 +336,20 @@ scan-sim-test: $(FLOW_DIR)/6_final.v
 # Sign-off: GDS, own checks, then the sign-off command
 # ------------------------------------------------------------------
 
+# The frozen layout's own checks, each with its planted faults, then the
+# sign-off command on it, then the same for the kit update
 signoff: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory clock-report-test
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-test
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan-test FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-test
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-test
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-test
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
 
@@ -299,8 +365,6 @@ ci:
 # Kit-update ECO on the frozen routed layout
 # ------------------------------------------------------------------
 
-ECO_DIR := $(BUILD)/eco
-
 # Banned cells and raised-capacitance rules, derived from the kit
 eco-kit: $(ECO_DIR)/kit/banned_cells.txt
 
@@ -312,6 +376,13 @@ eco: $(ECO_DIR)/7_eco.odb
 
 $(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/kit/banned_cells.txt eco/eco.tcl
 	FLOW_RESULTS=$(ECO_DIR) $(call layout,eco/eco.tcl,$(ECO_DIR)/eco.log) || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+
+$(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v: $(ECO_DIR)/7_eco.odb
+
+# The kit update's extraction rules at each corner
+$(ECO_DIR)/rc/slow.rules: $(ECO_DIR)/kit/banned_cells.txt scripts/rc_corners.py
+	@mkdir -p $(ECO_DIR)/rc
+	$(call rc_corners,$(ECO_DIR)/kit/IHP_rcx_patterns.rules,$(ECO_DIR)/rc)
 
 eco-gds: $(ECO_DIR)/7_eco.gds
 
@@ -329,8 +400,32 @@ eco-check: $(ECO_DIR)/7_eco.odb
 	python3 eco/check_eco.py --self-test $(ECO_DIR)/check_test
 	python3 eco/derive_kit.py --self-test $(ECO_DIR)/kit_test
 
+# The frozen layout's own checks on the kit update's layout: clock trees
+# on its extraction, scan shift on its netlist, floorplan and scan rules
+# on its DEF, each with the same planted faults
+ECO_CLOCK := CLOCK_DEF=$(ECO_DIR)/7_eco.def CLOCK_DIR=$(ECO_DIR)/clock CLOCK_RC=$(ECO_DIR)/rc
+ECO_SCAN  := SCAN_NETLIST=$(ECO_DIR)/7_eco.v SCAN_DIR=$(ECO_DIR)/scan_sim
+ECO_PLAN  := FLOORPLAN_DEF=$(ECO_DIR)/7_eco.def FLOORPLAN_TEST_DIR=$(ECO_DIR)/floorplan_test
+
+eco-clock-report: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/rc/slow.rules
+	$(MAKE) --no-print-directory clock-report $(ECO_CLOCK)
+	$(MAKE) --no-print-directory clock-report-test $(ECO_CLOCK)
+
+eco-scan-sim: $(ECO_DIR)/7_eco.odb
+	$(MAKE) --no-print-directory scan-sim $(ECO_SCAN)
+	$(MAKE) --no-print-directory scan-sim-test $(ECO_SCAN)
+
+eco-check-floorplan: $(ECO_DIR)/7_eco.odb
+	$(MAKE) --no-print-directory check-floorplan $(ECO_PLAN)
+	$(MAKE) --no-print-directory check-floorplan-test $(ECO_PLAN)
+
 signoff-eco: $(ECO_DIR)/7_eco.gds
 	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory eco-clock-report
+	$(MAKE) --no-print-directory eco-check-floorplan
+	$(MAKE) --no-print-directory eco-scan-sim
+	$(MAKE) --no-print-directory eco-check-views
+	$(MAKE) --no-print-directory eco-check-views-test
 	signoff run signoff/fulmar_eco.toml $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------
@@ -354,12 +449,16 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 signoff-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
-check-floorplan: $(FLOW_DIR)/3_place.def
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --netlist $(SYNTH_DIR)/fulmar.v
+# The placed layout by default; sign-off gives the final ones
+FLOORPLAN_DEF      ?= $(FLOW_DIR)/3_place.def
+FLOORPLAN_TEST_DIR ?= $(basename $(FLOORPLAN_DEF))_floorplan_test
 
-check-floorplan-test: $(FLOW_DIR)/3_place.def
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --netlist $(SYNTH_DIR)/fulmar.v \
-	  --self-test $(FLOW_DIR)/floorplan_test
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_DIR)/fulmar.v
+
+check-floorplan-test: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_DIR)/fulmar.v \
+	  --self-test $(FLOORPLAN_TEST_DIR)
 
 equivalence: $(EQUIV_DIR)/equivalent
 
@@ -373,5 +472,5 @@ ci-flow: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR)/floorplan_test $(FLOW_DIR)/reports
-	rm -rf $(CLOCK_DIR) $(VIEW_DIR) $(SCAN_DIR) $(ECO_DIR)
+	rm -rf $(CLOCK_DIR) $(VIEW_DIR) $(SCAN_DIR) $(ECO_DIR) $(RC_DIR) $(RC_DIR).log
 	rm -f $(addprefix $(FLOW_DIR)/,*.odb *.def *.v *.png *.log *.sha *.gds *.spef *.sdc)

@@ -79,11 +79,15 @@ set cfg_out     [get_ports {cfg_awready cfg_wready cfg_bresp* cfg_bvalid cfg_arr
 set scan_in     [get_ports {scan_en scan_mode scan_in*}]
 set scan_out    [get_ports {scan_out*}]
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [list {*}$reset_ports {*}$west_in {*}$cfg_in {*}$scan_in]
+# The block's timing views leave drivers and loads to the chip's timer,
+# which adds its own (SDC_FREE_PORTS set by the view session)
+if {![info exists ::env(SDC_FREE_PORTS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [list {*}$reset_ports {*}$west_in {*}$cfg_in {*}$scan_in]
 
-set_load 0.010 $west_out
-set_load 0.020 [list {*}$cfg_out {*}$scan_out]
+  set_load 0.010 $west_out
+  set_load 0.020 [list {*}$cfg_out {*}$scan_out]
+}
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

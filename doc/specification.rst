@@ -351,6 +351,33 @@ array and the MAC units each run behind a clock gate (sg13g2_slgcp_1).
 Its test enable is ``scan_en``. The macros are clocked by ``clk``
 directly, with the flops, because the skew target covers both.
 
+4.4 Port timing
+---------------
+
+Every port except the clocks and resets is timed against the mean
+arrival of its clock at the block's registers. The table below gives the
+part of the period that the logic outside the block may take, as an
+input delay or an output delay, and each minimum delay is zero. In shift
+mode both clocks run at 25 MHz (40 ns).
+
+=============================================  =========  ===========  ===========  ============
+Ports                                          Clock      Input (ns)   Output (ns)  Shift mode
+=============================================  =========  ===========  ===========  ============
+``pix_*``, ``det_*`` (west)                    clk        3.5          3.9          25%
+``cfg_*``, ``irq`` (south)                     clk_cfg    8.7          7.8          25%
+``scan_*``                                     clk        25%          25%          25%
+=============================================  =========  ===========  ===========  ============
+
+A percentage is of the clock's period in that mode (2.174 ns for the
+scan ports in the functional mode, 10 ns for every port in shift mode).
+
+The setup uncertainty is 3% of the period in the functional mode (0.261 ns
+on ``clk``, 0.522 ns on ``clk_cfg``) and 1.2 ns in shift mode. The hold
+uncertainty is 0.05 ns. Paths between the two clocks carry 0.100 ns more
+on both sides, for the skew between the clock ports. The ports are
+driven by sg13g2_buf_8 (clocks) and sg13g2_buf_4 (the rest), and the
+outputs see 10 fF on the west edge and 20 fF elsewhere.
+
 5 Memories
 ==========
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Threads of every tool run, pinned so that runs repeat
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 # Liberty files of the slow corner, as flow/settings.tcl names them

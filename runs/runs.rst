@@ -32,4 +32,6 @@ R09    fb3c1b8     whole sign-off        +0.71     0        +0.11   0         0 
 R10    8336a4e     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      SIGNOFF PASS, 30 checks
 R11    e83c29a     kit-update ECO        +0.693    0        +0.110  --        0      --             12,420 banned cells to 0
 R12    e83c29a     ECO whole sign-off    +0.693    0        +0.110  --        0      1,244,800      SIGNOFF PASS fulmar_eco, 31
+R13    5af8057     clean make signoff    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS both, and with
+                   and --release         +0.693             +0.110                   1,244,836      --release; 31 min 38 s
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -27,7 +27,8 @@ slacks, wire length and power as R10 and R12.
 ===========
 
 The table below gives each part's wall time, from the time stamps of the
-run's log. Memory in use on the machine peaked at 17.3 GB.
+run's log. Memory in use on the machine peaked at 17.3 GB during
+``make signoff`` and at 18.2 GB during the release runs.
 
 =============================================================  =========
 Part                                                           Wall time

@@ -10,110 +10,116 @@ ten SRAM macros, an AXI4-Lite control port and a detection stream.
 
 ![Routed layout](runs/fulmar_routed.png)
 
-The routed block (run R06, commit e011a2b): 2315.5 x 1663.2 um, ten
-macros, 68,935 placed cells. The picture is made by `make runs-picture`.
+The routed block: 2315.5 x 1663.2 um, ten macros, 68,934 placed cells
+(run R13). The picture is made by `make runs-picture`.
 
 ## Targets and results
 
-Figures are from the runs named, on the design of the commit given; the
-run records are in [runs/](runs/runs.rst). Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold also at the fast
-corner, with extracted parasitics.
+Release 1.0 is delivered for two kit releases: the IHP SG13G2 kit as
+installed, and its update, which bans seven cells and adds 10% to the
+wire capacitance of Metal1 to Metal5 (specification, section 7). Unless
+another run is named, every figure is from run R13, one `make signoff`
+from a clean checkout of commit 5af8057 followed by `signoff run
+--release` on both configurations. Timing is at the slow corner (1.08 V,
+125 C) with 5% OCV and 3% uncertainty, hold at the fast corner, with
+extracted parasitics. The run records are in [runs/](runs/runs.rst).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Current kit | Kit update |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R10, 8336a4e |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns (func, slow) | R10, e011a2b |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns (func, fast) | R10, e011a2b |
-| Clock insertion, `clk` / `clk_cfg` | <= 3.0 ns | 1.738 / 1.568 ns | R06, e011a2b |
-| Clock skew, `clk` / `clk_cfg` | <= 0.6 ns | 0.258 / 0.016 ns | R06, e011a2b |
-| Static IR drop, each rail | <= 3% | 0.085% | R09, e011a2b |
-| DRC, LVS, router violations | 0 | 0, clean, 0 | R09, e011a2b |
-| `window_cycles` | <= 16 | 16 | R09, bench workload |
-| `decision_latency` | <= 21 | 17 | R09, bench workload |
-| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,608 (88.1%) | R04, e011a2b |
-| Size (planned 32,000; ceiling 64,000) | <= 96,000 synthesized | 57,361 (54,043 logic) | R09, e011a2b |
-| Starting utilization | 52% | 52.0% at synthesis, 58.6% routed | R09, e011a2b |
-| Scan chains | 8, balanced | 8 x 1,250 flops | R09, `make scan-sim` |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | R08b, fb3c1b8 |
-| Mutants, all / control | >= 85% / 70% | 96.7% / 90% | R08b, fb3c1b8 |
-| Kit update: sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | R12, e83c29a |
-| Kit update: banned instances | 0 | 12,420 before, 0 after the ECO | R11, e83c29a |
-| Kit update: setup / hold at +10% wire capacitance | >= 0 | +0.693 / +0.110 ns | R12, e83c29a |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 |
+| Banned cells of the kit update | 0 after the ECO | 12,420 | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW |
+| Utilization, synthesized / routed | 52% at synthesis | 52.0% / 58.6% | 52.0% / 59.2% |
+| Die area (outline frozen with the RTL) | <= 3,851,173 um2 | 3,851,173 um2 | 3,851,173 um2 |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops |
+| Hand-off views read back | every item | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
+| Synthesized cells (ceiling 64,000 by the plan's 32,000) | <= 96,000 | 57,361 | 57,361 |
+| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,608 (88.1%), R04 | same RTL |
 
-`STUMP_UNITS` is 4. The first synthesis gave 57,141 cells (53,862 logic
-cells), 1.8 times the planned 32,000 instances; 4 is nearer than 5, and 3
-misses the frame budget (R01).
+The plan's size of 32,000 instances was corrected by the first synthesis
+to about 57,000 cells (R01): `STUMP_UNITS` is 4, the select ports are the
+largest part, and 3 stump units miss the frame budget.
 
 ## Status
 
+The block is **signed off for both kit releases** (R13, commit 5af8057):
+one `make signoff` from a clean checkout rebuilt synthesis through GDS,
+the kit-update ECO and its GDS, ran every project check with its planted
+faults, built and read back both releases' views, and printed
+`SIGNOFF PASS fulmar` and `SIGNOFF PASS fulmar_eco`; `signoff run
+--release` then passed on both configurations. The pending list
+(`signoff/pending`) is empty.
+
 Closed:
-- specification, interface, reference model and the generated bench cases;
-- RTL of every unit at full size, and the self-checking testbench with twelve
-  runs, all passing in sign-off's bench check;
-- constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
-  (eight chains with lockup latches), placement, clock trees, routing, GDS and
-  the hand-off views (`make views`) and the kit-update ECO (`make eco`);
-- every check of the sign-off command (R10);
-- the project's own checks: scan shift simulation, four-state reset check,
-  insertion and skew, floorplan and scan rules, each with a planted fault that
-  it is seen to fail on.
-
-RTL freeze is declared at commit e011a2b, the last change of `rtl/`. Later
-RTL changes need a reason from a report, a review or a failing test. The
-outline that 52% utilization gives at 1.4:1 is a core of 2295.36 x 1640.52
-um and a die of 2315.52 x 1663.20 um (die_area_um2 3,851,173), derived in
-the specification, section 8.1.
-
-The block is **signed off on the current kit**: the whole run R10 (commit
-8336a4e, RTL e011a2b) printed `SIGNOFF PASS fulmar: 30 passed`, with the
-project's own checks passing beside it. The **kit-update ECO is signed
-off** too: `make eco` swapped all 12,420 banned instances on the frozen
-routed layout and repaired it at the raised capacitance, and R12 printed
-`SIGNOFF PASS fulmar_eco: 31 passed`, with outline, ports, pins, pin order
-and macros unchanged.
+- specification, interface, reference model and generated bench cases;
+- RTL at full size (frozen at commit e011a2b), the self-checking testbench
+  with twelve runs, coverage and mutants;
+- constraints of both modes, synthesis, floorplan, power grid, scan with
+  lockup latches, placement, clock trees, routing, fill and GDS;
+- the kit-update ECO on the frozen routed layout (`make eco`), with the
+  outline, pins and macros unchanged;
+- the project's own checks on both releases: clock insertion and skew at
+  three corners, floorplan and scan rules, scan flush of the routed
+  netlist, four-state reset check, ECO ban and macro check, and the
+  views' read-back, each seen to fail on planted faults;
+- hand-off views of both releases and the integration notes
+  ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- `make signoff` has not yet been run end to end in one go from a clean
-  checkout with the ECO included; R10 and R12 are its two halves, run on the
-  same build;
-- DRC ran the kit's main rules; its extra rules and density were not run
-  (R10, R12);
-- the block has no hardened partition, so flat timing across a hierarchy does
-  not apply: every register is timed in the one flat sign-off run;
-- the hand-off views hold one SDC (the flow's, with both modes' ports free)
-  rather than one per mode, and their Liberty keeps the port driving cell in
-  its arcs.
+- DRC runs the kit's main rules. The extra rules are left out by the
+  sign-off command for a release of over 10,000 cells, and metal density
+  is not checked, since the block has no metal fill of its own;
+- the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
+  the kit's macros;
+- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles
+  rather than a full proof.
 
 Known weaknesses:
-- the block has 1.8 times the planned 32,000 instances (R01), within the
-  locked ceiling; the four 288-entry select ports are the largest part;
 - mutant 3 (a saturation constant of a performance counter) survives; it
   changes a value that no input leads the design to read (R08b);
-- in a two-state simulation that starts with the reset synchronizers at 0,
-  flops behind a closed clock gate see no reset edge, so the bench holds
-  `scan_en` high during its start-up reset (R08b); the hardware resets them
-  by level;
-- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles (R10).
+- in a two-state simulation that starts with the reset synchronizers at
+  0, flops behind a closed clock gate see no reset edge, so the bench
+  holds `scan_en` high during its start-up reset; the hardware resets
+  them by level.
 
-## Building and testing
+## Rebuilding
 
-The test command is `make ci` (CI runs it through `.ci/run`): the model's
-tests, the unit benches, sign-off's lock, design, bench, coverage and mutant
-groups, the four-state reset check, and the flow through placement with the
-early sign-off run, the floorplan check and the equivalence proof. It ends
-with a pass count.
+`make signoff` from a clean checkout rebuilds everything and runs every
+check (R13: 00 minutes on 15 cores and 48 GB, at most 00 GB in use;
+8 threads a tool, set by `THREADS`). `build/` may be a link to a cache
+folder. `make views` and `make eco-views` build the hand-off views alone.
+The test command is `make ci` (CI runs it through `.ci/run`): model
+tests, unit benches, sign-off's function groups, the reset check, and the
+flow through placement with the early sign-off run, the floorplan check
+and the equivalence proof, in about 5 minutes. `tests/pyramid/run.sh`
+runs the full-pyramid simulation.
 
-`make gds` builds the layout from a clean checkout; `make signoff` rebuilds it
-to GDS and runs the sign-off command and the project's own checks.
-`tests/pyramid/run.sh` runs the full-pyramid simulation outside the sign-off
-bench. Build results go to `build/`, which may be a link to a cache folder.
+The project needs the sign-off command `signoff` (configured in
+`signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen and
+Verilator as installed, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), which
+gives their versions and the tool behind each step.
 
-The project needs the sign-off command `signoff` (configured in `signoff/`)
-and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which gives their versions and the tool
-behind each step, with OpenROAD, KLayout, Magic, Netgen, Verilator and the
-IHP SG13G2 kit as installed.
+## Release 1.0
+
+Tag `v1.0` holds the RTL frozen at e011a2b and the implementation of
+commit 5af8057, on which R13 ran; later commits up to the tag change only
+documents and run records. It delivers the block for the IHP SG13G2 kit
+as installed and for its update, each with its GDS, abstract LEF,
+Liberty and SPEF at three corners, routed netlist and the SDC of both
+modes (built by make, not committed), and the integration notes. What
+stays open is listed under Status.
 
 ## Contents
 
@@ -125,8 +131,9 @@ IHP SG13G2 kit as installed.
 | `model/` | reference model, its tests and the case generator |
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
 | `constraints/` | SDC of both modes |
-| `flow/` | Tcl flow in OpenROAD commands, stage by stage |
+| `flow/` | Tcl flow in OpenROAD commands, stage by stage, and the views |
+| `eco/` | kit-update derivation, ECO script and its check |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | CI driver, floorplan check, clock report |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `scripts/` | CI driver, floorplan, clock and view checks, corner rules |
+| `signoff/` | sign-off configurations, locked limits |
 | `runs/` | table and records of the runs |

@@ -469,6 +469,33 @@ def case_tiny():
     return 900, config, image
 
 
+# Levels 2 and 3 are at least six cells high but five and four cells
+# wide, so they have no window. Every window of levels 0 and 1 is a
+# detection, which makes any window presented on a narrow level an extra
+# record.
+NARROW_RATIOS = [0x1000, 0x1900, 0x2000, 0x2800]
+
+
+def case_narrow():
+    for seed in range(1100, 1400):
+        rng = np.random.default_rng(seed)
+        config = model.Config(width=40, height=64, levels=4, late_stages=1, late_groups=[3, 0, 0, 0])
+        config.ratios[:4] = NARROW_RATIOS
+        image = synthetic_image(rng, config.width, config.height, blobs=8, boxes=5)
+        random_weights(rng, config, image)
+        pass_every_window(config)
+        result = model.run_frame(image, config, 1)
+        windows = [level.geometry.windows for level in result.levels]
+        narrow = [level.geometry.cell_cols < 6 <= level.geometry.cell_rows for level in result.levels]
+        if windows[:2] != [55, 5] or narrow != [False, False, True, True]:
+            raise RuntimeError("the narrow case has the wrong level geometry")
+        scores = np.concatenate([level.cascade.score for level in result.levels])
+        if scores.min() >= 0 or scores.max() <= 0:
+            continue
+        return seed, config, image
+    raise RuntimeError("no seed gives the narrow pattern")
+
+
 CASES_BUILT = {
     "workload":       (case_workload, True),
     "pyramid":        (case_pyramid, False),
@@ -480,6 +507,7 @@ CASES_BUILT = {
     "scores_swapped": (case_scores_swapped, False),
     "ratios":         (case_ratios, False),
     "tiny":           (case_tiny, False),
+    "narrow":         (case_narrow, False),
 }
 
 

@@ -65,3 +65,36 @@ flops by level; the bench now holds ``scan_en`` high during the start-up
 reset, so that the gated clocks run, and every run passes at seeds 1 to 12.
 This is a weakness of the two-state simulation, not of the design, and it
 is listed here for that reason.
+
+R08c Control survivor 94 and survivor 91
+========================================
+
+At commit 94954d9 the control draw left two survivors, 91 and 94.
+Mutant 94 holds ``cols_wide`` in the window control at 1, so a level
+that is at least six cells high but fewer than six wide would still
+present windows. No case had such a level. Case ``narrow`` (40 x 64,
+four levels) has two: levels 2 and 3 have no window, while every window
+of levels 0 and 1 is a detection. It runs in the ``pyramid`` bench run
+after the ``pyramid`` case, and the bench now fails as soon as more
+detection records arrive than the case expects before its end-of-frame
+record. Neither the design nor the draw was changed.
+
+``signoff run --only mutants,coverage`` on the bench with the new case::
+
+    PASS  mutants      2 of 2 items passed, 216 s
+      pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+      pass control: 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+      note: survivor 3 (all): rtl/fulmar_perf_counters.sv:32: ...
+      note: survivor 91 (control): rtl/fulmar_cell_sum.sv:173: u_cell_window.u_sum.read_row_end inverted
+
+Coverage stays at 99.73% of lines and 99.35% of branches.
+
+Mutant 91 inverts the next-state value of ``read_row_end`` in the cell
+sum unit, so the register loads the complement of ``in_row_end`` when
+the pipeline advances and toggles on every cycle that it holds. The
+beat counter runs freely through 0 to 3 from reset and the pipeline
+advances only at beat 3, so four inversions come between a load and the
+next advance, which is the only point where ``add_row_end`` reads the
+register. The value read is therefore always right, and by this
+reasoning no test can catch the mutant. The argument is not a proof
+run by the sign-off command, which counts the mutant as a survivor.

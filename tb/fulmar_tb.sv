@@ -982,11 +982,17 @@ module fulmar_tb;
   // Record checks
   // ----------------------------------------------------------------
 
+  // Until the end-of-frame record comes, every queued record belongs to
+  // this frame, so a detection beyond the expected count fails at once.
   task automatic wait_frame_end(input string where);
     longint start;
     start = clk_cycle;
     while (frame_ends_queued == 0) begin
       @(posedge clk);
+      if (frame_ends_queued == 0 && records.size() > case_detections()) begin
+        fail_now($sformatf("%s: %0d detection records from case %s before its end-of-frame record, expected %0d",
+                           where, records.size(), case_name, case_detections()));
+      end
       if (clk_cycle - start > longint'(frame_timeout)) begin
         fail_now($sformatf("%s: no end-of-frame record from case %s after %0d cycles (%0d records, %0d beats)",
                            where, case_name, frame_timeout, records.size(), beats_accepted));
@@ -2235,7 +2241,10 @@ module fulmar_tb;
 
     case (test_name)
       "workload":    test_workload();
-      "pyramid":     test_case("pyramid", 1'b0);
+      "pyramid":     begin
+                       test_case("pyramid", 1'b0);
+                       test_case_stalled("narrow");
+                     end
       "passes":      begin
                        test_case("passes", 1'b0);
                        test_case_stalled("ratios");

@@ -38,6 +38,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# For the breakdown by unit, the modules named in SYNTH_BY_UNIT keep
+# their ports and borders
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_BY_UNIT)
+}
+
 read_rtl -top $design_top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $design_sdc
 

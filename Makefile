@@ -17,6 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 
 SIGNOFF_CONFIG ?= signoff/fulmar.toml
+SIGNOFF_ECO_CONFIG ?= signoff/fulmar_eco.toml
 
 include tools/tools.mk
 
@@ -27,6 +28,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
         check-views check-views-test eco-check-views eco-check-views-test \
+        power-feeds drc-extra synth-units worst-paths eco-worst-paths \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
 .DELETE_ON_ERROR:
 
@@ -63,6 +65,23 @@ $(SYNTH_DIR)/fulmar.v: $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/counts.rpt
+
+# Cells by unit: the same synthesis with the largest units kept apart,
+# each with its own ports, for the breakdown of the block's size
+UNIT_DIR     := $(BUILD)/synth_units
+UNIT_MODULES := fulmar_select_port fulmar_window_array fulmar_registers fulmar_mac_unit
+
+synth-units:
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)/stages
+	SYNTH_BY_UNIT="$(UNIT_MODULES)" $(call synthesize,$(UNIT_DIR),$(RTL_FILES)) || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	@for module in $(UNIT_MODULES) fulmar; do \
+	  cells=$$(awk -v head="=== $$module ===" '$$0 == head {found = 1; next} found && / cells$$/ {print $$1; exit}' $(UNIT_DIR)/cell_usage.rpt); \
+	  places=$$(grep -cE "^ *$$module\b" $(UNIT_DIR)/fulmar.v || true); \
+	  test $$module != fulmar || places=1; \
+	  test -n "$$cells" || { echo "synth-units: no cell count of $$module"; exit 1; }; \
+	  printf '%-22s %6d cells x %d\n' $$module $$cells $$places; \
+	done | tee $(UNIT_DIR)/units.txt
+	@cat $(UNIT_DIR)/counts.rpt
 
 # ------------------------------------------------------------------
 # Floorplan: outline, macros, pins, scan flops, power grid
@@ -350,12 +369,27 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim-test
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-test
+	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
 
 # The groups that need only the sources, as every landing runs them
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Static IR drop sources of both configurations, from the power grid's
+# settings and the chip's feed pattern; with --def, a layout's straps are
+# compared with them
+power_feeds = python3 scripts/power_feeds.py
+
+power-feeds:
+	$(power_feeds)
+
+# The DRC check with the kit's extra rules, on both releases' layouts.
+# Off by default, as at a release; run by hand, not by make signoff.
+drc-extra: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/7_eco.gds
+	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra
+	signoff run $(SIGNOFF_ECO_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra_eco
 
 # Every check of a landing, with a pass count
 ci:
@@ -426,7 +460,8 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 	$(MAKE) --no-print-directory eco-scan-sim
 	$(MAKE) --no-print-directory eco-check-views
 	$(MAKE) --no-print-directory eco-check-views-test
-	signoff run signoff/fulmar_eco.toml $(SIGNOFF_FLAGS)
+	$(call power_feeds) --def $(ECO_DIR)/7_eco.def
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------
 # Pictures

@@ -628,4 +628,4 @@ are the block's supply pins. TopMetal2 is left to the chip. The static
 drop limit is 3% of the supply on each rail. The drop is measured with
 feed points where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps, taken as east-west straps every 150 um for each net
-(integration notes, section 5).
+(integration notes, section 6).

@@ -539,6 +539,37 @@ enters the array by ``win_step``.
 ``fulmar_cascade`` answers with one ``weight_ack`` pulse, with
 ``weight_rdata`` valid in that cycle for a read.
 
+6.5 Size
+--------
+
+The plan's estimate of about 32,000 instances was corrected by the
+first full synthesis (run R01) to the planned size of 57,141 cells at
+``STUMP_UNITS`` = 4, with the ten macros. ``STUMP_UNITS`` stays at 4,
+because 3 stump units miss the frame budget of section 3.5 and 5 add a
+select port. The size stays within the sign-off ceiling of 96,000
+synthesized cells (1.5 times the locked cell figure of 64,000).
+
+The table below gives the cells of the largest units, from a synthesis
+of the frozen RTL in which these modules keep their ports (``make
+synth-units``, run R16). That synthesis gives 57,415 cells in all, 44
+more than the block's own flat synthesis.
+
+=========================  ======  ============  ==========
+Unit                       Places  Cells each    Cells
+=========================  ======  ============  ==========
+select ports               4       3,616         14,464
+window array               1       4,199         4,199
+register file              1       3,990         3,990
+MAC units                  4       525           2,100
+the rest                   1       32,662        32,662
+total                                            57,415
+=========================  ======  ============  ==========
+
+The rest holds the feature path (scaler, line store interface, gradient
+and channel sums), the cell store, the stump units, weight store and
+cascade control, the AXI4-Lite port and the SRAM wrappers with their
+input latches.
+
 7 Kit update
 ============
 

@@ -14,6 +14,14 @@ the commit of the design it ran on. Slack figures are at the slow corner
 (setup) and the fast corner (hold), in ns; "ideal" marks timing before
 the clock tree. Each run has a short record in this folder.
 
+Overflow is that of global routing, and area is the standard-cell area.
+A dash marks a figure that the run did not reach, because it stopped
+before that stage or ran no layout. For R11 and R12 the overflow is that
+of the ECO's incremental global route: 5 gcell edges over the adjusted
+capacity by 5 tracks, all with free tracks left, after which detailed
+routing left no violation. R11's area is the ECO script's count and
+R12's the sign-off command's, on the same layout.
+
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
@@ -28,10 +36,11 @@ R06    e011a2b     routed, GDS           +0.71     0        +0.11   0         0 
 R07    e011a2b     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      FAIL: mutants, record, bench
 R08    5dbe905     mutants and coverage  --        --       --      --        --     --             24 of 30 caught, 80% (85% needed)
 R08b   fb3c1b8     mutants and coverage  --        --       --      --        --     --             29 of 30 caught after better tests
+R08c   cae1686     mutants and coverage  --        --       --      --        --     --             control 19 of 20 with case narrow
 R09    fb3c1b8     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      29 pass; record row only
 R10    8336a4e     whole sign-off        +0.71     0        +0.11   0         0      1,222,191      SIGNOFF PASS, 30 checks
-R11    e83c29a     kit-update ECO        +0.693    0        +0.110  --        0      --             12,420 banned cells to 0
-R12    e83c29a     ECO whole sign-off    +0.693    0        +0.110  --        0      1,244,800      SIGNOFF PASS fulmar_eco, 31
+R11    e83c29a     kit-update ECO        +0.693    0        +0.110  5 adj.    0      1,244,831      12,420 banned cells to 0
+R12    e83c29a     ECO whole sign-off    +0.693    0        +0.110  5 adj.    0      1,244,836      SIGNOFF PASS fulmar_eco, 31
 R13    5af8057     clean make signoff    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS both, and with
                    and --release         +0.693             +0.110                   1,244,836      --release; 31 min 38 s
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

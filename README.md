@@ -44,12 +44,22 @@ extracted parasitics. The run records are in [runs/](runs/runs.rst).
 | `decision_latency` | <= 21 | 17 | 17 |
 | Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% |
 | Mutants, all / control | >= 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
-| Synthesized cells (ceiling 64,000 by the plan's 32,000) | <= 96,000 | 57,361 | 57,361 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 | 57,361 | 57,361 |
 | Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,608 (88.1%), R04 | same RTL |
 
-The plan's size of 32,000 instances was corrected by the first synthesis
-to about 57,000 cells (R01): `STUMP_UNITS` is 4, the select ports are the
-largest part, and 3 stump units miss the frame budget.
+The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
+synthesis's correction of the plan's estimate of about 32,000 instances.
+With the largest units kept apart in synthesis (R16), the cells divide
+as follows.
+
+| Unit | Cells |
+|---|---|
+| Select ports (4 x 3,616) | 14,464 |
+| Window array | 4,199 |
+| Register file | 3,990 |
+| MAC units (4 x 525) | 2,100 |
+| The rest (feature path, cell store, stump units, cascade control, AXI4-Lite, SRAM wrappers) | 32,662 |
+| Total | 57,415 |
 
 ## Status
 

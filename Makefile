@@ -256,6 +256,46 @@ $(ECO_DIR)/views/fulmar.gds: $(ECO_DIR)/7_eco.gds $(ECO_DIR)/rc/slow.rules flow/
 	$(call make_views,$(ECO_DIR)/7_eco.odb,$(ECO_DIR)/7_eco.gds,$(ECO_DIR)/views,$(ECO_DIR)/rc)
 
 # ------------------------------------------------------------------
+# Worst paths of the views
+# ------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, in each mode, from
+# a release's views with the sign-off constraints; the four sessions of
+# a release run side by side, one thread each. The views are read as
+# they were handed off: a missing view stops the target, and the views
+# are not rebuilt, since that would rerun the flow after any change of
+# its scripts.
+WORST_CORNERS := slow fast
+WORST_VIEWS    = $(addprefix $(1)/,fulmar.v $(foreach corner,$(WORST_CORNERS),fulmar_$(corner).spef))
+
+# $(call worst_session,VIEW_DIR,OUT_DIR), for $$mode and $$corner
+worst_session = env WORST_NETLIST=$(1)/fulmar.v WORST_SPEF=$(1)/fulmar_$$corner.spef \
+  WORST_CORNER=$$corner WORST_MODE=$$mode WORST_REPORT=$(2)/$${mode}_$$corner.rpt THREADS=1 \
+  openroad -exit -no_splash -no_init -threads 1 scripts/worst_paths.tcl > $(2)/$${mode}_$$corner.log 2>&1
+
+# $(call worst_paths,VIEW_DIR,OUT_DIR,RELEASE)
+define worst_paths
+	rm -rf $(2) && mkdir -p $(2)
+	@sessions=; \
+	for mode in $(MODES); do \
+	  for corner in $(WORST_CORNERS); do \
+	    { $(call worst_session,$(1),$(2)) || { tail -20 $(2)/$${mode}_$$corner.log; exit 1; }; } & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	failed=0; \
+	for session in $$sessions; do wait $$session || failed=1; done; \
+	exit $$failed
+	python3 scripts/worst_paths.py $(2) --release $(3)
+endef
+
+worst-paths: $(call WORST_VIEWS,$(VIEW_DIR))
+	$(call worst_paths,$(VIEW_DIR),$(BUILD)/worst_paths,frozen)
+
+eco-worst-paths: $(call WORST_VIEWS,$(ECO_DIR)/views)
+	$(call worst_paths,$(ECO_DIR)/views,$(ECO_DIR)/worst_paths,eco)
+
+# ------------------------------------------------------------------
 # Extraction rules of the corners
 # ------------------------------------------------------------------
 

@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------
+# worst_paths.tcl : worst paths of one mode and corner
+# ------------------------------------------------------------------
+
+# One corner a session, from the project's root: setup paths at the
+# slow corner, hold paths at the fast one.
+
+source flow/settings.tcl
+source flow/checks.tcl
+
+set netlist     $::env(WORST_NETLIST)
+set spef        $::env(WORST_SPEF)
+set corner      $::env(WORST_CORNER)
+set mode        $::env(WORST_MODE)
+set report_file $::env(WORST_REPORT)
+
+switch -- $corner {
+  slow    { set path_delay max }
+  fast    { set path_delay min }
+  default { error "worst paths: corner '$corner' is neither slow nor fast" }
+}
+if {$mode ni {func shift}} {
+  error "worst paths: mode '$mode' is neither func nor shift"
+}
+
+set_thread_count $thread_count
+
+# ------------------------------------------------------------------
+# Routed netlist at the corner
+# ------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+
+define_corners $corner
+read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
+foreach master $sram_masters {
+  read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $corner_srams $corner].lib
+}
+
+read_verilog $netlist
+link_design $design_top
+
+# ------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------
+
+# The port budgets take their reference register from the clock
+# arrivals, so the wires are annotated before the constraints are read.
+# A load set after the SPEF is timed wrongly until the SPEF is read
+# again, so it is read once more after the constraints.
+read_spef $spef
+
+unset -nocomplain ::env(SDC_FREE_PORTS)
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc_strict $design_sdc
+set_propagated_clock [all_clocks]
+
+read_spef $spef
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+set group_count 5
+
+report_checks -path_delay $path_delay -group_path_count $group_count \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 \
+  > $report_file
+
+report_wns -$path_delay -digits 3 >> $report_file
+report_tns -$path_delay -digits 3 >> $report_file
+report_worst_slack -$path_delay -digits 3 >> $report_file
+
+# Setup endpoints with less slack than a fifth of the clk period (a
+# tenth of clk_cfg's), with the clock and edge at each end and the
+# startpoint, for a shorter period. The launching edge is read from the
+# path's tag, as the path ends give no other access to it.
+if {$path_delay eq "max"} {
+  set near_limit [expr {0.2 * [get_property [get_clocks clk] period]}]
+  set lines {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $near_limit] {
+    set launch "- -"
+    if {[regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[[$path_end path] start_path] tag] match clock edge]} {
+      set launch "$clock [expr {$edge eq "^" ? "rise" : "fall"}]"
+    }
+    set capture "- -"
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock ni {"" NULL}} {
+      set edge [[$path_end target_clk_edge] transition]
+      set capture "[get_name $clock] [expr {$edge eq "^" ? "rise" : "fall"}]"
+    }
+    lappend lines [format "near %s %.3f %s %s %s %s" \
+      [get_full_name [get_property $path_end endpoint]] \
+      [sta::time_sta_ui [$path_end slack]] $launch $capture \
+      [string map {" " _} [$path_end check_role]] \
+      [get_full_name [get_property $path_end startpoint]]]
+  }
+  set channel [open $report_file a]
+  foreach clock [all_clocks] {
+    puts $channel [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
+  }
+  puts $channel "near limit [format %.3f $near_limit] endpoints [llength $lines]"
+  puts $channel [join $lines \n]
+  close $channel
+}

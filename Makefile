@@ -409,6 +409,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim-test
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-test
+	$(MAKE) --no-print-directory worst-paths
 	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
@@ -500,6 +501,7 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 	$(MAKE) --no-print-directory eco-scan-sim
 	$(MAKE) --no-print-directory eco-check-views
 	$(MAKE) --no-print-directory eco-check-views-test
+	$(MAKE) --no-print-directory eco-worst-paths
 	$(call power_feeds) --def $(ECO_DIR)/7_eco.def
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
 

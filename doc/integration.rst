@@ -16,8 +16,8 @@ macro placement are frozen with the RTL and are the same in both
 releases. Release 1.0 is delivered for two kit releases: the kit as
 installed, and the kit update of the specification, section 7, which
 bans seven cells and raises the wire capacitance of Metal1 to Metal5 by
-10%. Figures below are from run R13, the release run, unless another run
-is named.
+10%. Figures below are from run R17, the release run at commit 64a79fc,
+unless another run is named.
 
 2 Views
 =======

@@ -190,6 +190,14 @@ the extractor moves this path by 14 ps and the rules by more, and the
 sign-off figure lies within that spread. Which part of the rules
 (resistance, most likely) makes the rest was not separated.
 
+The sign-off command's own worst ``func`` setup path is the second one
+here, the cell store read of bank C1 (``A_DOUT[38]`` to ``rdata[38]``),
+on both releases (R17). With its extraction the weight store paths have
+more slack than that read, and with the views' extraction 8 to 9 ps
+less. Its worst hold path is the cell store latch of bank C2 on the
+current kit (+0.114 ns, +0.116 ns here) and ``cfg_wdata[21]`` on the
+update (+0.110 ns, +0.112 ns here).
+
 4 At a 10% shorter period
 =========================
 

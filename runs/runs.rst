@@ -43,4 +43,13 @@ R11    e83c29a     kit-update ECO        +0.693    0        +0.110  5 adj.    0 
 R12    e83c29a     ECO whole sign-off    +0.693    0        +0.110  5 adj.    0      1,244,836      SIGNOFF PASS fulmar_eco, 31
 R13    5af8057     clean make signoff    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS both, and with
                    and --release         +0.693             +0.110                   1,244,836      --release; 31 min 38 s
+R14    fa2a916     worst paths           +0.692    0        +0.115  --        --     --             worst: weight store to stump
+                   (views, both kits)    +0.672             +0.112                                  units; 17 / 29 fail at -10%
+R15    6136c30     DRC, extra rules      --        --       --      --        0      --             862 rules, no marker on
+                                                                                                    either layout
+R16    6136c30     synthesis by unit     --        --       --      --        --     --             57,415 cells; select ports
+                                                                                                    14,464
+R17    64a79fc     release 1.0: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS both, and with
+                   make signoff and      +0.693             +0.110  5 adj.           1,244,836      --release; 32 min 7 s
+                   --release
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

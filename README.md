@@ -103,8 +103,9 @@ read register, at +0.710 ns (current kit) and +0.693 ns (kit update). The
 macro's access time takes 6.8 of the 8.7 ns, and the rest is wire to a
 register placed beyond the next bank. Close behind come the paths from
 the weight store's read registers through a select port to the stump
-units' leaf registers, about 1.3 mm of wire through 23 to 28 stages,
-which the hand-off views' parasitics put 8 to 9 ps lower (R14). Hold is
+units' leaf registers, about 1.3 mm of wire through 23 to 28 stages.
+With the hand-off views' parasitics they come out 8 to 9 ps below the
+cell store read (R14). Hold is
 closest at the SRAMs' input latches (+0.114 ns), and in the update at
 the AXI4-Lite write data inputs (+0.110 ns). A period 10% shorter would
 fail 17 endpoints of the current kit and 29 of the update, all in these

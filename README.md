@@ -131,7 +131,7 @@ check (R17: 32 minutes on 15 cores and 48 GB, at most 18 GiB in use;
 folder. `make views` and `make eco-views` build the hand-off views alone.
 `make drc-extra` runs the DRC check with the kit's extra rules on both
 layouts (35 minutes), `make worst-paths` and `make eco-worst-paths` write
-the worst-path tables, `make synth-units` the cells by unit, and `make
+the worst-path tables from views already built, `make synth-units` the cells by unit, and `make
 power-feeds` writes the power sources of the sign-off configurations.
 The test command is `make ci` (CI runs it through `.ci/run`): model
 tests, unit benches, sign-off's function groups, the reset check, and the

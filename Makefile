@@ -4,19 +4,55 @@
 
 SHELL := /bin/bash
 
-BUILD     := build
+# A speed grade (GRADE=130) builds into a folder of its own, with its
+# settings (flow/grade_GRADE.tcl, which flow/settings.tcl sources when
+# FULMAR_GRADE names it) and its sign-off configuration. Unset, make
+# builds release 1.0 and its kit-update ECO.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+export FULMAR_GRADE :=
+GRADE_SETTINGS :=
+else
+BUILD := build/grade_$(GRADE)
+export FULMAR_GRADE := $(GRADE)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 ECO_DIR   := $(BUILD)/eco
 RC_DIR    := $(BUILD)/rc
 SDC       := constraints/fulmar.sdc
+SETTINGS  := flow/settings.tcl flow/wire_rc.tcl $(GRADE_SETTINGS)
+
+# The kit update's ban list and extraction rules: the ECO's, or the
+# grade's own, since a grade is built on the updated kit
+ifeq ($(GRADE),)
+KIT_DIR   := $(ECO_DIR)/kit
+KIT_DEPS  :=
+else
+KIT_DIR   := $(BUILD)/kit
+KIT_DEPS  := $(KIT_DIR)/banned_cells.txt
+endif
+
+# The grade's pins are release 1.0's, read from its routed layout
+ifeq ($(GRADE),)
+RELEASE_DEF :=
+else
+RELEASE_DEF := build/flow/6_final.def
+endif
 
 # RTL files as design.json lists them
 ifneq ($(wildcard design.json),)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
+ifeq ($(GRADE),)
 SIGNOFF_CONFIG ?= signoff/fulmar.toml
+else
+SIGNOFF_CONFIG ?= signoff/fulmar_$(GRADE).toml
+endif
 SIGNOFF_ECO_CONFIG ?= signoff/fulmar_eco.toml
 
 include tools/tools.mk
@@ -52,11 +88,11 @@ FORCE:
 # Synthesis
 # ------------------------------------------------------------------
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS) $(KIT_DEPS)
 
 synth: $(SYNTH_DIR)/fulmar.v
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(KIT_DEPS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_DIR)/fulmar.v: $(SYNTH_DIR)/inputs.sha
@@ -87,23 +123,29 @@ synth-units:
 # Floorplan: outline, macros, pins, scan flops, power grid
 # ------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/fulmar.v $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power.tcl)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/fulmar.v $(SDC) $(RELEASE_DEF) \
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power.tcl)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/fulmar.v FORCE
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/fulmar.v $(RELEASE_DEF) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log) || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+# Release 1.0's routed layout, for a grade's pins
+ifneq ($(GRADE),)
+$(RELEASE_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= final
+endif
 
 # ------------------------------------------------------------------
 # Placement: global placement, scan chains, repair, legal placement
 # ------------------------------------------------------------------
 
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl place.tcl scan_stitch.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl read_registers.tcl place.tcl scan_stitch.tcl)
 
 place: $(FLOW_DIR)/3_place.odb
 
@@ -121,7 +163,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 # ------------------------------------------------------------------
 
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl cts.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl balance.tcl cts.tcl)
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -139,7 +181,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 # ------------------------------------------------------------------
 
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl grt.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl grt.tcl)
 
 grt: $(FLOW_DIR)/5_1_grt.odb
 
@@ -155,7 +197,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha
 # ------------------------------------------------------------------
 
 ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl balance.tcl route.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl balance.tcl route.tcl)
 
 route: $(FLOW_DIR)/5_route.odb
 
@@ -171,7 +213,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 # ------------------------------------------------------------------
 
 FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(SDC) \
-  $(addprefix flow/,settings.tcl setup.tcl checks.tcl reports.tcl final.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl final.tcl)
 
 final: $(FLOW_DIR)/6_final.odb
 
@@ -306,12 +348,19 @@ rc_corners = python3 scripts/rc_corners.py $(1) --out $(2) > $(2).log 2>&1 || { 
 
 rc-rules: $(RC_DIR)/slow.rules
 
-$(RC_DIR)/slow.rules: scripts/rc_corners.py flow/settings.tcl
+# A grade extracts the kit update's rules, as the ECO does
+ifeq ($(GRADE),)
+RC_NOMINAL = $(call settings,$$rc_rules)
+else
+RC_NOMINAL = $(KIT_DIR)/IHP_rcx_patterns.rules
+endif
+
+$(RC_DIR)/slow.rules: scripts/rc_corners.py $(SETTINGS) $(KIT_DEPS)
 	@mkdir -p $(RC_DIR)
-	$(call rc_corners,$(call settings,$$rc_rules),$(RC_DIR))
+	$(call rc_corners,$(RC_NOMINAL),$(RC_DIR))
 
 rc-rules-test: $(RC_DIR)/slow.rules
-	python3 scripts/rc_corners.py $(call settings,$$rc_rules) --out $(RC_DIR) --self-test $(RC_DIR)/test
+	python3 scripts/rc_corners.py $(RC_NOMINAL) --out $(RC_DIR) --self-test $(RC_DIR)/test
 
 # ------------------------------------------------------------------
 # Clock trees: insertion delay and skew at each corner
@@ -441,23 +490,24 @@ ci:
 # ------------------------------------------------------------------
 
 # Banned cells and raised-capacitance rules, derived from the kit
-eco-kit: $(ECO_DIR)/kit/banned_cells.txt
+eco-kit: $(KIT_DIR)/banned_cells.txt
 
-$(ECO_DIR)/kit/banned_cells.txt: eco/derive_kit.py
-	python3 eco/derive_kit.py --out $(ECO_DIR)/kit > $(ECO_DIR).kit.log 2>&1 || { tail -20 $(ECO_DIR).kit.log; exit 1; }
+$(KIT_DIR)/banned_cells.txt: eco/derive_kit.py
+	@mkdir -p $(dir $(KIT_DIR))
+	python3 eco/derive_kit.py --out $(KIT_DIR) > $(KIT_DIR).log 2>&1 || { tail -20 $(KIT_DIR).log; exit 1; }
 	@cat $@
 
 eco: $(ECO_DIR)/7_eco.odb
 
-$(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/kit/banned_cells.txt eco/eco.tcl
+$(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(KIT_DIR)/banned_cells.txt eco/eco.tcl
 	FLOW_RESULTS=$(ECO_DIR) $(call layout,eco/eco.tcl,$(ECO_DIR)/eco.log) || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
 $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v: $(ECO_DIR)/7_eco.odb
 
 # The kit update's extraction rules at each corner
-$(ECO_DIR)/rc/slow.rules: $(ECO_DIR)/kit/banned_cells.txt scripts/rc_corners.py
+$(ECO_DIR)/rc/slow.rules: $(KIT_DIR)/banned_cells.txt scripts/rc_corners.py
 	@mkdir -p $(ECO_DIR)/rc
-	$(call rc_corners,$(ECO_DIR)/kit/IHP_rcx_patterns.rules,$(ECO_DIR)/rc)
+	$(call rc_corners,$(KIT_DIR)/IHP_rcx_patterns.rules,$(ECO_DIR)/rc)
 
 eco-gds: $(ECO_DIR)/7_eco.gds
 

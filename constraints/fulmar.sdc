@@ -18,16 +18,32 @@ source /opt/signoff/sdc.tcl
 
 # clk_cfg is clk divided by two outside the block. Both are defined on
 # their ports with aligned rising edges and timed as synchronous clocks.
+# The speed grade (FULMAR_GRADE, which the layout flow and sign-off's
+# modes set) gives the functional periods and setup uncertainties (3%
+# of each period, rounded up to the ps): release 1.0 runs clk at
+# 115 MHz, the 130 MHz grade at 130 MHz.
+set grade 115
+if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
+  set grade $::env(FULMAR_GRADE)
+}
+set grades {
+  115 {8.696 17.392 0.261 0.522}
+  130 {7.692 15.384 0.231 0.462}
+}
+if {![dict exists $grades $grade]} {
+  error "fulmar.sdc: no speed grade $grade"
+}
+lassign [dict get $grades $grade] func_period func_cfg_period func_setup_unc func_cfg_setup_unc
 if {$mode eq "shift"} {
   set core_period    40.0
   set cfg_period     40.0
   set core_setup_unc 1.2
   set cfg_setup_unc  1.2
 } else {
-  set core_period    8.696
-  set cfg_period     17.392
-  set core_setup_unc 0.261
-  set cfg_setup_unc  0.522
+  set core_period    $func_period
+  set cfg_period     $func_cfg_period
+  set core_setup_unc $func_setup_unc
+  set cfg_setup_unc  $func_cfg_setup_unc
 }
 set hold_unc 0.05
 
@@ -148,7 +164,7 @@ set_output_delay {*}$cfg_edge -min 0.0          $cfg_out
 
 # Both resets assert asynchronously and are released through two-stage
 # synchronizers, so they carry no port delay. Their delay to every
-# register is bounded to one clk period instead.
-set_max_delay 8.696 -ignore_clock_latency -from $reset_ports
+# register is bounded to one functional clk period instead.
+set_max_delay $func_period -ignore_clock_latency -from $reset_ports
 # The synchronizers take any release time, so the bound has no hold side
 set_false_path -hold -from $reset_ports

@@ -66,13 +66,13 @@ proc sink_mean {clock} {
 # Delay buffers ahead of early SRAM clock pins, and more or fewer in the
 # clk_cfg chain; returns the number of edits
 proc balance_clocks {} {
-  global cfg_balance_buffer cfg_balance_step sram_balance_tolerance
+  global cfg_balance_buffer cfg_balance_step sram_balance_tolerance sram_balance_exempt
   set edits 0
   set clock_mean [sink_mean clk]
 
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $sram_balance_exempt} {
       continue
     }
     set early [expr {$clock_mean - [get_property $pin arrival_max_rise]}]
@@ -113,5 +113,59 @@ proc balance_clocks {} {
   puts [format "balance: clk_cfg %+.3f ns from clk, %s %d delay buffers" $cfg_late \
     [expr {$cfg_late > 0 ? "removed" : "added"}] $count]
   incr edits $count
+  return $edits
+}
+
+# Clock pins of a macro's read registers, grouped by their clock net,
+# and the macro's own clock pin
+proc read_register_clocks {macro} {
+  set groups {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set register [$other getInst]
+      if {$register eq $macro} {
+        continue
+      }
+      set clock [$register findITerm CLK]
+      dict lappend groups [[$clock getNet] getName] [sta::db_inst_to_sta $register]
+    }
+  }
+  return $groups
+}
+
+# Read registers clocked before their macro get delay buffers on their
+# clock pins, leaf net by leaf net, so that the macro's read keeps its
+# share of the period; returns the number of buffers
+proc delay_read_registers {master} {
+  global cfg_balance_buffer cfg_balance_step
+  set edits 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getName] ne $master} {
+      continue
+    }
+    set macro_pin [get_pins [$macro getName]/A_CLK]
+    set macro_arrival [get_property $macro_pin arrival_max_rise]
+    set index 0
+    dict for {net registers} [read_register_clocks $macro] {
+      set pins [get_pins -of_objects $registers -filter "is_clock"]
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set count [expr {int(round(($macro_arrival - $latest) / $cfg_balance_step))}]
+      if {$count <= 0} {
+        continue
+      }
+      set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]_read_delay_[incr index]
+      set location [center_um [sta::sta_to_db_inst [lindex $registers 0]]]
+      for {set step 0} {$step < $count} {incr step} {
+        set_dont_touch [insert_buffer -buffer_cell $cfg_balance_buffer -load_pins $pins \
+          -location $location -buffer_name $name -net_name $name]
+      }
+      puts [format "balance: [$macro getName] read registers on %s %.3f ns early, %d delay buffers" \
+        $net [expr {$macro_arrival - $latest}] $count]
+      incr edits $count
+    }
+  }
   return $edits
 }

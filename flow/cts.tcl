@@ -6,10 +6,11 @@ source flow/settings.tcl
 set stage_corners $repair_corners
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/balance.tcl
 
 read_db $results/3_place.odb
 read_sdc_strict $design_sdc
-source $rc_script
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -64,6 +65,12 @@ puts [format "cts: clk_cfg %.3f ns early, %d delay buffers add %.3f ns" $cfg_gap
 # exists only now
 read_sdc_strict $design_sdc
 set_propagated_clock [all_clocks]
+
+# Read registers that the tree clocks before their macro
+if {[info exists read_register_master]} {
+  estimate_parasitics -placement
+  delay_read_registers $read_register_master
+}
 
 # ------------------------------------------------------------------
 # Timing repair and legal placement

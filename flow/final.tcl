@@ -11,7 +11,7 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc_strict $design_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+source flow/wire_rc.tcl
 
 # The netlist goes without the fill cells, which have no function
 write_verilog $results/6_final.v

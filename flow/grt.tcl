@@ -11,7 +11,7 @@ read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc_strict $design_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------
@@ -84,6 +84,7 @@ report_stage grt
 report_checks -path_delay max -group_path_count 10 -format summary > $results/reports/grt_summary.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $results/reports/grt_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $results/reports/grt_hold.rpt
+write_near_endpoints $results/reports/grt_near.txt $near_endpoint_limit
 
 write_db  $results/5_1_grt.odb
 write_def $results/5_1_grt.def

@@ -2,6 +2,54 @@
 # pins.tcl : port sides and ranges from the macro placement
 # ------------------------------------------------------------------
 
+# Signal pins of a routed DEF: name, layer, centre and size in um
+proc def_signal_pins {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "pins: $path gives no distance units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "pins: $path has no PINS section"
+  }
+  set pins {}
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+      {\n\s+- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $section] {
+    lappend pins [list $name $layer \
+      [expr {double($x + ($x0 + $x1) / 2.0) / $units}] [expr {double($y + ($y0 + $y1) / 2.0) / $units}] \
+      [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+  }
+  return $pins
+}
+
+# A fixed pin plan (pins_from_def, a routed DEF) puts every signal pin
+# where that layout has it, on its layer and with its size. Every port
+# of the design must be found there.
+if {[info exists pins_from_def]} {
+  set placed 0
+  set block [ord::get_db_block]
+  foreach pin [def_signal_pins $pins_from_def] {
+    lassign $pin name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name of $pins_from_def is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    error "pins: $pins_from_def places $placed pins, the design has $ports signal ports"
+  }
+  puts "pins: $placed pins placed as in $pins_from_def"
+  return
+}
+
 proc edge_of {inst side} {
   set box [$inst getBBox]
   to_um [$box $side]

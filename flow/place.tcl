@@ -3,16 +3,22 @@
 # ------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/reports.tcl
+source flow/sizing.tcl
 
 read_db $results/2_floorplan.odb
 read_sdc_strict $design_sdc
-source $rc_script
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
+
+if {[info exists read_register_master]} {
+  source flow/read_registers.tcl
+}
 
 global_placement -density $place_density -timing_driven
 
@@ -26,6 +32,15 @@ source flow/scan_stitch.tcl
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair ahead of the clock tree, where the settings ask for it
+if {[info exists long_wire_um]} {
+  upsize_long_wire_drivers $long_wire_um
+}
+if {$place_repair_timing} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+}
 
 # ------------------------------------------------------------------
 # Legal placement
@@ -51,6 +66,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 5 -format summary > $results/reports/place_hold.rpt
 report_worst_slack -max
 report_tns
+write_near_endpoints $results/reports/place_near.txt $near_endpoint_limit
 
 write_db      $results/3_place.odb
 write_def     $results/3_place.def

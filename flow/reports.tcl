@@ -42,3 +42,37 @@ proc report_stage {stage} {
   puts $channel $line
   close $channel
 }
+
+# Setup endpoints of every path group with slack below a limit, one
+# line each with the clock and edge at both ends and the startpoint, as
+# the worst-path tables read them (scripts/endpoint_classes.py sorts
+# them by unit). The launching edge is read from the path's tag, as the
+# path ends give no other access to it.
+proc write_near_endpoints {file limit} {
+  set lines {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set launch "- -"
+    if {[regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[[$path_end path] start_path] tag] match clock edge]} {
+      set launch "$clock [expr {$edge eq "^" ? "rise" : "fall"}]"
+    }
+    set capture "- -"
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock ni {"" NULL}} {
+      set edge [[$path_end target_clk_edge] transition]
+      set capture "[get_name $clock] [expr {$edge eq "^" ? "rise" : "fall"}]"
+    }
+    lappend lines [format "near %s %.3f %s %s %s %s" \
+      [get_full_name [get_property $path_end endpoint]] \
+      [sta::time_sta_ui [$path_end slack]] $launch $capture \
+      [string map {" " _} [$path_end check_role]] \
+      [get_full_name [get_property $path_end startpoint]]]
+  }
+  set channel [open $file w]
+  foreach clock [all_clocks] {
+    puts $channel [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
+  }
+  puts $channel "near limit [format %.3f $limit] endpoints [llength $lines]"
+  puts $channel [join $lines \n]
+  close $channel
+}

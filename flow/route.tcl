@@ -12,7 +12,7 @@ read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc_strict $design_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+source flow/wire_rc.tcl
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------
@@ -50,6 +50,9 @@ report_stage unbalanced
 set before [net_signatures]
 global_route -start_incremental
 set edits [balance_clocks]
+if {[info exists read_register_master]} {
+  incr edits [delay_read_registers $read_register_master]
+}
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

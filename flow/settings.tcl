@@ -113,8 +113,11 @@ set route_adjustments {
   TopMetal1 0.0
 }
 
-# Extraction rules that sign-off uses as well
+# Extraction rules that sign-off uses as well, and the factor on the
+# platform's Metal1 to Metal5 capacitance that estimates take to match
+# them
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set wire_cap_scale 1.0
 
 # Antenna diodes, with a margin below the kit's ratios
 set antenna_cell   sg13g2_antennanp
@@ -128,6 +131,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ------------------------------------------------------------------
 
 set place_density 0.55
+
+# Setup repair before the clock tree: off, the tree's repair serves
+set place_repair_timing 0
 
 # ------------------------------------------------------------------
 # Clock tree and repair
@@ -149,6 +155,13 @@ set cfg_balance_most       24
 
 # SRAM clock pins may arrive this much before the mean of clk's sinks
 set sram_balance_tolerance 0.08
+
+# Masters whose clock pins may arrive early without limit
+set sram_balance_exempt    {}
+
+# Setup endpoints with less slack than this are listed after placement
+# and global route, to be sorted by unit
+set near_endpoint_limit    1.0
 
 # Corners that repair looks at
 set repair_corners         {slow fast}
@@ -173,3 +186,14 @@ set scan_pairs {
 # First stages of the reset synchronizers, each followed in its chain
 # by its second stage
 set scan_sync_first {*.stage1 *.stage1$*}
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+
+# FULMAR_GRADE names a speed grade, whose settings stand in a file of
+# their own and replace some of the above, stage by stage. Unset, the
+# settings are those of release 1.0.
+if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
+  source flow/grade_$::env(FULMAR_GRADE).tcl
+}

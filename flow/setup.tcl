@@ -5,6 +5,12 @@
 source flow/settings.tcl
 source flow/checks.tcl
 
+# A grade's settings may name a ban list derived from the kit, which
+# must exist before any stage runs
+if {[info exists ban_list] && ![file exists $ban_list]} {
+  error "setup: the ban list $ban_list is missing; make eco-kit derives it"
+}
+
 set_thread_count $thread_count
 
 # Microns to database units and back

@@ -65,7 +65,8 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
         check-views check-views-test eco-check-views eco-check-views-test \
         power-feeds drc-extra synth-units worst-paths eco-worst-paths \
-        ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean
+        ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
+        read-registers check-banned
 .DELETE_ON_ERROR:
 
 all: gds
@@ -163,7 +164,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 # ------------------------------------------------------------------
 
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(SDC) \
-  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl balance.tcl cts.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl balance.tcl cts.tcl)
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -181,7 +182,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 # ------------------------------------------------------------------
 
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb $(SDC) \
-  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl grt.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl grt.tcl)
 
 grt: $(FLOW_DIR)/5_1_grt.odb
 
@@ -197,7 +198,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha
 # ------------------------------------------------------------------
 
 ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(SDC) \
-  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl balance.tcl route.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl balance.tcl route.tcl)
 
 route: $(FLOW_DIR)/5_route.odb
 
@@ -332,7 +333,7 @@ define worst_paths
 endef
 
 worst-paths: $(call WORST_VIEWS,$(VIEW_DIR))
-	$(call worst_paths,$(VIEW_DIR),$(BUILD)/worst_paths,frozen)
+	$(call worst_paths,$(VIEW_DIR),$(BUILD)/worst_paths,$(if $(GRADE),grade_$(GRADE),frozen))
 
 eco-worst-paths: $(call WORST_VIEWS,$(ECO_DIR)/views)
 	$(call worst_paths,$(ECO_DIR)/views,$(ECO_DIR)/worst_paths,eco)
@@ -444,8 +445,10 @@ scan-sim-test: $(SCAN_NETLIST)
 # Sign-off: GDS, own checks, then the sign-off command
 # ------------------------------------------------------------------
 
-# The frozen layout's own checks, each with its planted faults, then the
-# sign-off command on it, then the same for the kit update
+# Release 1.0's own checks, each with its planted faults, then the
+# sign-off command on it, then the same for the kit update and for the
+# 130 MHz grade
+ifeq ($(GRADE),)
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory clock-report
@@ -462,6 +465,36 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory GRADE=130 signoff
+else
+signoff: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory rc-rules-test
+	$(MAKE) --no-print-directory read-registers
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report-test
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan-test FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory scan-sim-test
+	$(MAKE) --no-print-directory check-banned
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-test
+	$(MAKE) --no-print-directory worst-paths
+	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+endif
+
+# A grade's cell store read registers at their macro pins, on the placed
+# layout ahead of the clock tree, and the check's planted faults
+read-registers: $(FLOW_DIR)/3_place.def
+	python3 scripts/check_read_registers.py $< --banks 0,1,2,3
+	python3 scripts/check_read_registers.py $< --self-test $(FLOW_DIR)/read_registers_test
+
+# A grade's banned instances, and the count's planted fault
+check-banned: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only \
+	  --self-test $(FLOW_DIR)/banned_test
 
 # The groups that need only the sources, as every landing runs them
 signoff-function:

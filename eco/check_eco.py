@@ -90,6 +90,13 @@ def check(arguments):
         if after[master]:
             failures.append(f"{after[master]} banned {master} instances")
 
+    if arguments.banned_only:
+        for failure in failures:
+            print(f"CHECK ECO FAIL {failure}")
+        if not failures:
+            print("CHECK ECO PASS no banned instance")
+        return 1 if failures else 0
+
     start_macros = {name: entry for name, entry in start.items() if entry[0] in macros}
     eco_macros = {name: entry for name, entry in eco.items() if entry[0] in macros}
     if not start_macros:
@@ -147,12 +154,15 @@ def self_test(arguments):
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     failures = 0
-    for kind, expected in (("banned", "banned sg13g2_buf_1"), ("macro", "moved")):
+    cases = (("banned", "banned sg13g2_buf_1"),) if arguments.banned_only else \
+        (("banned", "banned sg13g2_buf_1"), ("macro", "moved"))
+    for kind, expected in cases:
         broken = os.path.join(work, f"{kind}.def")
         plant(kind, arguments.eco, broken)
         result = subprocess.run([sys.executable, os.path.abspath(__file__), "--banned", arguments.banned,
                                  "--macro-lefs", arguments.macro_lefs, "--start", arguments.start,
-                                 "--eco", broken], capture_output=True, text=True)
+                                 "--eco", broken] + (["--banned-only"] if arguments.banned_only else []),
+                                capture_output=True, text=True)
         verdicts = [line for line in result.stdout.splitlines() if line.startswith("CHECK ECO")]
         if result.returncode != 0 and any(expected in line for line in verdicts):
             print(f"PASS {kind} case fails: {verdicts[0]}")
@@ -167,12 +177,14 @@ def self_test(arguments):
 def main():
     global ARGUMENTS
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    parser = argparse.ArgumentParser(description="Banned cells and macro placement of the ECO layout")
+    parser = argparse.ArgumentParser(description="Banned cells and macro placement of a layout on the updated kit")
     parser.add_argument("--banned", default="build/eco/kit/banned_cells.txt")
     parser.add_argument("--macro-lefs", default=f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef")
     parser.add_argument("--start", default="build/flow/6_final.def")
     parser.add_argument("--eco", default="build/eco/7_eco.def")
     parser.add_argument("--plant", choices=("banned", "macro"), help="damage the ECO DEF in place")
+    parser.add_argument("--banned-only", action="store_true",
+                        help="count banned instances alone, for a new layout whose macros may move")
     parser.add_argument("--self-test", metavar="DIR")
     ARGUMENTS = parser.parse_args()
     try:

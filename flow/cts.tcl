@@ -6,6 +6,7 @@ source flow/settings.tcl
 set stage_corners $repair_corners
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/sizing.tcl
 source flow/balance.tcl
 
 read_db $results/3_place.odb
@@ -80,6 +81,9 @@ estimate_parasitics -placement
 report_stage cts_built
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+if {[info exists long_wire_um]} {
+  upsize_long_wire_drivers $long_wire_um $long_wire_buffer
+}
 detailed_placement
 check_placement -verbose
 

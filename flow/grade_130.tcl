@@ -48,9 +48,18 @@ set read_register_rows   4
 set sram_balance_exempt  $read_register_master
 
 # Setup repair from placement on, and drive 2 at least on nets whose
-# pins span over 150 um
+# pins span over 100 um
 set place_repair_timing  1
-set long_wire_um         150.0
+set long_wire_um         100.0
+set long_wire_buffer     sg13g2_buf_4
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+# The flow extracts the update's nominal rules, and sign-off's slow
+# corner takes 12% more wire capacitance, so repair keeps a margin
+set setup_margin         0.15
 
 # ------------------------------------------------------------------
 # Routing layers

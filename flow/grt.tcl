@@ -6,6 +6,7 @@ source flow/settings.tcl
 set stage_corners $repair_corners
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/sizing.tcl
 
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
@@ -52,6 +53,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists long_wire_um]} {
+  upsize_long_wire_drivers $long_wire_um $long_wire_buffer
+}
 detailed_placement
 global_route -end_incremental
 

@@ -35,7 +35,7 @@ repair_design
 
 # Setup repair ahead of the clock tree, where the settings ask for it
 if {[info exists long_wire_um]} {
-  upsize_long_wire_drivers $long_wire_um
+  upsize_long_wire_drivers $long_wire_um $long_wire_buffer
 }
 if {$place_repair_timing} {
   estimate_parasitics -placement

@@ -7,6 +7,7 @@ set stage_corners $repair_corners
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/balance.tcl
+source flow/sizing.tcl
 
 read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
@@ -54,6 +55,9 @@ if {[info exists read_register_master]} {
   incr edits [delay_read_registers $read_register_master]
 }
 repair_design
+if {[info exists long_wire_um]} {
+  upsize_long_wire_drivers $long_wire_um $long_wire_buffer
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -2,54 +2,60 @@
 # sizing.tcl : drive strength on long wires
 # ------------------------------------------------------------------
 
-# Cells of drive 1 driving a net whose pins span more than a limit are
-# swapped for their drive-2 twin, where the library has one. Repair
-# sizes by slack, and left such cells on the longest legs of the worst
-# paths.
-proc upsize_long_wire_drivers {limit_um} {
+# Span of a net's pins in um, half the perimeter of their box
+proc net_span {net} {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  to_um [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+# Cells of drive 1 on nets whose pins span more than a limit get their
+# drive-2 twin, or a buffer beside them where the library has no twin
+# (nand3, nand4, o21ai, xor2 and others). Slack-driven repair left such
+# cells on the longest legs of the worst paths.
+proc upsize_long_wire_drivers {limit_um buffer_cell} {
   set db [ord::get_db]
-  set swapped 0
+  set long {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
       continue
     }
     set driver NULL
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
     foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-    if {$driver eq "NULL" || [to_um [expr {$x1 - $x0 + $y1 - $y0}]] <= $limit_um} {
+    if {$driver eq "NULL"} {
       continue
     }
     set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {[$inst isFixed] || [$inst isDoNotTouch] || ![regsub {_1$} $name {_2} twin]} {
+    if {![string match *_1 [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch] ||
+        [$net isDoNotTouch] || [net_span $net] <= $limit_um} {
       continue
     }
-    set master [$db findMaster $twin]
-    if {$master eq "NULL" || [lsearch -glob $::dont_use $twin] >= 0} {
-      continue
-    }
-    $inst swapMaster $master
-    incr swapped
+    lappend long $net $inst
   }
-  puts "sizing: $swapped drive-1 cells on nets longer than $limit_um um swapped for drive 2"
-  return $swapped
+
+  set swapped 0
+  set buffered 0
+  foreach {net inst} $long {
+    regsub {_1$} [[$inst getMaster] getName] {_2} twin
+    set master [$db findMaster $twin]
+    if {$master ne "NULL" && [lsearch -glob $::dont_use $twin] < 0} {
+      $inst swapMaster $master
+      incr swapped
+    } else {
+      set box [$inst getBBox]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+        -location [list [to_um [$box xMax]] [to_um [$box yMin]]] -buffer_name long_wire -net_name long_wire
+      incr buffered
+    }
+  }
+  puts "sizing: nets over $limit_um um driven at drive 1: $swapped cells swapped for drive 2, $buffered buffered"
+  return [expr {$swapped + $buffered}]
 }

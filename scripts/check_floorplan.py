@@ -287,7 +287,12 @@ class Checker:
         width, height = x1 - x0, y1 - y0
         aspect = self.number("core_aspect")
         self.notes.append(f"core {width:.2f} x {height:.2f} um, die {self.design.die[2]:.2f} x {self.design.die[3]:.2f} um")
-        if abs(width / height - aspect) > 0.02 * aspect:
+        if "die_size" in self.settings:
+            fixed = [float(value) for value in self.settings["_tcl"].splitlist(self.settings["die_size"])]
+            if any(abs(got - want) > 0.005 for got, want in zip(self.design.die[2:], fixed)):
+                self.fail("outline", f"die {self.design.die[2]:.2f} x {self.design.die[3]:.2f} um, "
+                                     f"the fixed outline is {fixed[0]:.2f} x {fixed[1]:.2f} um")
+        elif abs(width / height - aspect) > 0.02 * aspect:
             self.fail("outline", f"core aspect {width / height:.3f}, the setting is {aspect}")
 
     # Utilization at the start and after placement
@@ -306,7 +311,9 @@ class Checker:
             start = start_utilization(self.netlist, self.masters, core_area)
             target = self.number("core_utilization")
             self.notes.append(f"utilization {start:.1%} at synthesis")
-            if abs(start - target) > 0.01:
+            if "die_size" in self.settings:
+                self.notes.append("the outline is fixed, so the starting utilization is not held to its target")
+            elif abs(start - target) > 0.01:
                 self.fail("utilization", f"synthesized cells and macros fill {start:.1%} of the core, the target is {target:.0%}")
 
     # Macros: count, orientation, status, place in the plan
@@ -583,7 +590,7 @@ class Checker:
 
 def check(def_path, netlist, overrides, quiet=False):
     settings = read_settings(SETTINGS, overrides)
-    limits = tomllib.load(open(LIMITS, "rb"))
+    limits = tomllib.load(open(settings.get("limits_file", LIMITS), "rb"))
     lefs = [settings["cell_lef"]] + tcl_list(settings, "sram_lefs")
     masters = read_lefs(lefs)
     design = read_def(def_path)
@@ -603,7 +610,7 @@ def planted_faults(text):
     faults = []
     macro = re.search(r"^(\s*- \S+ RM_IHPSG13_1P_512x64\S* \+ FIXED \( -?\d+ -?\d+ \) )(N|FS)( ;)", text, re.M)
     faults.append(("orientation", text[:macro.start(2)] + "E" + text[macro.end(2):]))
-    pin = re.search(r"^(\s*- pix_tdata\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.M | re.S)
+    pin = re.search(r"^(\s*- pix_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.M | re.S)
     die_top = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).group(2)
     faults.append(("pins", text[:pin.start(2)] + "500000 " + die_top + text[pin.end(3):]))
     cell = re.search(r"^(\s*- \S+ sg13g2_nand2_1 \+ (?:SOURCE \w+ \+ )?PLACED \( )(-?\d+) (-?\d+)( \))", text, re.M)
@@ -652,6 +659,10 @@ def self_test(def_path, netlist, folder):
         found = check(path, netlist, {}, quiet=True)
         caught = any(r == rule and says in message for r, message in found)
         results.append((f"planted {label} fault is caught", caught, found[:1]))
+    if "die_size" in read_settings(SETTINGS, {}):
+        found = check(def_path, netlist, {"die_size": "2315.52 1660.00"}, quiet=True)
+        results.append(("a fixed outline other than the die's is caught by outline",
+                        any(r == "outline" for r, _ in found), found[:1]))
     for rule, overrides in (("layers", {"max_routing_layer": "TopMetal2"}),
                             ("channels", {"macro_channel": "90.0"}),
                             ("utilization", {"place_utilization_max": "0.40"})):

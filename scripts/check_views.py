@@ -34,12 +34,20 @@ FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 # Clocks and port budgets (ns): Fulmar-ODE specification, section 4.4
 # ------------------------------------------------------------------
 
+# Functional periods and setup uncertainties of each speed grade; the
+# grade is the one that the build names (FULMAR_GRADE), else release 1.0
+GRADES = {
+    "115": ({"clk": 8.696, "clk_cfg": 17.392}, {"clk": 0.261, "clk_cfg": 0.522}),
+    "130": ({"clk": 7.692, "clk_cfg": 15.384}, {"clk": 0.231, "clk_cfg": 0.462}),
+}
+FUNC_PERIODS, FUNC_SETUP_UNCERTAINTY = GRADES[os.environ.get("FULMAR_GRADE") or "115"]
+
 PERIODS = {
-    "func":  {"clk": 8.696, "clk_cfg": 17.392},
+    "func":  FUNC_PERIODS,
     "shift": {"clk": 40.0,  "clk_cfg": 40.0},
 }
 SETUP_UNCERTAINTY = {
-    "func":  {"clk": 0.261, "clk_cfg": 0.522},
+    "func":  FUNC_SETUP_UNCERTAINTY,
     "shift": {"clk": 1.2,   "clk_cfg": 1.2},
 }
 HOLD_UNCERTAINTY = 0.05

@@ -46,6 +46,11 @@ step xcheck_test make xcheck-test
 # Flow through placement, early constraints, floorplan rules, equivalence
 step flow make ci-flow
 
+# The 130 MHz grade through placement, with the same checks and its
+# read registers at their pins
+step flow_grade make ci-flow GRADE=130
+step read_registers make read-registers GRADE=130
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

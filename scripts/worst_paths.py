@@ -394,6 +394,25 @@ def shorter_period(near, share):
     return failing, lines
 
 
+def leaf_line(file, release):
+    """The worst path into the stump units' leaf registers, with its data delay."""
+    where = str(file)
+    if not file.is_file():
+        raise ReportError(f"{where}: missing")
+    lines = file.read_text().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.startswith("Startpoint: ")]
+    if len(starts) != 1:
+        raise ReportError(f"{where}: {len(starts)} paths, expected one")
+    path = parse_path(lines[starts[0]:], f"{where}:{starts[0] + 1}")
+    if ".u_stump.leaf" not in path["end"]:
+        raise ReportError(f"{where}: the path ends at {path['end']}, not at a leaf register")
+    return [f"{release} worst path into a stump unit's leaf register: {number(path['slack'], signed=True)} ns "
+            f"from {register(path['start'])} ({unit(path['start'], path['start_port'])}) to "
+            f"{register(path['end'])}, data delay {number(path['cell'] + path['wire'])} ns "
+            f"(cell {number(path['cell'])}, wire {number(path['wire'])}), {path['stages']} stages, "
+            f"skew {number(path['skew'], signed=True)} ns"]
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -417,6 +436,9 @@ def main():
                 out.append("")
                 out.extend(path_table(paths))
                 out.append("")
+                if path_delay == "max" and mode == "func":
+                    out.extend(leaf_line(arguments.reports / f"{mode}_{corner}_leaf.rpt", arguments.release))
+                    out.append("")
                 if path_delay == "max":
                     periods = near["periods"]
                     limits = ", ".join(f"{arguments.shorter * value:.3f} ns on {name}"

@@ -72,6 +72,23 @@ report_checks -path_delay $path_delay -group_path_count $group_count \
   -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 \
   > $report_file
 
+# The worst path into the stump units' leaf registers, the weight store's
+# one-cycle path, in a report of its own
+if {$path_delay eq "max" && $mode eq "func"} {
+  set leaf_pins {}
+  foreach cell [get_cells *] {
+    if {[string match {u_cascade.g_stump*.u_stump.leaf*} [get_full_name $cell]]} {
+      lappend leaf_pins [get_pins -of_objects $cell -filter "direction == input && name == D"]
+    }
+  }
+  if {![llength $leaf_pins]} {
+    error "worst paths: no leaf register of a stump unit"
+  }
+  report_checks -path_delay max -to $leaf_pins -group_path_count 1 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 \
+    > [file rootname $report_file]_leaf.rpt
+}
+
 report_wns -$path_delay -digits 3 >> $report_file
 report_tns -$path_delay -digits 3 >> $report_file
 report_worst_slack -$path_delay -digits 3 >> $report_file

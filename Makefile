@@ -66,7 +66,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         check-views check-views-test eco-check-views eco-check-views-test \
         power-feeds drc-extra synth-units worst-paths eco-worst-paths \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
-        read-registers check-banned
+        read-registers check-banned congestion-map
 .DELETE_ON_ERROR:
 
 all: gds
@@ -594,9 +594,27 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 
 pictures: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png $(FLOW_DIR)/6_final.png
 
-# The small routed picture committed in runs/ (ImageMagick)
+# The small routed picture committed in runs/ (ImageMagick), and a
+# grade's congestion map at global route
+ifeq ($(GRADE),)
 runs-picture: $(FLOW_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 -strip runs/fulmar_routed.png
+else
+runs-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/5_1_grt_congestion.png
+	convert $< -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_routed.png
+	convert $(FLOW_DIR)/5_1_grt_congestion.png -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_congestion.png
+endif
+
+# Routing demand at global route, from OpenROAD's router on the
+# global-route DEF with the flow's layers and adjustments
+congestion-map: $(FLOW_DIR)/5_1_grt_congestion.png
+
+$(FLOW_DIR)/5_1_grt_congestion.png: $(FLOW_DIR)/5_1_grt.odb flow/congestion.tcl scripts/congestion_map.py
+	CONGESTION_DEF=$(FLOW_DIR)/5_1_grt.def CONGESTION_GUIDES=$(FLOW_DIR)/5_1_grt.guide \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_DIR)/5_1_grt.guide $(FLOW_DIR)/5_1_grt.def $@ \
+	  --lefs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -14,6 +14,21 @@ fulmar,setup_slack_ns,0.710387
 fulmar,synth_cells,57361
 fulmar,timed_endpoints,46386
 fulmar,wire_length_um,4.58462e+06
+fulmar_130,bench_decision_latency,17
+fulmar_130,bench_window_cycles,16
+fulmar_130,cell_area_um2,1.28368e+06
+fulmar_130,core_area_um2,3.76558e+06
+fulmar_130,die_area_um2,3.85117e+06
+fulmar_130,excepted_endpoints,5278
+fulmar_130,exceptions,6
+fulmar_130,hold_slack_ns,0.115122
+fulmar_130,max_delays_ns,7.692
+fulmar_130,period_ns,7.692
+fulmar_130,power_mw,67.2191
+fulmar_130,setup_slack_ns,0.394314
+fulmar_130,synth_cells,56793
+fulmar_130,timed_endpoints,46386
+fulmar_130,wire_length_um,4.68885e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
 fulmar_eco,cell_area_um2,1.24484e+06

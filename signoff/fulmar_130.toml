@@ -16,14 +16,16 @@ related_clocks = [["clk", "clk_cfg"]]
 # Sign-off tools run long at this size
 patience = 2
 
-# The DRC rule set: "release" (main rules) or "extra"
+# The DRC rule set: "release" (main rules) or "extra", and the layout
+# judged, which -D layout=... can point at another one for the goals
 [vars]
 drc_rules = "release"
+layout    = "build/grade_130/flow/6_final"
 
 [files]
 synth = "build/grade_130/synth/fulmar.v"
-def   = "build/grade_130/flow/6_final.def"
-gds   = "build/grade_130/flow/6_final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # The workload runs at the grade's period, as power is judged at the
 # signed-off period

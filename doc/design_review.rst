@@ -200,3 +200,82 @@ A second reading of the plan raised the cases below.
        ``det_tlast`` and ``irq`` mark a camera frame.
      - bench runs ``pyramid`` (one end-of-frame record after four levels)
        and ``stream`` (frame counts 1 and 2)
+
+3 130 MHz grade review
+======================
+
+The budgets of the 130 MHz grade (specification, section 9) were
+reviewed before its implementation, with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The weight store to stump target of about 7.2 ns of data delay
+       belongs to a 7.826 ns period. At 7.692 ns with 0.231 ns of
+       uncertainty the data may take 7.06 ns (7.05 ns on the updated kit),
+       and 7.2 ns leaves -0.14 ns of slack.
+     - serious
+     - The data delay must come to 7.0 ns or less, a cut of at least
+       0.35 ns. No drive-1 cell drives a net over 100 um after any
+       repair; a later clock on the 28 leaf registers, with hold repair
+       of drive 2 or more on their scan inputs, is allowed within the skew
+       target but was not needed (specification, section 9.2). The path
+       came to 6.680 ns.
+     - the grade's worst-path table (run R19) and sign-off setup slack of
+       fulmar_130 (run R20)
+   * - G2
+     - The cell store read budget assumed 0.1 ns of setup, but the read
+       registers are scan flops with 0.32 to 0.36 ns of setup at the slow
+       corner. Release 1.0's C1 read path, with 0.632 ns of buffer and
+       wire, misses by 0.15 ns at 7.692 ns and zero skew. One buf_2
+       (0.347 ns) with 0.2 ns of wire misses by 0.07 to 0.18 ns.
+     - serious
+     - 0.35 ns is left for the ``A_DOUT`` wire and any early capture
+       clock. No buffer is placed on an ``A_DOUT`` net, and the read
+       registers stand in the rows below their macro's pins
+       (specification, section 9.2).
+     - ``make read-registers``, which measures each read register's
+       distance from its A_DOUT pin on the placed layout, fails on a
+       displaced register and on a buffered net (its planted faults), and
+       runs in CI and in ``make signoff``; sign-off setup slack (run R20)
+   * - G3
+     - Only two path classes were named, but every ``clk`` path loses
+       0.974 ns of slack against 115 MHz and every ``clk_cfg`` path 1.948
+       ns. Run R14 lists 55 endpoints below 1.0 ns on the installed kit
+       and 92 on the update, where the horizontal scaler (+0.879 ns) and
+       the MAC units (+0.900 ns) fail as well. No list of ``clk_cfg``
+       endpoints reaches down to 1.95 ns.
+     - serious
+     - The grade's first synthesis and placement at 7.692 ns give its own
+       list of classes, ``clk_cfg`` included, and each class is fixed at
+       its cause.
+     - the placed-timing record of the grade, with its classes of
+       endpoints (run R18), and its worst-path table (run R19)
+   * - G4
+     - A limit on die area alone passes a 2200 x 1663 um outline, which
+       does not fit the chip's slot, and the floorplan derives the
+       outline from the synthesized area.
+     - minor
+     - Goals on die width and height (2315.52 and 1663.20 um) are locked.
+       The grade's floorplan takes the outline as fixed values and the
+       pins from release 1.0's routed layout.
+     - the goals on die width and height in the grade's locked limits,
+       tried on release 1.0's layout as well; the frozen check of
+       fulmar_130, which compares ports, pins, pin order and outline with
+       release 1.0's routed layout (run R20)
+   * - G5
+     - The bench runs at 8.696 ns unless told otherwise, and sign-off fails
+       the workload when the main clock runs over 1% slower than the
+       signed-off period, so power and IR drop could not pass.
+     - minor
+     - The grade's workload passes ``+period_ns=7.692`` to the bench
+       (specification, section 9.1).
+     - the power and ir checks of fulmar_130, whose workload runs at
+       7.692 ns (run R20)

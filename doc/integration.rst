@@ -13,11 +13,11 @@ Fulmar-ODE integration notes
 macros. It uses Metal1 to Metal5 and TopMetal1 for signals and power, and
 leaves TopMetal2 to the chip. The outline, the pin positions and the
 macro placement are frozen with the RTL and are the same in both
-releases. Release 1.0 is delivered for two kit releases: the kit as
-installed, and the kit update of the specification, section 7, which
-bans seven cells and raises the wire capacitance of Metal1 to Metal5 by
-10%. Figures below are from run R17, the release run at commit 64a79fc,
-unless another run is named.
+releases, and in the 130 MHz grade of section 9. Release 1.0 is delivered
+for two kit releases: the kit as installed, and the kit update of the
+specification, section 7, which bans seven cells and raises the wire
+capacitance of Metal1 to Metal5 by 10%. Figures below are from run R17,
+the release run at commit 64a79fc, unless another run is named.
 
 2 Views
 =======
@@ -48,10 +48,26 @@ cell and no load on the ports, so the chip's timer applies its own. The
 mode SDCs keep the block's drivers and loads of the specification,
 section 4.4, as the block was signed off with them.
 
-The slow and fast extraction rules apply the kit's maximum and minimum
-rule sets' spread to the flow's nominal rules, entry by entry. That
-raises wire resistance by about 17% and coupling by about 11% at the
-slow corner, and lowers them by about as much at the fast corner.
+The views' slow and fast SPEF files come from extraction rules that
+apply the kit's maximum and minimum rule sets' spread to the flow's
+nominal rules, entry by entry. That raises wire resistance by about 17%
+and coupling by about 11% at the slow corner, and lowers them by about
+as much at the fast corner.
+
+Sign-off extracts each corner with one rules file and scales its
+capacitance by the corner's role: 1.12 at the slow corner, 1.00 at the
+typical corner and 0.88 at the fast corner, with resistance unscaled.
+The kit update's rules are the kit's with 10% more capacitance on
+Metal1 to Metal5, so the factors on the kit's nominal capacitance are
+these:
+
+===============================  =====================  ===================  =====================
+Configuration                    Slow                   Typical              Fast
+===============================  =====================  ===================  =====================
+``fulmar`` (current kit)         1.12                   1.00                 0.88
+``fulmar_eco`` and               1.232 on Metal1 to     1.10 on Metal1 to    0.968 on Metal1 to
+``fulmar_130`` (kit update)      Metal5, 1.12 above     Metal5, 1.00 above   Metal5, 0.88 above
+===============================  =====================  ===================  =====================
 
 3 Pins and port timing
 ======================
@@ -209,3 +225,64 @@ which the sign-off run of the kit update checks against the frozen
 layout. To repeat the ECO after a change of the frozen layout, rebuild
 that layout and run ``make eco``. The kit update's cells and rules are
 derived from the installed kit by ``eco/derive_kit.py``.
+
+9 130 MHz grade
+===============
+
+The 130 MHz grade is a second layout of the same RTL for a faster speed
+grade of the chip, built on the kit update and signed off as
+``fulmar_130`` (specification, section 9). It drops into release 1.0's
+place in the chip floorplan: its outline, ports, pins and pin order are
+those of release 1.0, which its sign-off run compares with release
+1.0's routed layout. Its macros stand where release 1.0 has them. Figures
+in this section are from run R20, the release run of the grade, unless
+another run is named.
+
+``clk`` runs at 130 MHz (7.692 ns) and ``clk_cfg`` at 65 MHz
+(15.384 ns), still divided by two from one source with aligned rising
+edges, and scan shift at 25 MHz. The port budgets of section 3 stay as
+they are in ns, with ``clk`` for the west edge and ``clk_cfg`` for the
+south edge, and so does the 100 ps allowance between the two clock
+ports. The reset inputs are bounded to 7.692 ns.
+
+The grade's views are built by ``make GRADE=130 views`` under
+``build/grade_130/flow/views/``, with the file names of section 2, and
+read back by ``make GRADE=130 check-views``.
+
+The clock tree, from the clock report of the grade's routed layout
+(``make GRADE=130 clock-report``), in ns, is given below. The target is
+the same: at most 3.0 ns of insertion and 0.6 ns of skew at every
+corner.
+
+=======  ========  ======  =========  ======
+Clock    Corner    Mean    Insertion  Skew
+=======  ========  ======  =========  ======
+clk      slow      1.869   2.203      0.534
+clk      typical   1.147   1.335      0.310
+clk      fast      0.738   0.842      0.189
+clk_cfg  slow      1.844   1.850      0.012
+clk_cfg  typical   1.139   1.143      0.009
+clk_cfg  fast      0.762   0.765      0.007
+=======  ========  ======  =========  ======
+
+The latest ``clk`` sink is the clock pin of weight store macro W1
+(+0.334 ns from the mean at the slow corner), and the earliest are the
+cell store macros (down to -0.199 ns), whose early clock moves their
+read ahead. The read registers of the cell store are clocked no earlier
+than their macro. ``clk_cfg`` arrives within 0.03 ns of the mean of
+``clk`` at every corner.
+
+The table below gives the grade's static IR drop and workload power,
+with the feed points of section 6. The power rises with the clock.
+
+=============  ==========================
+Rail           130 MHz grade
+=============  ==========================
+VDD            0.095% (1.13 mV)
+VSS            0.089% (1.06 mV)
+workload       67.2 mW at 7.692 ns
+=============  ==========================
+
+The grade keeps release 1.0's power grid and the same feed points, and
+its scan chains are eight of 1,250 flops, as in section 7, flushed on its
+routed netlist by ``make GRADE=130 scan-sim``.

@@ -593,7 +593,8 @@ The outline is fixed from the first full synthesis at a utilization of
 52%, counted as standard cells and macros over the core, with the long
 side east-west at 1.4:1. The figures below are derived from that
 synthesis (1,956,866 um2 of cells and macros, of which 984,725 um2 are
-the ten macros) and snapped to the site and row grid.
+the ten macros) and snapped to the site and row grid. The 130 MHz grade
+keeps this outline as fixed values (section 9).
 
 ==========================  ======================
 Item                        Value
@@ -660,3 +661,73 @@ drop limit is 3% of the supply on each rail. The drop is measured with
 feed points where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps, taken as east-west straps every 150 um for each net
 (integration notes, section 6).
+
+9 130 MHz grade
+===============
+
+The 130 MHz grade is a second layout of the same RTL (commit e011a2b),
+signed off as ``fulmar_130``. It is built on the updated kit of section
+7, not as a change to release 1.0's layout. The banned cells are
+don't-use from synthesis on, and every corner is extracted with the
+raised wire capacitance.
+
+9.1 Clocks and fixed figures
+----------------------------
+
+``clk`` runs at 130 MHz (7.692 ns) and ``clk_cfg`` at 65 MHz (15.384
+ns), still divided by two from one source. Scan shift stays at 25 MHz
+(40 ns). The setup uncertainty is 3% of each period (0.231 ns on
+``clk``, 0.462 ns on ``clk_cfg``) and the hold uncertainty 50 ps. Setup
+is signed off at the slow corner and hold at the fast corner, with 5%
+OCV. The delay from each reset input is bounded to one functional
+``clk`` period, 7.692 ns. The workload for the power and IR drop figures
+is simulated at 7.692 ns.
+
+The figures below are those of release 1.0. They are kept so that the
+grade takes the same place in the chip. The port budgets stay in ns
+because the neighbours' clock-to-output and wire delays do not shrink
+with this block's clock.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+outline                     2315.52 x 1663.20 um (die area 3,851,173 um2)
+pins                        sides and order of release 1.0, each pin at the
+                            same place
+port budgets (section 4.4)  west 3.5 ns in and 3.9 ns out on ``clk``, south
+                            8.7 ns in and 7.8 ns out on ``clk_cfg``
+clock tree                  insertion at most 3.0 ns and skew at most 0.6 ns
+                            on both clocks
+static IR drop              at most 3% on each rail
+cycle targets               ``window_cycles`` at most 16, ``decision_latency``
+                            at most 21
+banned instances            none
+scan                        eight balanced chains
+==========================  ==================================================
+
+A full pyramid (1,688,608 cycles, run R04) is 77.9% of the 2,166,667
+cycles that two 30 fps cameras leave at 130 MHz.
+
+9.2 Path budgets
+----------------
+
+Against 115 MHz every ``clk`` path loses 0.974 ns of slack and every
+``clk_cfg`` path 1.948 ns. The capturing registers are scan flops with
+0.32 to 0.36 ns of setup at the slow corner. The weight store path is
+taken in one cycle, from the weight read register through the select
+port and the compare to the leaf select. The table below gives the
+budgets at the slow corner and the layout rules that hold them.
+
+====================  ============================================  ============================================
+Path class            Budget                                        Layout rule
+====================  ============================================  ============================================
+cell store read       the macro's clock-to-output takes 6.766 ns,   no buffer on an ``A_DOUT`` net, and the read
+                      so after the setup and 0.231 ns of            registers placed in the rows below their
+                      uncertainty 0.35 ns remains for the           macro's pins
+                      ``A_DOUT`` wire and any early capture clock
+weight store to       data delay of 7.0 ns or less, against 7.34    placement along the data flow, no drive-1
+stump units           ns at 115 MHz (7.36 ns on the update), a cut  cell on a long wire and, where it helps, a
+                      of at least 0.35 ns                           later clock on the 28 leaf registers within
+                                                                    the skew target
+every other class     listed from the grade's placed run (run R18)  fixed at its cause
+====================  ============================================  ============================================

@@ -126,7 +126,16 @@ configurations unless named:
   (R08c);
 * the current kit's corners take the nominal extraction rules'
   capacitance times 1.12 and 0.88 for the maximum and minimum; the kit
-  update's three corners take its raised rules as given;
+  update's three corners take its raised rules "as given", which the
+  command notes for any rules file outside the kit. That note does not
+  mean the spread is left out: the command scales the capacitance of a
+  rules file named ``IHP_rcx_patterns.rules`` by its corner's role,
+  wherever the file lies, and the kit update's rules keep that name.
+  Its slow corner therefore takes 1.10 x 1.12 = 1.232 times the kit's
+  Metal1 to Metal5 capacitance, typical 1.10 and fast 1.10 x 0.88 =
+  0.968, and TopMetal1 and TopMetal2 1.12, 1.00 and 0.88. Resistance is
+  not scaled at any corner. The SPEF files of the run carry the factor
+  in their capacitance unit (``*C_UNIT 1.12 PF`` at the slow corner);
 * the reset inputs are timed by their delay bound alone, with no port
   budget;
 * static IR drop with ideal supplies at the 671 feed points, and power

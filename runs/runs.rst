@@ -20,7 +20,8 @@ before that stage or ran no layout. For R11 and R12 the overflow is that
 of the ECO's incremental global route: 5 gcell edges over the adjusted
 capacity by 5 tracks, all with free tracks left, after which detailed
 routing left no violation. R11's area is the ECO script's count and
-R12's the sign-off command's, on the same layout.
+R12's the sign-off command's, on the same layout. R18a ran on work in
+progress after 03dfac9, before the grade's closure steps were committed.
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -52,4 +53,10 @@ R16    6136c30     synthesis by unit     --        --       --      --        --
 R17    64a79fc     release 1.0: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS both, and with
                    make signoff and      +0.693             +0.110  5 adj.           1,244,836      --release; 32 min 7 s
                    --release
+R18a   03dfac9+    130 MHz grade, first  -0.74     -74.7    --      0         --     --             classes of the grade; routed
+                   placed run            ideal                                                      only to compare: sign-off +0.054
+R18d   d402c1f     130 MHz grade,        +0.394    0        +0.115  0         0      1,283,666      read registers at their pins,
+                   routed, sign-off                                                                 drive 2 on long wires
+R19    7c70e20     grade worst paths     +0.337    0        +0.117  --        --     --             leaf path 6.680 ns of data
+                   and views                                                                        delay; views read back
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

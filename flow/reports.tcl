@@ -43,12 +43,12 @@ proc report_stage {stage} {
   close $channel
 }
 
-# Setup endpoints of every path group with slack below a limit, one
-# line each with the clock and edge at both ends and the startpoint, as
+# Setup endpoints of every path group with slack below a limit, written
+# or appended to a file, one line each with the clock and edge at both ends and the startpoint, as
 # the worst-path tables read them (scripts/endpoint_classes.py sorts
 # them by unit). The launching edge is read from the path's tag, as the
 # path ends give no other access to it.
-proc write_near_endpoints {file limit} {
+proc write_near_endpoints {file limit {access w}} {
   set lines {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
                       -endpoint_path_count 1 -slack_max $limit] {
@@ -68,7 +68,7 @@ proc write_near_endpoints {file limit} {
       [string map {" " _} [$path_end check_role]] \
       [get_full_name [get_property $path_end startpoint]]]
   }
-  set channel [open $file w]
+  set channel [open $file $access]
   foreach clock [all_clocks] {
     puts $channel [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
   }

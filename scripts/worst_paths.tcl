@@ -7,6 +7,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/reports.tcl
 
 set netlist     $::env(WORST_NETLIST)
 set spef        $::env(WORST_SPEF)
@@ -94,35 +95,7 @@ report_tns -$path_delay -digits 3 >> $report_file
 report_worst_slack -$path_delay -digits 3 >> $report_file
 
 # Setup endpoints with less slack than a fifth of the clk period (a
-# tenth of clk_cfg's), with the clock and edge at each end and the
-# startpoint, for a shorter period. The launching edge is read from the
-# path's tag, as the path ends give no other access to it.
+# tenth of clk_cfg's), for a shorter period
 if {$path_delay eq "max"} {
-  set near_limit [expr {0.2 * [get_property [get_clocks clk] period]}]
-  set lines {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max $near_limit] {
-    set launch "- -"
-    if {[regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [[[$path_end path] start_path] tag] match clock edge]} {
-      set launch "$clock [expr {$edge eq "^" ? "rise" : "fall"}]"
-    }
-    set capture "- -"
-    set clock [get_property $path_end endpoint_clock]
-    if {$clock ni {"" NULL}} {
-      set edge [[$path_end target_clk_edge] transition]
-      set capture "[get_name $clock] [expr {$edge eq "^" ? "rise" : "fall"}]"
-    }
-    lappend lines [format "near %s %.3f %s %s %s %s" \
-      [get_full_name [get_property $path_end endpoint]] \
-      [sta::time_sta_ui [$path_end slack]] $launch $capture \
-      [string map {" " _} [$path_end check_role]] \
-      [get_full_name [get_property $path_end startpoint]]]
-  }
-  set channel [open $report_file a]
-  foreach clock [all_clocks] {
-    puts $channel [format "period %s %.3f" [get_name $clock] [get_property $clock period]]
-  }
-  puts $channel "near limit [format %.3f $near_limit] endpoints [llength $lines]"
-  puts $channel [join $lines \n]
-  close $channel
+  write_near_endpoints $report_file [expr {0.2 * [get_property [get_clocks clk] period]}] a
 }

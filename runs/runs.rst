@@ -59,4 +59,7 @@ R18d   d402c1f     130 MHz grade,        +0.394    0        +0.115  0         0 
                    routed, sign-off                                                                 drive 2 on long wires
 R19    7c70e20     grade worst paths     +0.337    0        +0.117  --        --     --             leaf path 6.680 ns of data
                    and views                                                                        delay; views read back
+R20    d559c9b     release 1.1: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all three, and
+                   make signoff of all   +0.693             +0.110  5 adj.           1,244,836      with --release; 56 min 6 s
+                   three and --release   +0.394             +0.115  0                1,283,677
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

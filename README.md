@@ -8,45 +8,62 @@ cells of eight channels, a 6 x 6-cell window array with four select ports,
 an early cascade of 64 stumps and a late cascade of four MAC units, with
 ten SRAM macros, an AXI4-Lite control port and a detection stream.
 
-![Routed layout](runs/fulmar_routed.png)
+Release 1.0 runs at 115 MHz and is delivered for the kit as installed
+and for its update. Release 1.1 adds a 130 MHz grade of the same RTL,
+laid out anew on the kit update, with the same outline and pins.
 
-The routed block: 2315.5 x 1663.2 um, ten macros, 68,935 placed cells
-(run R17). The picture is made by `make runs-picture`.
+![Routed layout, release 1.0](runs/fulmar_routed.png)
+
+Release 1.0 routed: 2315.5 x 1663.2 um, ten macros, 68,935 placed cells
+(run R17).
+
+![Routed layout, 130 MHz grade](runs/fulmar_130_routed.png)
+
+The 130 MHz grade routed: the same outline, pins and macro places,
+70,405 placed cells (run R20). The pictures are made by `make
+runs-picture` and `make GRADE=130 runs-picture`, which also draws the
+grade's congestion map at global route
+([runs/fulmar_130_congestion.png](runs/fulmar_130_congestion.png), R18).
 
 ## Targets and results
 
 Release 1.0 is delivered for two kit releases: the IHP SG13G2 kit as
 installed, and its update, which bans seven cells and adds 10% to the
-wire capacitance of Metal1 to Metal5 (specification, section 7). Unless
-another run is named, every figure is from run R17, one `make signoff`
-from a clean checkout of commit 64a79fc followed by `signoff run
---release` on both configurations. Timing is at the slow corner (1.08 V,
-125 C) with 5% OCV and 3% uncertainty, hold at the fast corner, with
-extracted parasitics. The run records are in [runs/](runs/runs.rst).
+wire capacitance of Metal1 to Metal5 (specification, section 7). The
+130 MHz grade is built on the update (specification, section 9). Unless
+another run is named, the figures of release 1.0 are from run R17, one
+`make signoff` from a clean checkout of commit 64a79fc, and those of the
+grade from run R20, one `make signoff` from a clean checkout of commit
+d559c9b, each followed by `signoff run --release`. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
+fast corner, with extracted parasitics. The run records are in
+[runs/](runs/runs.rst).
 
-| Target | Limit | Current kit | Kit update |
-|---|---|---|---|
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns |
-| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns |
-| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns |
-| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) |
-| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15 | 0 | 0 | 0 |
-| Banned cells of the kit update | 0 after the ECO | 12,420 | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW |
-| Utilization, synthesized / routed | 52% at synthesis | 52.0% / 58.6% | 52.0% / 59.2% |
-| Die area (outline frozen with the RTL) | <= 3,851,173 um2 | 3,851,173 um2 | 3,851,173 um2 |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops |
-| Hand-off views read back | every item | pass | pass |
-| `window_cycles` | <= 16 | 16 | 16 |
-| `decision_latency` | <= 21 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 | 57,361 | 57,361 |
-| Full pyramid, two-camera budget | <= 1,916,667 cycles | 1,688,608 (88.1%), R04 | same RTL |
+| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade |
+|---|---|---|---|---|
+| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| DRC markers with the kit's extra rules, R15 | 0 | 0 | 0 | not run |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW |
+| Utilization, synthesized / routed | 52% at synthesis | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% |
+| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um | same | same | same |
+| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops |
+| Hand-off views read back | every item | pass | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (64,000 for the grade) | 57,361 | 57,361 | 56,793 |
+| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -64,52 +81,72 @@ as follows.
 
 ## Status
 
-The block is **signed off for both kit releases** (R17, commit 64a79fc):
-one `make signoff` from a clean checkout rebuilt synthesis through GDS,
-the kit-update ECO and its GDS, ran every project check with its planted
-faults, built and read back both releases' views, and printed
-`SIGNOFF PASS fulmar` and `SIGNOFF PASS fulmar_eco`; `signoff run
---release` then passed on both configurations. The pending list
+Both releases are **signed off**. Release 1.0 was signed off for both
+kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
+was signed off in R20 at commit d559c9b: one `make signoff` from a clean
+checkout rebuilt release 1.0 and its kit-update ECO with the figures of
+R17, then the grade from synthesis to GDS, ran every project check of
+all three with its planted faults, and printed `SIGNOFF PASS fulmar`,
+`SIGNOFF PASS fulmar_eco` and `SIGNOFF PASS fulmar_130`; `signoff run
+--release` then passed on all three configurations. The pending list
 (`signoff/pending`) is empty.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
 - RTL at full size (frozen at commit e011a2b), the self-checking testbench
   with twelve runs, coverage and mutants;
-- constraints of both modes, synthesis, floorplan, power grid, scan with
-  lockup latches, placement, clock trees, routing, fill and GDS;
+- constraints of both modes and both speed grades, synthesis, floorplan,
+  power grid, scan with lockup latches, placement, clock trees, routing,
+  fill and GDS;
 - the kit-update ECO on the frozen routed layout (`make eco`), with the
   outline, pins and macros unchanged;
-- the project's own checks on both releases: clock insertion and skew at
-  three corners, floorplan and scan rules, scan flush of the routed
-  netlist, four-state reset check, ECO ban and macro check, and the
-  views' read-back, each seen to fail on planted faults;
-- hand-off views of both releases and the integration notes
+- the 130 MHz grade (`make GRADE=130`): a new layout of the frozen RTL on
+  the kit update, with release 1.0's outline and pins, the cell store's
+  read registers at their macro pins and no drive-1 cell on a long wire
+  (R18);
+- the project's own checks on all three layouts: clock insertion and skew
+  at three corners, floorplan and scan rules, scan flush of the routed
+  netlist, four-state reset check, banned instances, the read registers'
+  distance from their pins (grade), and the views' read-back, each seen
+  to fail on planted faults;
+- hand-off views of all three and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 - metal density is not checked. The block has no metal fill of its own,
   so density stays with the chip, which fills. The kit's extra DRC rules,
-  which a release of this size leaves out, were run once on both layouts
-  with `make drc-extra` and found nothing (R15);
+  which a release of this size leaves out, were run once on release
+  1.0's two layouts with `make drc-extra` and found nothing (R15); they
+  were not run on the grade's layout;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
-- the `rtl` check leaves 72 MAC product bits to 20,000 random cycles
-  rather than a full proof.
+- the `rtl` check leaves 72 MAC product bits (70 in the grade) to 20,000
+  random cycles rather than a full proof.
 
-Margin. By sign-off, the worst setup path of both releases is the read
-of cell store bank C1, from the macro's data output (`A_DOUT[38]`) to its
-read register, at +0.710 ns (current kit) and +0.693 ns (kit update). The
-macro's access time takes 6.8 of the 8.7 ns, and the rest is wire to a
-register placed beyond the next bank. Close behind come the paths from
-the weight store's read registers through a select port to the stump
-units' leaf registers, about 1.3 mm of wire through 23 to 28 stages.
-With the hand-off views' parasitics they come out 8 to 9 ps below the
-cell store read (R14). Hold is
-closest at the SRAMs' input latches (+0.114 ns), and in the update at
-the AXI4-Lite write data inputs (+0.110 ns). A period 10% shorter would
-fail 17 endpoints of the current kit and 29 of the update, all in these
-two classes; R14 gives the paths and what would be tried first.
+Margin of release 1.0. By sign-off, the worst setup path of both kit
+releases is the read of cell store bank C1, from the macro's data output
+(`A_DOUT[38]`) to its read register, at +0.710 ns (current kit) and
++0.693 ns (kit update). The macro's access time takes 6.8 of the
+8.7 ns, and the rest is wire to a register placed beyond the next bank.
+Close behind come the paths from the weight store's read registers
+through a select port to the stump units' leaf registers, about 1.3 mm
+of wire through 23 to 28 stages. Hold is closest at the SRAMs' input
+latches (+0.114 ns), and in the update at the AXI4-Lite write data
+inputs (+0.110 ns). R14 gives the paths.
+
+Margin of the 130 MHz grade. By sign-off the worst setup path is again a
+cell store read, of bank C0, at +0.394 ns: its read register sits in the
+row below the macro's pin, so the macro's access time of 6.77 ns is
+nearly all of the path. The weight store to stump path came to 6.680 ns
+of data delay, under the 7.0 ns it was given (R19). With the views'
+parasitics, which also scale resistance at the slow corner, it leads at
++0.337 ns. Hold is closest at the SRAMs' input latches (+0.115 ns). The
+clock skew of `clk` at the slow corner, 0.534 ns against the 0.6 ns
+limit, is the closest figure to its limit: weight store macro W1 is
+clocked 0.334 ns after the mean and the cell store macros up to
+0.199 ns before it. A period 10% shorter would fail 392 endpoints,
+mostly cell store reads and the horizontal scaler; R19 gives the
+classes and what would be tried first.
 
 Known weaknesses:
 - mutant 3 (a saturation constant of a performance counter) survives; it
@@ -121,43 +158,64 @@ Known weaknesses:
 - in a two-state simulation that starts with the reset synchronizers at
   0, flops behind a closed clock gate see no reset edge, so the bench
   holds `scan_en` high during its start-up reset; the hardware resets
-  them by level.
+  them by level;
+- the flow leaves `scan_mode` free, so its paths to the level control's
+  registers are repaired in the flow although sign-off holds `scan_mode`
+  constant in both modes (R18).
 
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check (R17: 32 minutes on 15 cores and 48 GB, at most 18 GiB in use;
-8 threads a tool, set by `THREADS`). `build/` may be a link to a cache
-folder. `make views` and `make eco-views` build the hand-off views alone.
-`make drc-extra` runs the DRC check with the kit's extra rules on both
-layouts (35 minutes), `make worst-paths` and `make eco-worst-paths` write
-the worst-path tables from views already built, `make synth-units` the cells by unit, and `make
-power-feeds` writes the power sources of the sign-off configurations.
-The test command is `make ci` (CI runs it through `.ci/run`): model
-tests, unit benches, sign-off's function groups, the reset check, and the
-flow through placement with the early sign-off run, the floorplan check
-and the equivalence proof, in about 5 minutes. `tests/pyramid/run.sh`
-runs the full-pyramid simulation.
+check of all three configurations (R20: 56 minutes on 15 cores and 48 GB,
+at most 17.9 GiB in use; 8 threads a tool, set by `THREADS`). `build/`
+may be a link to a cache folder. Release 1.0 builds into `build/` and
+the 130 MHz grade into `build/grade_130/`, selected by `GRADE=130` on
+make's command line; without it make builds release 1.0 exactly as
+before. `make views`, `make eco-views` and `make GRADE=130 views` build
+the hand-off views alone. `make drc-extra` runs the DRC check with the
+kit's extra rules on release 1.0's layouts (35 minutes), `make
+worst-paths` (with `GRADE=130` too) and `make eco-worst-paths` write the
+worst-path tables from views already built, `make synth-units` the
+cells by unit, and `make power-feeds` writes the power sources of the
+sign-off configurations. The test command is `make ci` (CI runs it
+through `.ci/run`): model tests, unit benches, sign-off's function
+groups, the reset check, and the flow of release 1.0 and of the grade
+through placement with the early sign-off run, the floorplan check and
+the equivalence proof, and the grade's read-register check, in about 10
+minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen and
-Verilator as installed, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), which
-gives their versions and the tool behind each step.
+`signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,
+Verilator and ImageMagick as installed, and the synthesis, layout,
+simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which gives their versions and the
+tool behind each step.
 
 ## Release 1.0
 
-Tag `v1.0` holds the RTL frozen at e011a2b and the implementation of
-commit 64a79fc, on which the release run R17 ran; later commits up to the
-tag change only documents and run records. It delivers the block for the
-IHP SG13G2 kit as installed and for its update, each with its GDS,
-abstract LEF, Liberty and SPEF at three corners, routed netlist and the
-SDC of both modes (built by make, not committed), and the integration
-notes. Both releases print SIGNOFF PASS in `make signoff` and with
-`--release`, and the pending list is empty. What stays open is listed
-under Status: metal density, which the chip checks after its fill, the
-SRAMs' insides, 72 MAC product bits left to random cycles, and two
-surviving mutants.
+Release 1.0 is the implementation of commit 64a79fc with the RTL frozen
+at e011a2b, on which the release run R17 ran. Later commits build its
+two layouts bit for bit the same (R20). It delivers the block at
+115 MHz for the IHP SG13G2 kit as installed and for its update, each
+with its GDS, abstract LEF, Liberty and SPEF at three corners, routed
+netlist and the SDC of both modes (built by make, not committed), and
+the integration notes. Both print SIGNOFF PASS in `make signoff` and
+with `--release`, and the pending list is empty.
+
+## Release 1.1
+
+Release 1.1 is the implementation of commit d559c9b, on which the
+release run R20 ran, with the same RTL. It adds the 130 MHz grade
+(`clk` 7.692 ns, `clk_cfg` 15.384 ns) on the kit update, built by `make
+GRADE=130` and signed off as `fulmar_130`, with its GDS, abstract LEF,
+Liberty and SPEF at three corners, routed netlist and mode SDCs, and its
+section of the integration notes (section 9). Its outline, ports, pins
+and pin order are release 1.0's, checked against release 1.0's routed
+layout. It prints SIGNOFF PASS in `make signoff` and with `--release`,
+and the pending list is empty. What stays open is listed under Status:
+metal density, which the chip checks after its fill, the extra DRC rules
+on the grade's layout, the SRAMs' insides, MAC product bits left to
+random cycles, and two surviving mutants.
 
 ## Contents
 
@@ -169,9 +227,9 @@ surviving mutants.
 | `model/` | reference model, its tests and the case generator |
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
 | `constraints/` | SDC of both modes |
-| `flow/` | Tcl flow in OpenROAD commands, stage by stage, and the views |
+| `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the 130 MHz grade's settings |
 | `eco/` | kit-update derivation, ECO script and its check |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | CI driver, floorplan, clock and view checks, corner rules |
+| `scripts/` | CI driver, floorplan, clock, view and read-register checks, corner rules, congestion map |
 | `signoff/` | sign-off configurations, locked limits |
 | `runs/` | table and records of the runs |

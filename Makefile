@@ -508,11 +508,17 @@ power_feeds = python3 scripts/power_feeds.py
 power-feeds:
 	$(power_feeds)
 
-# The DRC check with the kit's extra rules, on both releases' layouts.
-# Off by default, as at a release; run by hand, not by make signoff.
+# The DRC check with the kit's extra rules, on both of release 1.0's
+# layouts, or with GRADE=130 on the grade's. Off by default, as at a
+# release; run by hand, not by make signoff.
+ifeq ($(GRADE),)
 drc-extra: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/7_eco.gds
 	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra
 	signoff run $(SIGNOFF_ECO_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra_eco
+else
+drc-extra: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_$(GRADE)
+endif
 
 # Every check of a landing, with a pass count
 ci:

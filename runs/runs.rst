@@ -62,4 +62,6 @@ R19    7c70e20     grade worst paths     +0.337    0        +0.117  --        --
 R20    d559c9b     release 1.1: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all three, and
                    make signoff of all   +0.693             +0.110  5 adj.           1,244,836      with --release; 56 min 6 s
                    three and --release   +0.394             +0.115  0                1,283,677
+R21    6cc23be     grade DRC, extra      --        --       --      --        0      --             862 rules, no marker
+                   rules
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -2,7 +2,7 @@
 
 Fulmar-ODE is a sliding-window object detection engine for a low-cost
 automotive camera SoC with two 30 fps cameras. It is one flat hard block,
-`fulmar`, on IHP SG13G2 at 115 MHz: a scaler that builds an eight-level
+`fulmar`, on IHP SG13G2 at 115 MHz and, as a second grade, 130 MHz: a scaler that builds an eight-level
 pyramid from a 1024 x 512 luma frame, a channel unit that sums 4 x 4-pixel
 cells of eight channels, a 6 x 6-cell window array with four select ports,
 an early cascade of 64 stumps and a late cascade of four MAC units, with
@@ -50,7 +50,7 @@ fast corner, with extracted parasitics. The run records are in
 | Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns |
 | Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) |
 | DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15 | 0 | 0 | 0 | not run |
+| DRC markers with the kit's extra rules, R15 and R21 | 0 | 0 | 0 | 0 |
 | Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 |
 | Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW |
 | Utilization, synthesized / routed | 52% at synthesis | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% |
@@ -116,8 +116,8 @@ Open:
 - metal density is not checked. The block has no metal fill of its own,
   so density stays with the chip, which fills. The kit's extra DRC rules,
   which a release of this size leaves out, were run once on release
-  1.0's two layouts with `make drc-extra` and found nothing (R15); they
-  were not run on the grade's layout;
+  1.0's two layouts with `make drc-extra` (R15) and on the grade's with
+  `make GRADE=130 drc-extra` (R21), and found nothing;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the `rtl` check leaves 72 MAC product bits (70 in the grade) to 20,000
@@ -173,7 +173,8 @@ the 130 MHz grade into `build/grade_130/`, selected by `GRADE=130` on
 make's command line; without it make builds release 1.0 exactly as
 before. `make views`, `make eco-views` and `make GRADE=130 views` build
 the hand-off views alone. `make drc-extra` runs the DRC check with the
-kit's extra rules on release 1.0's layouts (35 minutes), `make
+kit's extra rules on release 1.0's layouts (35 minutes) or, with
+`GRADE=130`, on the grade's (42 minutes), `make
 worst-paths` (with `GRADE=130` too) and `make eco-worst-paths` write the
 worst-path tables from views already built, `make synth-units` the
 cells by unit, and `make power-feeds` writes the power sources of the
@@ -213,8 +214,7 @@ section of the integration notes (section 9). Its outline, ports, pins
 and pin order are release 1.0's, checked against release 1.0's routed
 layout. It prints SIGNOFF PASS in `make signoff` and with `--release`,
 and the pending list is empty. What stays open is listed under Status:
-metal density, which the chip checks after its fill, the extra DRC rules
-on the grade's layout, the SRAMs' insides, MAC product bits left to
+metal density, which the chip checks after its fill, the SRAMs' insides, MAC product bits left to
 random cycles, and two surviving mutants.
 
 ## Contents

@@ -4,10 +4,11 @@
 
 SHELL := /bin/bash
 
-# A speed grade (GRADE=130) builds into a folder of its own, with its
-# settings (flow/grade_GRADE.tcl, which flow/settings.tcl sources when
-# FULMAR_GRADE names it) and its sign-off configuration. Unset, make
-# builds release 1.0 and its kit-update ECO.
+# A derivative of the block, the 130 MHz grade (GRADE=130) or the
+# compact derivative (GRADE=compact), builds into a folder of its own,
+# with its settings (flow/grade_GRADE.tcl, which flow/settings.tcl
+# sources when FULMAR_GRADE names it) and its sign-off configuration.
+# Unset, make builds release 1.0 and its kit-update ECO.
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD := build
@@ -36,7 +37,7 @@ KIT_DIR   := $(BUILD)/kit
 KIT_DEPS  := $(KIT_DIR)/banned_cells.txt
 endif
 
-# The grade's pins are release 1.0's, read from its routed layout
+# A derivative's pins follow release 1.0's, read from its routed layout
 ifeq ($(GRADE),)
 RELEASE_DEF :=
 else
@@ -66,7 +67,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         check-views check-views-test eco-check-views eco-check-views-test \
         power-feeds drc-extra synth-units worst-paths eco-worst-paths \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
-        read-registers check-banned congestion-map
+        read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact
 .DELETE_ON_ERROR:
 
 all: gds
@@ -89,7 +90,15 @@ FORCE:
 # Synthesis
 # ------------------------------------------------------------------
 
-SYNTH_INPUTS := $(RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS) $(KIT_DEPS)
+# The compact derivative's spare cells are added to the synthesized
+# netlist, so that they stand on both sides of the equivalence proof
+ifeq ($(GRADE),compact)
+SPARES := scripts/spare_cells.py
+else
+SPARES :=
+endif
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS) $(KIT_DEPS) $(SPARES)
 
 synth: $(SYNTH_DIR)/fulmar.v
 
@@ -102,6 +111,10 @@ $(SYNTH_DIR)/fulmar.v: $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/counts.rpt
+ifneq ($(SPARES),)
+	mv $(SYNTH_DIR)/fulmar.v $(SYNTH_DIR)/fulmar_logic.v
+	python3 $(SPARES) insert $(SYNTH_DIR)/fulmar_logic.v $(SYNTH_DIR)/fulmar.v
+endif
 
 # Cells by unit: the same synthesis with the largest units kept apart,
 # each with its own ports, for the breakdown of the block's size
@@ -125,7 +138,7 @@ synth-units:
 # ------------------------------------------------------------------
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/fulmar.v $(SDC) $(RELEASE_DEF) \
-  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl power.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl spares.tcl power.tcl)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -135,7 +148,7 @@ $(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/fulmar.v $(RELEASE_DEF) FORCE
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log) || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
 
-# Release 1.0's routed layout, for a grade's pins
+# Release 1.0's routed layout, for a derivative's pins
 ifneq ($(GRADE),)
 $(RELEASE_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= final
@@ -146,7 +159,7 @@ endif
 # ------------------------------------------------------------------
 
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(SDC) \
-  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl read_registers.tcl place.tcl scan_stitch.tcl)
+  $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl read_registers.tcl pin_cells.tcl place.tcl scan_stitch.tcl)
 
 place: $(FLOW_DIR)/3_place.odb
 
@@ -197,12 +210,19 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha
 # Detailed route
 # ------------------------------------------------------------------
 
-ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(SDC) \
+# Stages that extract at each corner read the corners' rules
+ifeq ($(GRADE),compact)
+CORNER_RULES := $(RC_DIR)/slow.rules
+else
+CORNER_RULES :=
+endif
+
+ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(SDC) $(CORNER_RULES) \
   $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl sizing.tcl balance.tcl route.tcl)
 
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/route.sha: $(FLOW_DIR)/5_1_grt.odb FORCE
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/5_1_grt.odb $(CORNER_RULES) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
@@ -213,12 +233,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 # Fill and the final database
 # ------------------------------------------------------------------
 
-FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(SDC) \
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(SDC) $(CORNER_RULES) \
   $(SETTINGS) $(addprefix flow/,setup.tcl checks.tcl reports.tcl final.tcl)
 
 final: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route.odb $(CORNER_RULES) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha
@@ -466,6 +486,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory GRADE=130 signoff
+	$(MAKE) --no-print-directory GRADE=compact signoff
 else
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
@@ -477,12 +498,25 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-test
 	$(MAKE) --no-print-directory check-banned
+ifneq ($(SPARES),)
+	$(MAKE) --no-print-directory check-spares
+	$(MAKE) --no-print-directory check-spares-test
+endif
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-test
 	$(MAKE) --no-print-directory worst-paths
-	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
+	$(call power_feeds) --def $(FLOW_DIR)/6_final.def $(POWER_DIE)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 endif
+
+# The compact derivative's spare cells on its routed layout: groups,
+# cells, places against the grid and connections, and the check's
+# planted faults
+check-spares: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt
+
+check-spares-test: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --self-test $(FLOW_DIR)/spares_test
 
 # A grade's cell store read registers at their macro pins, on the placed
 # layout ahead of the clock tree, and the check's planted faults
@@ -505,8 +539,19 @@ signoff-function:
 # compared with them
 power_feeds = python3 scripts/power_feeds.py
 
+# The compact derivative's outline, for its sources and straps
+ifeq ($(GRADE),compact)
+POWER_DIE = --die $(call settings,$$die_size)
+else
+POWER_DIE =
+endif
+
 power-feeds:
 	$(power_feeds)
+	$(MAKE) --no-print-directory GRADE=compact power-feeds-compact
+
+power-feeds-compact:
+	$(power_feeds) $(POWER_DIE) --out signoff/power_feeds_compact.toml
 
 # The DRC check with the kit's extra rules, on both of release 1.0's
 # layouts, or with GRADE=130 on the grade's. Off by default, as at a
@@ -600,15 +645,19 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 
 pictures: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png $(FLOW_DIR)/6_final.png
 
-# The small routed picture committed in runs/ (ImageMagick), and a
-# grade's congestion map at global route
+# The small routed picture committed in runs/ (ImageMagick), a
+# derivative's congestion map at global route, and the compact
+# derivative's placed picture
 ifeq ($(GRADE),)
 runs-picture: $(FLOW_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 -strip runs/fulmar_routed.png
 else
-runs-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/5_1_grt_congestion.png
+runs-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/5_1_grt_congestion.png $(if $(SPARES),$(FLOW_DIR)/3_place.png)
 	convert $< -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_routed.png
 	convert $(FLOW_DIR)/5_1_grt_congestion.png -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_congestion.png
+ifneq ($(SPARES),)
+	convert $(FLOW_DIR)/3_place.png -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_placed.png
+endif
 endif
 
 # Routing demand at global route, from OpenROAD's router on the

@@ -21,7 +21,8 @@ source /opt/signoff/sdc.tcl
 # The speed grade (FULMAR_GRADE, which the layout flow and sign-off's
 # modes set) gives the functional periods and setup uncertainties (3%
 # of each period, rounded up to the ps): release 1.0 runs clk at
-# 115 MHz, the 130 MHz grade at 130 MHz.
+# 115 MHz, the 130 MHz grade at 130 MHz, and the compact derivative at
+# release 1.0's 115 MHz.
 set grade 115
 if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
   set grade $::env(FULMAR_GRADE)
@@ -29,6 +30,7 @@ if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
 set grades {
   115 {8.696 17.392 0.261 0.522}
   130 {7.692 15.384 0.231 0.462}
+  compact {8.696 17.392 0.261 0.522}
 }
 if {![dict exists $grades $grade]} {
   error "fulmar.sdc: no speed grade $grade"

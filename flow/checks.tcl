@@ -28,6 +28,41 @@ proc read_sdc_strict {file} {
   }
 }
 
+# The flow's constraints. Without flow_modes they are the flow's own
+# mode, with scan_en and scan_mode free; with it, the first of sign-off's
+# modes that it names, as sign-off reads that mode.
+proc read_flow_constraints {{mode ""}} {
+  if {$mode eq "" && [info exists ::flow_modes]} {
+    set mode [lindex $::flow_modes 0]
+  }
+  if {$mode eq ""} {
+    read_sdc_strict $::design_sdc
+    return
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  set failed [catch {read_sdc_strict $::design_sdc} message]
+  unset ::env(SIGNOFF_MODE)
+  if {$failed} {
+    error $message
+  }
+}
+
+# Hold repair in each further mode of flow_modes, then the first mode's
+# constraints again, with propagated clocks
+proc repair_hold_other_modes {margin} {
+  if {![info exists ::flow_modes]} {
+    return
+  }
+  foreach mode [lrange $::flow_modes 1 end] {
+    read_flow_constraints $mode
+    set_propagated_clock [all_clocks]
+    puts "modes: hold repair in $mode"
+    repair_timing -hold -hold_margin $margin
+  }
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Unconstrained endpoints, unclocked registers, loops and inputs without
 # a delay. Only the two reset inputs may go without one.
 proc check_constraints {report} {

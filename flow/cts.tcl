@@ -10,7 +10,7 @@ source flow/sizing.tcl
 source flow/balance.tcl
 
 read_db $results/3_place.odb
-read_sdc_strict $design_sdc
+read_flow_constraints
 source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -64,7 +64,7 @@ puts [format "cts: clk_cfg %.3f ns early, %d delay buffers add %.3f ns" $cfg_gap
 
 # The constraints count port delays from the mean clock arrival, which
 # exists only now
-read_sdc_strict $design_sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # Read registers that the tree clocks before their macro
@@ -80,6 +80,7 @@ if {[info exists read_register_master]} {
 estimate_parasitics -placement
 report_stage cts_built
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold_other_modes $hold_margin
 
 if {[info exists long_wire_um]} {
   upsize_long_wire_drivers $long_wire_um $long_wire_buffer

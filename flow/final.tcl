@@ -9,7 +9,7 @@ source flow/reports.tcl
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1
-read_sdc_strict $design_sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 
@@ -37,7 +37,5 @@ write_sdc $results/6_final.sdc
 
 # Timing reads the extracted wires through a SPEF file
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/6_final.spef
-read_spef  $results/6_final.spef
+extract_wires 6_final
 report_stage final

@@ -6,7 +6,7 @@ source flow/setup.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design_top
-read_sdc_strict $design_sdc
+read_flow_constraints
 source flow/wire_rc.tcl
 set_dont_use $dont_use
 
@@ -76,10 +76,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/pins.tcl
 
 # ------------------------------------------------------------------
-# Scan flops and power grid
+# Scan flops, spare cells and power grid
 # ------------------------------------------------------------------
 
 source flow/scan_swap.tcl
+if {[info exists spare_cells]} {
+  source flow/spares.tcl
+}
 source flow/power.tcl
 
 # ------------------------------------------------------------------

@@ -10,7 +10,7 @@ source flow/sizing.tcl
 
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
-read_sdc_strict $design_sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 set_dont_use $dont_use
@@ -53,6 +53,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold_other_modes $hold_margin
 if {[info exists long_wire_um]} {
   upsize_long_wire_drivers $long_wire_um $long_wire_buffer
 }

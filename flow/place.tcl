@@ -7,7 +7,7 @@ source flow/reports.tcl
 source flow/sizing.tcl
 
 read_db $results/2_floorplan.odb
-read_sdc_strict $design_sdc
+read_flow_constraints
 source flow/wire_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -18,6 +18,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 if {[info exists read_register_master]} {
   source flow/read_registers.tcl
+}
+if {[info exists pin_cell_masters]} {
+  source flow/pin_cells.tcl
 }
 
 global_placement -density $place_density -timing_driven

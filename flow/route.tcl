@@ -11,7 +11,7 @@ source flow/sizing.tcl
 
 read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc_strict $design_sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 set_dont_use $dont_use
@@ -28,12 +28,6 @@ detailed_route \
 
 # Timing reads the extracted wires through a SPEF file
 define_process_corner -ext_model_index 0 X
-proc extract_wires {name} {
-  global rc_rules results
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $results/$name.spef
-  read_spef  $results/$name.spef
-}
 
 # ------------------------------------------------------------------
 # Clock balance on extracted wires
@@ -59,6 +53,7 @@ if {[info exists long_wire_um]} {
   upsize_long_wire_drivers $long_wire_um $long_wire_buffer
 }
 repair_timing -hold -hold_margin $hold_margin
+repair_hold_other_modes $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

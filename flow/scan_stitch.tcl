@@ -47,10 +47,17 @@ proc center_of {inst} {
 # Scan flip-flops, their domains and the synchronizer pairs
 # ------------------------------------------------------------------
 
+# Spare flops stay out of the order and the cut, and join the chains
+# afterwards
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_masters} {
-    lappend flops $inst
+    if {[info exists spare_prefix] && [string match ${spare_prefix}_* [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend flops $inst
+    }
     set domain($inst) [clock_port [[$inst findITerm CLK] getNet]]
     if {$domain($inst) eq ""} {
       error "scan: no clock port found behind [$inst getName]"
@@ -118,6 +125,75 @@ foreach unit $units {
   }
 }
 lappend chains $chain
+
+# ------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------
+
+# Every chain takes the same number of spares. The nearest spare and
+# chain go together first, a chain's distance being that of its nearest
+# flop; the spare then follows the chain's nearest flop of its clock
+# that does not start a synchronizer, so no pair is split.
+if {[llength $spares]} {
+  set room [expr {[llength $spares] / $scan_chains}]
+  if {$room * $scan_chains != [llength $spares]} {
+    error "scan: [llength $spares] spare flip-flops do not split evenly into $scan_chains chains"
+  }
+  set pairs {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set places {}
+    foreach inst [lindex $chains $index] {
+      lappend places $inst {*}[center_of $inst]
+    }
+    foreach spare $spares {
+      lassign [center_of $spare] spare_x spare_y
+      set nearest Inf
+      set host ""
+      set host_distance Inf
+      foreach {inst x y} $places {
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        set nearest [expr {min($nearest, $distance)}]
+        if {$distance < $host_distance && $domain($inst) eq $domain($spare) &&
+            ![dict exists $second_stage $inst]} {
+          set host $inst
+          set host_distance $distance
+        }
+      }
+      if {$host eq ""} {
+        error "scan: chain $index has no flop on $domain($spare) for [$spare getName] to follow"
+      }
+      lappend pairs [list $nearest $spare $index $host $host_distance]
+    }
+  }
+
+  set taken [lrepeat [llength $chains] 0]
+  set joined {}
+  set after {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair nearest spare index host host_distance
+    if {[dict exists $joined $spare] || [lindex $taken $index] >= $room} {
+      continue
+    }
+    dict set joined $spare $host_distance
+    lset taken $index [expr {[lindex $taken $index] + 1}]
+    dict lappend after $host [list $host_distance $spare]
+  }
+
+  set chains [lmap chain $chains {
+    set grown {}
+    foreach inst $chain {
+      lappend grown $inst
+      if {[dict exists $after $inst]} {
+        foreach entry [lsort -real -index 0 [dict get $after $inst]] {
+          lappend grown [lindex $entry 1]
+        }
+      }
+    }
+    set grown
+  }]
+  puts [format "scan: %d spare flip-flops, %d to a chain, at most %.1f um from the flop they follow at global placement" \
+    [llength $spares] $room [to_um [tcl::mathfunc::max {*}[dict values $joined]]]]
+}
 
 # ------------------------------------------------------------------
 # Stitch

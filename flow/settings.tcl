@@ -66,6 +66,10 @@ set core_aspect           1.4
 set core_margin           10.0
 set place_site            CoreSite
 
+# Macro arrangement: L0, C0 and C1 along the north edge, L2, L3 and W0
+# along the south edge
+set macro_arrangement     north_row
+
 # Macro channels in a row and between stacked rows, and halo
 set macro_channel         40.0
 set macro_stack_channel   60.0
@@ -75,6 +79,8 @@ set macro_halo            10.0
 # past their open ends by the mouth depth
 set channel_blocked_below 160.0
 set channel_mouth         30.0
+set channel_block_stacked 1
+set channel_block_side    1
 
 # ------------------------------------------------------------------
 # Pins
@@ -196,4 +202,10 @@ set scan_sync_first {*.stage1 *.stage1$*}
 # settings are those of release 1.0.
 if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
   source flow/grade_$::env(FULMAR_GRADE).tcl
+}
+
+# A run that judges a setting names a file of trial settings, read last
+# (FULMAR_TRIAL); builds of record leave it unset
+if {[info exists ::env(FULMAR_TRIAL)] && $::env(FULMAR_TRIAL) ne ""} {
+  source $::env(FULMAR_TRIAL)
 }

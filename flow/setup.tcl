@@ -58,3 +58,25 @@ if {![info exists stage_corners]} {
     }
   }
 }
+
+# Extracted wires of a routed stage, written to NAME.spef and read back.
+# With corner_rules_dir, each corner of the stage is extracted with
+# sign-off's rules of that corner (NAME_CORNER.spef; the slow corner's
+# is also NAME.spef).
+proc extract_wires {name} {
+  global rc_rules results
+  if {![info exists ::corner_rules_dir]} {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $results/$name.spef
+    read_spef  $results/$name.spef
+    return
+  }
+  foreach corner $::stage_corners {
+    extract_parasitics -ext_model_file $::corner_rules_dir/$corner.rules
+    write_spef $results/${name}_$corner.spef
+    read_spef -corner $corner $results/${name}_$corner.spef
+    if {$corner eq "slow"} {
+      file copy -force $results/${name}_$corner.spef $results/$name.spef
+    }
+  }
+}

@@ -16,7 +16,8 @@ proc net_span {net} {
 # Cells of drive 1 on nets whose pins span more than a limit get their
 # drive-2 twin, or a buffer beside them where the library has no twin
 # (nand3, nand4, o21ai, xor2 and others). Slack-driven repair left such
-# cells on the longest legs of the worst paths.
+# cells on the longest legs of the worst paths. With long_wire_slack (ns)
+# set, only drivers with less setup slack than that are taken.
 proc upsize_long_wire_drivers {limit_um buffer_cell} {
   set db [ord::get_db]
   set long {}
@@ -36,6 +37,11 @@ proc upsize_long_wire_drivers {limit_um buffer_cell} {
     set inst [$driver getInst]
     if {![string match *_1 [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch] ||
         [$net isDoNotTouch] || [net_span $net] <= $limit_um} {
+      continue
+    }
+    # With long_wire_slack, only nets on paths that need the drive
+    if {[info exists ::long_wire_slack] &&
+        [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max] >= $::long_wire_slack} {
       continue
     }
     lappend long $net $inst

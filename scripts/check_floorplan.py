@@ -311,7 +311,12 @@ class Checker:
             start = start_utilization(self.netlist, self.masters, core_area)
             target = self.number("core_utilization")
             self.notes.append(f"utilization {start:.1%} at synthesis")
-            if "die_size" in self.settings:
+            if "core_utilization_band" in self.settings:
+                low, high = (float(value) for value in tcl_list(self.settings, "core_utilization_band"))
+                if not low <= start <= high:
+                    self.fail("utilization", f"synthesized cells and macros fill {start:.1%} of the core, "
+                                             f"outside {low:.0%} to {high:.0%}")
+            elif "die_size" in self.settings:
                 self.notes.append("the outline is fixed, so the starting utilization is not held to its target")
             elif abs(start - target) > 0.01:
                 self.fail("utilization", f"synthesized cells and macros fill {start:.1%} of the core, the target is {target:.0%}")
@@ -338,21 +343,44 @@ class Checker:
                 if macro.orient == "FS" and box[3] >= cy1 - 1e-6:
                     self.fail("orientation", f"{macro.name} faces its pins to the north edge of the core")
         line, cell, weight = self.stores["line"], self.stores["cell"], self.stores["weight"]
-        north = [line[0], cell[0], cell[1]]
-        south = [line[2], line[3], weight[0]]
+        arrangement = self.settings["macro_arrangement"]
+        if arrangement == "north_row":
+            # L0, C0 and C1 along the north edge; L2, L3 and W0 along the south edge
+            north = [line[0], cell[0], cell[1]]
+            south = [line[2], line[3], weight[0]]
+            west, east = [], [weight[0]]
+            stacks = ((line[0], line[1]), (cell[0], cell[2]), (cell[1], cell[3]), (weight[1], weight[0]))
+            if not line[0].x < cell[0].x < cell[1].x:
+                self.fail("plan", "the north row is not L0, C0, C1 from west to east")
+        elif arrangement == "west_column":
+            # The line store a column on the west edge from the south edge up,
+            # the cell store two stacks on the north edge against the west and
+            # east edges, the weight store in the south-east corner
+            north = [cell[0], cell[1]]
+            south = [line[3], weight[0]]
+            west, east = line + [cell[0], cell[2]], [cell[1], cell[3], weight[0], weight[1]]
+            stacks = ((line[0], line[1]), (line[1], line[2]), (line[2], line[3]),
+                      (cell[0], cell[2]), (cell[1], cell[3]), (weight[1], weight[0]))
+            if not cell[0].x < cell[1].x:
+                self.fail("plan", "C0 is not west of C1")
+        else:
+            self.fail("plan", f"no macro arrangement {arrangement}")
+            return
         for macro in north:
             if abs(box_of(macro, self.masters)[3] - cy1) > 4.0:
                 self.fail("plan", f"{macro.name} is not on the north edge")
         for macro in south:
             if abs(box_of(macro, self.masters)[1] - cy0) > 4.0:
                 self.fail("plan", f"{macro.name} is not on the south edge")
-        if not line[0].x < cell[0].x < cell[1].x:
-            self.fail("plan", "the north row is not L0, C0, C1 from west to east")
-        for upper, lower in ((line[0], line[1]), (cell[0], cell[2]), (cell[1], cell[3]), (weight[1], weight[0])):
+        for macro in west:
+            if abs(box_of(macro, self.masters)[0] - cx0) > 4.0:
+                self.fail("plan", f"{macro.name} is not on the west edge")
+        for macro in east:
+            if abs(box_of(macro, self.masters)[2] - cx1) > 4.0:
+                self.fail("plan", f"{macro.name} is not on the east edge")
+        for upper, lower in stacks:
             if abs(upper.x - lower.x) > 1.0 or upper.y <= lower.y:
                 self.fail("plan", f"{lower.name} is not stacked below {upper.name}")
-        if abs(box_of(weight[0], self.masters)[2] - cx1) > 4.0:
-            self.fail("plan", f"{weight[0].name} is not in the south-east corner")
 
     # Channels between macros, and soft blockages over them
     def channels(self):
@@ -410,9 +438,15 @@ class Checker:
     # Port sides and ranges
     def pins(self):
         dx0, dy0, dx1, dy1 = self.design.die
-        line, weight = self.stores["line"], self.stores["weight"]
-        west_low = box_of(line[2], self.masters)[3]
-        west_high = box_of(line[1], self.masters)[1]
+        line, cell, weight = self.stores["line"], self.stores["cell"], self.stores["weight"]
+        if self.settings["macro_arrangement"] == "west_column":
+            west_low = box_of(line[0], self.masters)[3]
+            west_high = box_of(cell[2], self.masters)[1]
+            west_span = "between L0 and C2"
+        else:
+            west_low = box_of(line[2], self.masters)[3]
+            west_high = box_of(line[1], self.masters)[1]
+            west_span = "between L2 and L1"
         south_low = box_of(line[3], self.masters)[2]
         south_high = box_of(weight[0], self.masters)[0]
         middle = (dx0 + dx1) / 2
@@ -427,7 +461,7 @@ class Checker:
                 self.fail("pins", f"{name} is on {pin['layers']}, not on {sorted(allowed)}")
             if matches(base, WEST_PORTS):
                 if abs(x - dx0) > 1.0 or not west_low <= y <= west_high:
-                    self.fail("pins", f"{name} at ({x:.1f}, {y:.1f}) is not on the west edge between L2 and L1")
+                    self.fail("pins", f"{name} at ({x:.1f}, {y:.1f}) is not on the west edge {west_span}")
             elif matches(base, MIDDLE_PORTS):
                 if abs(y - dy0) > 1.0 or abs(x - middle) > MIDDLE_REACH:
                     self.fail("pins", f"{name} at ({x:.1f}, {y:.1f}) is not near the middle of the south edge")
@@ -664,10 +698,26 @@ def self_test(def_path, netlist, folder):
         results.append(("a fixed outline other than the die's is caught by outline",
                         any(r == "outline" for r, _ in found), found[:1]))
     for rule, overrides in (("layers", {"max_routing_layer": "TopMetal2"}),
-                            ("channels", {"macro_channel": "90.0"}),
+                            ("channels", {"macro_channel": "90.0", "macro_stack_channel": "90.0"}),
                             ("utilization", {"place_utilization_max": "0.40"})):
         found = check(def_path, netlist, overrides, quiet=True)
         results.append((f"setting {overrides} is caught by {rule}", any(r == rule for r, _ in found), found[:1]))
+    settings = read_settings(SETTINGS, {})
+    if "core_utilization_band" in settings and netlist:
+        found = check(def_path, netlist, {"core_utilization_band": "0.60 0.64"}, quiet=True)
+        results.append(("a synthesized utilization outside the band is caught by utilization",
+                        any(r == "utilization" and "outside" in m for r, m in found), found[:1]))
+    # The weight store's W0 moved 100 um west, off the east edge in either arrangement
+    weight = re.search(r"^(\s*- \S+g_macro\\\[0\\\]\S* RM_IHPSG13_1P_256x64\S* \+ FIXED \( )(-?\d+)( -?\d+ \))",
+                       text, re.M)
+    if weight is None:
+        results.append(("a weight store macro to move", False, ["no W0 in the DEF"]))
+    else:
+        moved = text[:weight.start(2)] + str(int(weight.group(2)) - 100000) + text[weight.end(2):]
+        path = folder / "fault_plan.def"
+        path.write_text(moved)
+        found = check(path, netlist, {}, quiet=True)
+        results.append(("W0 off the east edge is caught by plan", any(r == "plan" for r, _ in found), found[:1]))
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}" + ("" if passed else f": {detail}"))
     passed = all(passed for _, passed, _ in results)

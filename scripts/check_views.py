@@ -39,6 +39,7 @@ FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 GRADES = {
     "115": ({"clk": 8.696, "clk_cfg": 17.392}, {"clk": 0.261, "clk_cfg": 0.522}),
     "130": ({"clk": 7.692, "clk_cfg": 15.384}, {"clk": 0.231, "clk_cfg": 0.462}),
+    "compact": ({"clk": 8.696, "clk_cfg": 17.392}, {"clk": 0.261, "clk_cfg": 0.522}),
 }
 FUNC_PERIODS, FUNC_SETUP_UNCERTAINTY = GRADES[os.environ.get("FULMAR_GRADE") or "115"]
 

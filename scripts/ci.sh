@@ -51,6 +51,11 @@ step flow make ci-flow
 step flow_grade make ci-flow GRADE=130
 step read_registers make read-registers GRADE=130
 
+# The compact derivative through placement, with the same checks, its
+# spare cells in the netlist and the proof, and its read registers
+step flow_compact make ci-flow GRADE=compact
+step read_registers_compact make read-registers GRADE=compact
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

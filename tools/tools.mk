@@ -33,7 +33,8 @@ layout = laypnr -exit -no_splash -no_init -threads $(THREADS) $(1) > $(2) 2>&1
 # scan outputs taken off both designs. The reference holds x where the
 # RTL reads past the end of an array (five-entry FIFOs behind three-bit
 # pointers); the design never makes such a read, so those x may take
-# any value.
+# any value. The compact derivative's spare cells are added to the
+# reference as to the synthesized netlist.
 EQUIV_DIR  := $(FLOW_DIR)/equiv
 EQUIV_WALL ?= 900
 
@@ -42,6 +43,8 @@ $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top fulmar $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	$(if $(SPARES),mv $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/ref_logic.v && \
+	  python3 $(SPARES) insert $(EQUIV_DIR)/ref_logic.v $(EQUIV_DIR)/in/ref.v)
 	python3 tools/drop_port.py scan_out $(FLOW_DIR)/3_place.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \

@@ -29,6 +29,22 @@ fulmar_130,setup_slack_ns,0.394314
 fulmar_130,synth_cells,56793
 fulmar_130,timed_endpoints,46386
 fulmar_130,wire_length_um,4.68885e+06
+fulmar_compact,bench_decision_latency,17
+fulmar_compact,bench_window_cycles,16
+fulmar_compact,cell_area_um2,1.25551e+06
+fulmar_compact,core_area_um2,3.02789e+06
+fulmar_compact,die_area_um2,3.10469e+06
+fulmar_compact,die_aspect,1.39265
+fulmar_compact,excepted_endpoints,5334
+fulmar_compact,exceptions,6
+fulmar_compact,hold_slack_ns,0.121688
+fulmar_compact,max_delays_ns,8.696
+fulmar_compact,period_ns,8.696
+fulmar_compact,power_mw,59.2057
+fulmar_compact,setup_slack_ns,1.01622
+fulmar_compact,synth_cells,57315
+fulmar_compact,timed_endpoints,46514
+fulmar_compact,wire_length_um,4.36815e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
 fulmar_eco,cell_area_um2,1.24484e+06

@@ -279,3 +279,81 @@ reviewed before its implementation, with the findings below.
        (specification, section 9.1).
      - the power and ir checks of fulmar_130, whose workload runs at
        7.692 ns (run R20)
+
+4 Compact derivative review
+===========================
+
+The plan of the compact derivative (specification, section 10) was
+reviewed with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A spare flop with its clock pin tied is an unclocked register,
+       which no clock reaches and no constraint times.
+     - serious
+     - The spare flops are clocked from ``clk``, each on its nearest
+       leaf of the tree, with ``D`` tied low and ``RESET_B`` tied high
+       (specification, section 10.4).
+     - sign-off's constrained and clocks checks of fulmar_compact, which
+       pass (run R24); the flow's constraint check at the floorplan and
+       after placement; the spare-cell check, which wants every spare
+       flop's ``CLK`` on a clock net
+   * - D2
+     - Spare flops kept off the scan chains cannot be shifted, so scan
+       neither tests them nor sets them to a known state.
+     - serious
+     - The spare flops are stitched into the chains, eight to a chain,
+       each after its nearest ``clk`` flop: eight chains of 1,258 flops
+       (specification, section 10.4).
+     - the floorplan check's scan rules (eight balanced chains of 1,258);
+       the scan flush of all eight chains on the routed netlist
+       (``make GRADE=compact scan-sim``, run R24)
+   * - D3
+     - The plan counted placement density on the whole macro-free core,
+       which includes the macros' halos and the blocked channels, so the
+       density that placement meets is higher than planned.
+     - serious
+     - Density is counted on the placeable area, with a target of 0.72
+       that the placed cells fill to 0.68. The pin-free edges of C0 to
+       C3, W0, W1 and the line store column stand against the core's
+       edges to give the select trees their area, and the routing
+       reserves are set again, with none on Metal4 (specification,
+       sections 10.1 and 10.2).
+     - run R22, which took the first cut and its variants through global
+       route at 65% (runs a to l), with the congestion map at global
+       route in its record
+   * - D4
+     - The die-area goal had no margin over an outline that the
+       floorplan derives from each synthesis, so a slightly larger
+       netlist fails it.
+     - serious
+     - The die is fixed from the first synthesis on the update at
+       2079.36 x 1493.10 um (3,104,692 um2), and the floorplan check
+       holds the synthesized utilization between 65% and 66%
+       (specification, section 10.1).
+     - the goals on die area and die aspect of fulmar_compact, which
+       pass (run R24) and were tried on release 1.0's layout as well,
+       where the die area fails; the floorplan check's utilization band,
+       which fails on a planted band (``make GRADE=compact
+       check-floorplan-test``)
+   * - D5
+     - Release 1.0's arrangement is written into the macro placement and
+       the floorplan check, so a new arrangement changes the scripts
+       that build releases 1.0 and 1.1.
+     - serious
+     - The arrangement is a setting, ``macro_arrangement``:
+       ``north_row`` for release 1.0 and ``west_column`` for the
+       derivative, read by ``flow/macros.tcl`` and
+       ``scripts/check_floorplan.py``.
+     - releases 1.0 and 1.1 rebuilt with identical DEFs and netlists
+       (run R24); the floorplan check, which passes on the derivative and
+       fails on its planted faults (W0 off the east edge, pins,
+       orientation, channels, band)

@@ -13,11 +13,14 @@ Fulmar-ODE integration notes
 macros. It uses Metal1 to Metal5 and TopMetal1 for signals and power, and
 leaves TopMetal2 to the chip. The outline, the pin positions and the
 macro placement are frozen with the RTL and are the same in both
-releases, and in the 130 MHz grade of section 9. Release 1.0 is delivered
-for two kit releases: the kit as installed, and the kit update of the
-specification, section 7, which bans seven cells and raises the wire
-capacitance of Metal1 to Metal5 by 10%. Figures below are from run R17,
-the release run at commit 64a79fc, unless another run is named.
+releases, and in the 130 MHz grade of section 9. The compact derivative
+of section 10, release 1.2, keeps release 1.0's ports and pin order in
+a smaller outline, with pin places and a macro placement of its own.
+Release 1.0 is delivered for two kit releases: the kit as installed, and
+the kit update of the specification, section 7, which bans seven cells
+and raises the wire capacitance of Metal1 to Metal5 by 10%. Figures
+below are from run R17, the release run at commit 64a79fc, unless
+another run is named.
 
 2 Views
 =======
@@ -65,8 +68,9 @@ these:
 Configuration                    Slow                   Typical              Fast
 ===============================  =====================  ===================  =====================
 ``fulmar`` (current kit)         1.12                   1.00                 0.88
-``fulmar_eco`` and               1.232 on Metal1 to     1.10 on Metal1 to    0.968 on Metal1 to
-``fulmar_130`` (kit update)      Metal5, 1.12 above     Metal5, 1.00 above   Metal5, 0.88 above
+``fulmar_eco``,                  1.232 on Metal1 to     1.10 on Metal1 to    0.968 on Metal1 to
+``fulmar_130`` and               Metal5, 1.12 above     Metal5, 1.00 above   Metal5, 0.88 above
+``fulmar_compact`` (kit update)
 ===============================  =====================  ===================  =====================
 
 3 Pins and port timing
@@ -286,3 +290,188 @@ workload       67.2 mW at 7.692 ns
 The grade keeps release 1.0's power grid and the same feed points, and
 its scan chains are eight of 1,250 flops, as in section 7, flushed on its
 routed netlist by ``make GRADE=130 scan-sim``.
+
+10 Compact derivative
+=====================
+
+The compact derivative, release 1.2, is a third layout of the same RTL
+in a smaller outline, built on the kit update and signed off as
+``fulmar_compact`` (specification, section 10). It carries 64 groups of
+spare cells for metal-only changes. Unlike the 130 MHz grade it does not
+drop into release 1.0's place, because its outline, pin places and macro
+placement are its own. Figures in this section are from run R24, the
+derivative's first full sign-off, unless another run is named. The
+release run, run R25 (``make signoff`` from a clean checkout), repeats
+them exactly.
+
+10.1 Outline and views
+----------------------
+
+The block is 2079.36 x 1493.10 um (3,104,692 um2), 19.4% smaller than
+release 1.0. It uses the layers of section 1 and leaves TopMetal2 to
+the chip. The chip must take the derivative's own LEF, with its outline
+(``SIZE 2079.36 BY 1493.1``), pin places and obstructions, and not
+release 1.0's. The macros stand as given in the specification, section
+10.2.
+
+The views are built by ``make GRADE=compact views`` under
+``build/grade_compact/flow/views/``, with the file names of section 2,
+and read back by ``make GRADE=compact check-views``. Every corner is
+extracted with the kit update's factors of section 2.
+
+10.2 Pins
+---------
+
+The 266 signal port bits, 135 on the west edge and 131 on the south
+edge, are release 1.0's ports. Each is on release 1.0's edge, in release
+1.0's order along it, on the same layer and with the same pin size, so
+the chip's wiring to the block keeps its order. Every pin has a new
+place. The pins of each group are spread evenly over the spans below,
+in die coordinates.
+
+===============================================  =====  ======  ========================
+Pins                                             Edge   Layer   Span (um)
+===============================================  =====  ======  ========================
+``pix_*``, ``det_*``                             west   Metal3  y from 714.4 to 995.7
+``cfg_*``                                        south  Metal2  x from 466.7 to 1017.7
+``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``   south  Metal2  x from 1019.7 to 1059.7
+``irq``, ``scan_*``                              south  Metal2  x from 1061.7 to 1244.5
+===============================================  =====  ======  ========================
+
+The west pins stand between L0 and C2, and the south pins between L3 and
+W0, 40 um from each macro. The clocks and resets lie within 20 um of the
+middle of the south edge (x = 1039.68 um). Sign-off's frozen check
+compares the ports, their edges and their order with release 1.0's
+routed layout, and passes.
+
+10.3 Clocks and port timing
+---------------------------
+
+The clocks, port budgets, drivers and loads are release 1.0's
+(sections 3 and 4). ``clk`` runs at 8.696 ns, ``clk_cfg`` at 17.392 ns
+and scan shift at 40 ns. The 100 ps allowance between the two clock
+ports stands, and the reset inputs are bounded to 8.696 ns. Sign-off
+gives +1.016 ns of setup slack at the slow corner and +0.122 ns of hold
+slack at the fast corner, over 46,514 timed endpoints.
+
+The clock tree, from the clock report of the derivative's routed layout
+(``make GRADE=compact clock-report``), in ns, is given below. The sinks
+include the 64 spare flops and the ten macros' clock pins. The target
+is the same: at most 3.0 ns of insertion and 0.6 ns of skew at every
+corner.
+
+=======  ========  ======  ========  ======  =========  ======
+Clock    Corner    Sinks   Earliest  Mean    Insertion  Skew
+=======  ========  ======  ========  ======  =========  ======
+clk      slow      10,147  1.576     1.700   1.812      0.236
+clk      typical   10,147  0.964     1.041   1.108      0.145
+clk      fast      10,147  0.622     0.671   0.720      0.099
+clk_cfg  slow      572     1.714     1.724   1.745      0.030
+clk_cfg  typical   572     1.057     1.064   1.075      0.018
+clk_cfg  fast      572     0.706     0.710   0.717      0.011
+=======  ========  ======  ========  ======  =========  ======
+
+The skew of ``clk`` is set by the registers, not by the macros. At the
+slow corner the earliest sink, an ordinary flop, arrives 0.124 ns before
+the mean and the latest 0.112 ns after it, while every SRAM clock pin
+arrives within 0.09 ns of the mean, as given below (slow corner, ns from
+the mean of ``clk``).
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Macro    L0      L1      L2      L3      C0      C1      C2      C3      W0      W1
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Arrival  -0.014  -0.022  -0.029  -0.074  -0.087  +0.026  -0.006  +0.025  +0.021  +0.004
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The weight store stands at a corner of the tree's region, with short
+branches. The cell store macros are still exempt from balancing, which
+makes C0 the earliest macro. In the 130 MHz grade (section 9) the skew
+of 0.534 ns came from W1 (+0.334 ns) and the early cell store macros.
+Release 1.0 on the kit update has 0.258 ns of skew on ``clk`` at the
+slow corner (section 4).
+
+10.4 Power
+----------
+
+The derivative keeps release 1.0's power grid. Its supply pins are 27
+VDD and 28 VSS TopMetal1 straps, 2.2 um wide at a 75.6 um pitch. With
+the chip's TopMetal2 straps of section 6 (VDD at y = 75 + 150k um, VSS
+at y = 150 + 150k um) there are 270 VDD and 252 VSS feed points, which
+``make power-feeds`` derives for the derivative's outline. The table
+below gives the static IR drop and the workload power, at the typical
+corner with the workload run at 8.696 ns, beside release 1.0's on the
+kit update (run R17).
+
+=======================  ==========================  ==========================
+Figure                   Compact derivative          Release 1.0, kit update
+=======================  ==========================  ==========================
+VDD drop                 0.096% (1.15 mV)            0.071% (0.85 mV)
+VSS drop                 0.086% (1.03 mV)            0.083% (0.99 mV)
+workload power           59.2 mW                     60.1 mW
+clock tree buffers       16.42 mW (27.7%)            17.71 mW (29.5%)
+=======================  ==========================  ==========================
+
+The clock tree's share (``scripts/clock_power.py``) is summed from
+sign-off's power table by instance, for the derivative over the tree's
+2,407 buffers (116 sg13g2_buf_16, 408
+sg13g2_buf_8 and 1,883 sg13g2_buf_4). The eight clock gates
+(sg13g2_slgcp_1) take 0.02 mW. Release 1.0's figure on the kit update
+is from a power-only sign-off run of its ECO layout at commit df7f624
+(60.1 mW, as in R17), with 2,449 tree buffers. The derivative's
+shorter clock wires save 1.3 mW in the tree.
+
+10.5 Test
+---------
+
+Shift mode is that of section 7. The derivative has eight chains of
+1,258 flops, which hold the design's 10,000 flops and the 64 spare
+flops, eight of them in each chain. Three lockup latches stand where a
+chain passes from one clock to the other. A spare flop shifts like any
+other and captures 0, since its ``D`` is tied low. A flush of every
+chain on the routed netlist is part of ``make signoff`` (``make
+GRADE=compact scan-sim``).
+
+10.6 Spare cells
+----------------
+
+The 64 groups of spare cells (specification, section 10.4) each hold
+two sg13g2_nand2_1, two sg13g2_nor2_1, two sg13g2_inv_2, one
+sg13g2_mux2_1, one sg13g2_buf_2, one scan flop with reset
+(sg13g2_sdfrbp_1) and a tie-high and a tie-low cell. The gates' inputs
+are tied to the group's tie cells and their outputs are open.
+
+A metal-only change may alter Metal1 to TopMetal1 and the vias between
+them. It must leave the base layers (Activ, GatPoly, the implants and
+the wells), the contacts (Cont) to the cells' pins and the place of
+every cell as they are. TopMetal2 stays the chip's.
+
+A spare gate is used by cutting the Metal1 or Metal2 wire from each of
+its inputs to the tie cell, and routing the new nets to its inputs and
+from its output. A spare flop keeps its clock leaf and its scan
+connections (``SCE``, ``SCD``, and ``Q`` to the next scan input) and
+takes new wires to ``D`` and, where needed, ``RESET_B``. The tie cells
+stay and may tie the inputs that a change leaves unused. The spare-cell
+check (``make GRADE=compact check-spares``) wants every spare input
+tied, so after a change it lists the cells used, and the change must
+update what the check expects.
+
+The table below gives the place of each group, as the lower-left corner
+of its first cell in um, with grid rows from north (7) to south (0) and
+columns from west (0) to east (7). The floorplan log
+(``build/grade_compact/flow/floorplan.log``, lines ``spares:``) gives
+them exactly. The groups whose grid points fall on the cell store stand
+below it, up to 418 um from their grid points, so a change near the
+north edge reaches its spare cells from below the cell store.
+
+===  ============  ============  ============  ============  ============  ============  ============  ============
+Row  Column 0      Column 1      Column 2      Column 3      Column 4      Column 5      Column 6      Column 7
+===  ============  ============  ============  ============  ============  ============  ============  ============
+7    (159, 971)    (417, 971)    (855, 1387)   (890, 1391)   (1148, 1387)  (1184, 1391)  (1622, 971)   (1879, 971)
+6    (78, 971)     (335, 971)    (855, 1206)   (890, 1202)   (1148, 1206)  (1184, 1202)  (1704, 971)   (1961, 971)
+5    (119, 971)    (376, 971)    (633, 971)    (890, 1021)   (1148, 1021)  (1405, 971)   (1663, 971)   (1920, 971)
+4    (119, 835)    (376, 835)    (633, 835)    (890, 835)    (1148, 835)   (1405, 835)   (1663, 835)   (1920, 835)
+3    (119, 741)    (376, 737)    (633, 654)    (890, 654)    (1148, 654)   (1405, 654)   (1663, 654)   (1920, 654)
+2    (119, 737)    (487, 469)    (633, 469)    (890, 469)    (1148, 469)   (1405, 469)   (1663, 469)   (1920, 469)
+1    (487, 284)    (487, 287)    (633, 284)    (890, 284)    (1148, 284)   (1405, 374)   (1663, 378)   (1920, 378)
+0    (487, 102)    (487, 98)     (633, 102)    (890, 102)    (1148, 102)   (1184, 98)    (1663, 374)   (1920, 374)
+===  ============  ============  ============  ============  ============  ============  ============  ============

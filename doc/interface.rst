@@ -123,37 +123,37 @@ Writes to the configuration registers (marked C) complete with SLVERR and
 change nothing while ``STATUS.ARMED`` is set, and so does a write that
 puts a field outside its range.
 
-=========  ====================  ====  ======  ==============================================
-Address    Name                  Kind  Reset   Fields
-=========  ====================  ====  ======  ==============================================
-0x000      ID                    RO    --      ``0x464D0001``
-0x004      CTRL                  RW    0       bit 0 ``ARM`` (write 1 to commit; reads 0);
-                                               bit 1 ``IRQ_ENABLE``
-0x008      STATUS                RO/W1C 0      bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
-                                               bit 2 ``DONE``; bit 3 ``START_ERROR``;
-                                               bit 4 ``FRAMING_ERROR``; bit 5 ``ABORTED``;
-                                               bit 6 ``CORE_IN_RESET`` (RO)
-0x00C      FRAME_SIZE            C     0       bits 10:0 ``IN_WIDTH`` (8 to 1024, multiple
-                                               of 8); bits 25:16 ``IN_HEIGHT`` (1 to 512)
-0x010      LEVELS                C     1       bits 3:0 ``NUM_LEVELS`` (1 to 8)
-0x014      EARLY_THRESHOLD_01    C     0       bits 15:0 stage 0, bits 31:16 stage 1, signed
-0x018      EARLY_THRESHOLD_23    C     0       bits 15:0 stage 2, bits 31:16 stage 3, signed
-0x01C      LATE_CONFIG           C     0       bits 2:0 ``LATE_STAGES`` (0 to 4)
-0x020      LATE_GROUPS           C     0       byte ``s`` is ``LATE_GROUPS[s]`` (groups of
-                                               four pairs; the four bytes add up to at
-                                               most 240)
-0x030-03C  LATE_THRESHOLD[s]     C     0       signed 32-bit threshold of late stage ``s``
-0x040-05C  LEVEL_RATIO[l]        C     0x1000  bits 15:0 ratio of level ``l``, 4.12, at
-                                               least ``0x1000``
-0x080      FRAME_COUNT           RO    0       camera frames completed
-0x084      DETECTION_COUNT       RO    0       detection records of the last camera frame
-0x088      WINDOW_INTERVAL       RO    0       bits 7:0, largest window step interval of the
-                                               last camera frame (section 3.1)
-0x08C      DECISION_LATENCY      RO    0       bits 7:0, largest early decision latency of
-                                               the last camera frame (section 3.1)
-0x1000-    WEIGHT[e]             RW    --      weight entry ``e`` (0 to 1023), see section 4
+=========  ====================  ======  ======  ==============================================
+Address    Name                  Kind    Reset   Fields
+=========  ====================  ======  ======  ==============================================
+0x000      ID                    RO      --      ``0x464D0001``
+0x004      CTRL                  RW      0       bit 0 ``ARM`` (write 1 to commit; reads 0);
+                                                 bit 1 ``IRQ_ENABLE``
+0x008      STATUS                RO/W1C  0       bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
+                                                 bit 2 ``DONE``; bit 3 ``START_ERROR``;
+                                                 bit 4 ``FRAMING_ERROR``; bit 5 ``ABORTED``;
+                                                 bit 6 ``CORE_IN_RESET`` (RO)
+0x00C      FRAME_SIZE            C       0       bits 10:0 ``IN_WIDTH`` (8 to 1024, multiple
+                                                 of 8); bits 25:16 ``IN_HEIGHT`` (1 to 512)
+0x010      LEVELS                C       1       bits 3:0 ``NUM_LEVELS`` (1 to 8)
+0x014      EARLY_THRESHOLD_01    C       0       bits 15:0 stage 0, bits 31:16 stage 1, signed
+0x018      EARLY_THRESHOLD_23    C       0       bits 15:0 stage 2, bits 31:16 stage 3, signed
+0x01C      LATE_CONFIG           C       0       bits 2:0 ``LATE_STAGES`` (0 to 4)
+0x020      LATE_GROUPS           C       0       byte ``s`` is ``LATE_GROUPS[s]`` (groups of
+                                                 four pairs; the four bytes add up to at
+                                                 most 240)
+0x030-03C  LATE_THRESHOLD[s]     C       0       signed 32-bit threshold of late stage ``s``
+0x040-05C  LEVEL_RATIO[l]        C       0x1000  bits 15:0 ratio of level ``l``, 4.12, at
+                                                 least ``0x1000``
+0x080      FRAME_COUNT           RO      0       camera frames completed
+0x084      DETECTION_COUNT       RO      0       detection records of the last camera frame
+0x088      WINDOW_INTERVAL       RO      0       bits 7:0, largest window step interval of the
+                                                 last camera frame (section 3.1)
+0x08C      DECISION_LATENCY      RO      0       bits 7:0, largest early decision latency of
+                                                 the last camera frame (section 3.1)
+0x1000-    WEIGHT[e]             RW      --      weight entry ``e`` (0 to 1023), see section 4
   0x1FFC
-=========  ====================  ====  ======  ==============================================
+=========  ====================  ======  ======  ==============================================
 
 ``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1. A write
 to a read-only register, or with every strobe low, completes with OKAY
@@ -309,12 +309,12 @@ two-cycle slots. In slot ``j`` macro ``(j + k) mod 4`` serves offset
 ``k`` as the table below gives, so the four accesses of each cycle fall
 on four different macros.
 
-=======  ==========  ===========================  ===========================  =====================
-Cycle    k = 0       k = 1                        k = 2                        k = 3
-=======  ==========  ===========================  ===========================  =====================
-1        read Hr0    read Hr1                     read O0                      read O1
-2        read Lp     write O, word j-5-(v mod 2)  write Hr, word j-2-(p mod 2) write Lp, word j-5
-=======  ==========  ===========================  ===========================  =====================
+=======  ==========  ===========================  ============================  =====================
+Cycle    k = 0       k = 1                        k = 2                         k = 3
+=======  ==========  ===========================  ============================  =====================
+1        read Hr0    read Hr1                     read O0                       read O1
+2        read Lp     write O, word j-5-(v mod 2)  write Hr, word j-2-(p mod 2)  write Lp, word j-5
+=======  ==========  ===========================  ============================  =====================
 
 Every other pass uses one-cycle slots: the reads of both ``Hr`` rows and
 the ``Hr`` and ``Lp`` writes on offsets 2 and 3. A slot waits until its

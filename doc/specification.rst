@@ -731,3 +731,233 @@ stump units           ns at 115 MHz (7.36 ns on the update), a cut  cell on a lo
                                                                     the skew target
 every other class     listed from the grade's placed run (run R18)  fixed at its cause
 ====================  ============================================  ============================================
+
+10 Compact derivative
+=====================
+
+The compact derivative, release 1.2, is a third layout of the same RTL
+(commit e011a2b), signed off as ``fulmar_compact``. It runs at release
+1.0's periods, with the port budgets, uncertainties, drivers and loads
+of section 4.4, in an outline 19.4% smaller than release 1.0's, and it
+carries 64 groups of spare cells for metal-only changes. Like the
+130 MHz grade it is built on the updated kit of section 7. The banned
+cells are don't-use from synthesis on, and every corner is extracted
+with the raised wire capacitance. Its ports are release 1.0's, on the
+same edges and in the same order, at new places. Figures in this
+section are from run R24, the derivative's first full sign-off, unless
+another run is named.
+
+10.1 Outline
+------------
+
+The outline is fixed from the first full synthesis on the updated kit
+at a utilization of 65.5%, counted as in section 8.1, with the long side
+east-west at 1.4:1 and the core on whole sites (0.48 um) and rows
+(3.78 um). That synthesis gives 56,621 cells and 1,975,850 um2 of cells
+and macros, of which 984,725 um2 are the ten macros. The spare cells of
+section 10.4 add 704 cells and 8,825 um2. The outline is derived in the
+table below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+cells and macros            1,975,850 + 8,825 = 1,984,675 um2
+core (width x height)       2059.20 x 1470.42 um
+core area                   3,027,889 um2
+utilization at synthesis    1,984,675 / 3,027,889 = 65.5%
+core margin (x, y)          10.08 um, 11.34 um
+die (width x height)        2079.36 x 1493.10 um
+die area (die_area_um2)     3,104,692 um2
+die aspect (die_aspect)     1.393
+==========================  ==========================================
+
+The die area is 19.4% below release 1.0's 3,851,173 um2 and meets the
+locked goal of at most 3,120,000 um2, and the die aspect is inside the
+goal of 1.37 to 1.42. The outline is kept as fixed values, and the
+floorplan check holds the synthesized utilization between 65% and 66%,
+so a netlist that has outgrown the outline is caught at the floorplan.
+
+Placement density is counted on the placeable area, which is the core
+less the macros, their halos and the blocked channels (about 1.70 mm2).
+The target is 0.72 and the placed cells fill it to 0.68. The floorplan
+check allows a placed utilization of up to 78%, against 65% in release
+1.0. After routing, 68,521 cells (fill excluded) of 1,255,487 um2 and
+the macros fill 74.0% of the core.
+
+10.2 Macro arrangement
+----------------------
+
+No macro is rotated, for the reason of section 8.2, and every macro's
+pins face the logic that it serves. The line store is a column on the
+west edge, the cell store stands in two stacks on the north edge
+against the west and east edges, and the weight store is in the
+south-east corner. The pin-free edges of the cell store macros, the
+weight store macros and the line store column lie against the core's
+edges. The arrangement is given below, with the lower-left corner of
+each macro in die coordinates. An R0 macro has its pins on its south
+edge and an MX macro on its north edge.
+
+=======  ==================  ======  ===================  ====================================
+Macro    Store               Orient  Lower left (um)      Place
+=======  ==================  ======  ===================  ====================================
+L3, L2   line store 3, 2     MX      (10.08, 11.34),      west column, from the south edge
+                                     (10.08, 192.78)
+L1, L0   line store 1, 0     MX      (10.08, 374.22),     west column, L0 on top facing the
+                                     (10.08, 555.66)      west pins
+C0, C2   cell store 0, 2     R0      (10.08, 1288.98),    north-west stack, against the west
+                                     (10.08, 1035.72)     and north edges
+C1, C3   cell store 1, 3     R0      (1284.48, 1288.98),  north-east stack, against the east
+                                     (1284.48, 1035.72)   and north edges
+W0, W1   weight store 0, 1   MX      (1284.48, 11.34),    south-east corner, W1 above W0
+                                     (1284.48, 192.78)
+=======  ==================  ======  ===================  ====================================
+
+Stacked macros are at least 60 um apart, and each of L3, L2 and L1
+faces the channel below the next macro of the column. The channels are
+blocked to placement, as in release 1.0. The registers and latches at
+the macros' pins are placed in them by script before global placement:
+the cell store's 256 read registers and the line store's 300 pin cells
+(read registers and input latches).
+
+The window array, its select trees, the stump units and the MAC units
+share the macro-free region in the middle and east of the core. The
+scaler and the line store logic stand east of the column.
+
+The pin nets of C0 and C1 cross the second row through the bay between
+the two stacks, and on TopMetal1 over the macros. The bay is 490 um wide
+and holds 1,020 tracks on each of Metal2 and Metal4. The routing
+reserves of global route are set again for this arrangement, as given
+below. Metal4 carries no cell pin, so it keeps nothing back, while
+Metal2 keeps 0.3 for pin access.
+
+==========  ==========  ===========
+Layer       Derivative  Release 1.0
+==========  ==========  ===========
+Metal2      0.3         0.4
+Metal3      0.3         0.3
+Metal4      0.0         0.1
+Metal5      0.1         0.1
+TopMetal1   0.0         0.0
+==========  ==========  ===========
+
+The plan's first cut placed the cell store as one block in the
+north-east and the west pins between L2 and L1. Taken through global
+route, it overflowed, and so did its variants (run R22, runs a to j).
+In each of them the logic next to the west pins sat in a north-west
+pocket, and its nets to the line store's channels could pass the column
+only at its ends. With the cell store split into stacks against the
+west and east edges (run k) there is no pocket. The west pins then
+stand in the 361 um gap between L0 and C2, which is open to the east,
+and with no reserve on Metal4 global route has no overflow (run l).
+
+10.3 Pins
+---------
+
+The block has 266 signal port bits, 135 on the west edge and 131 on the
+south edge. Each port is on release 1.0's edge and in release 1.0's
+order along it, on the same layer and with the same pin size. The pins
+of each group are spread evenly over the spans below.
+
+===============================================  =====  ======  ========================
+Pins                                             Edge   Layer   Span (um)
+===============================================  =====  ======  ========================
+``pix_*``, ``det_*``                             west   Metal3  y from 714.4 to 995.7
+``cfg_*``                                        south  Metal2  x from 466.7 to 1017.7
+``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``   south  Metal2  x from 1019.7 to 1059.7
+``irq``, ``scan_*``                              south  Metal2  x from 1061.7 to 1244.5
+===============================================  =====  ======  ========================
+
+The west span keeps 40 um from the top of L0 (674.44 um) and from the
+bottom of C2 (1035.72 um). The south pins keep 40 um from the east edge
+of L3 and the west edge of W0, and the clocks and resets lie within
+20 um of the middle of the south edge (x = 1039.68 um). Sign-off's
+frozen check compares the ports, their edges and their order with
+release 1.0's routed layout.
+
+10.4 Spare cells
+----------------
+
+The spare cells stand in 64 groups on an 8 x 8 grid over the core, with
+grid rows 0 to 7 from south to north and columns 0 to 7 from west to
+east. Each group holds the eleven cells below, so the block holds 704
+spare cells, 1.0% of its routed cells. None of them is banned by the
+kit update.
+
+=======  ===================  =====  ==========================================
+Kind     Cell                 Count  Connections
+=======  ===================  =====  ==========================================
+nand2    sg13g2_nand2_1       2      inputs tied, output open
+nor2     sg13g2_nor2_1        2      inputs tied, output open
+inv      sg13g2_inv_2         2      input tied, output open
+mux2     sg13g2_mux2_1        1      inputs tied, output open
+buf      sg13g2_buf_2         1      input tied, output open
+flop     sg13g2_sdfrbp_1      1      ``CLK`` on ``clk``, ``D`` tied low, ``RESET_B``
+                                     tied high, ``SCE`` on ``scan_en``, ``SCD``
+                                     and ``Q`` in a scan chain
+tiehi    sg13g2_tiehi         1      drives the group's high tie net
+tielo    sg13g2_tielo         1      drives the group's low tie net
+=======  ===================  =====  ==========================================
+
+A cell is named ``spare_r<row>_c<column>_<kind>``, with ``_1`` and ``_2``
+added where the group holds two of a kind (for example
+``spare_r3_c5_nand2_1``, ``spare_r3_c5_flop`` and
+``spare_r3_c5_tiehi``). The tie nets are ``spare_r<row>_c<column>_hi``
+and ``_lo``, and each tie cell drives at most eight pins.
+
+The groups are added by ``scripts/spare_cells.py`` to the synthesized
+netlist, which then holds 57,325 cells, and to the reference netlist of
+the equivalence proof. They are fixed at the floorplan by
+``flow/spares.tcl``. Each group stands side by side in the free stretch
+of a row nearest the centre of its grid cell, at least 60 um from every
+macro edge and off the placement blockages. A group stands between 0.2
+and 418.5 um from its grid point. Where a grid point falls on the cell
+store, in grid rows 5 to 7, the group stands in the first free rows
+below the cell store's keep-out band.
+
+The synthesized netlist holds the flop as sg13g2_dfrbp_1, and the
+flow's scan swap replaces it with sg13g2_sdfrbp_1. The clock tree
+builder hangs it on the nearest ``clk`` leaf, where it is an ordinary
+sink for insertion and skew. Each spare flop is stitched into a scan
+chain after its nearest ``clk`` flop, and not after the first stage of a
+synchronizer, eight to a chain. That gives eight chains of 1,258 flops
+(10,000 and 64) with 3 lockup latches. The longest scan hop to a spare
+flop is 823 um at global placement. Such hops shift at 25 MHz with
+slack but add wire.
+
+The spare cells are checked on the routed layout by ``make GRADE=compact
+check-spares``, which counts 64 of 64 groups and 704 of 704 cells and
+checks their cells, places and connections. ``make GRADE=compact
+check-spares-test`` plants a missing group, a moved cell, a connected
+output and a banned cell, and each must fail. Sign-off's structure,
+equivalence, rtl, timing, LVS and DRC checks pass with the spare cells
+and need no allowed exception for them.
+
+10.5 Flow settings that differ
+------------------------------
+
+Three flow settings of the 130 MHz grade were judged again on the
+derivative, each by a run that differs from the derivative's settings
+in that choice alone (run R23). The derivative keeps its own setting in
+all three, as given below. Slack is setup slack at the slow corner.
+
+=============  ======================  ============================  ==========================================
+Setting        130 MHz grade           Derivative                    Result (run R23)
+=============  ======================  ============================  ==========================================
+timing modes   the flow's own mode,    sign-off's modes, ``func``    one gcell edge over capacity at global
+               ``scan_en`` and         for setup and hold with       route with the grade's mode, at the mouth
+               ``scan_mode`` free      ``scan_en`` and               of the cell store's bay, and none with
+                                       ``scan_mode`` at 0, then      sign-off's modes
+                                       ``shift`` for hold
+capacitance    the update's nominal    sign-off's at each corner,    after routing, the flow read +1.022 ns
+               capacitance, with a     1.232, 1.10 and 0.968 times   with the grade's setting where sign-off
+               setup margin of         nominal on Metal1 to Metal5   read +0.598 ns (0.42 ns optimistic), and
+               0.15 ns                 at slow, typical and fast,    +0.912 ns with the derivative's against
+                                       and no margin                 +1.016 ns (0.10 ns pessimistic)
+long wires     drive 2 at least on     the same, only where the      8 buffers instead of 12,489 cells swapped
+               every net over 100 um   driver has less than 0.5 ns   or added, 2.0% less cell area, and
+                                       of setup slack                +0.747 ns at global route against +0.676 ns
+=============  ======================  ============================  ==========================================
+
+Together, the grade's three settings took 24,242 um2 (2.0%) more cell
+area after the clock tree than the derivative's, and did not route
+globally without an overflow.

@@ -15,15 +15,15 @@ the late stages.
 =======  ========  ==========  ==========  ==========
 Level    Ratio     Cycles      Estimate    Difference
 =======  ========  ==========  ==========  ==========
-0        0x1000       549,894     524,288     +25,606
-1        0x142A       358,351     352,311      +6,040
-2        0x1966       239,393     239,276        +117
-3        0x1FFE       165,816     164,736      +1,080
-4        0x2848       123,102     122,452        +650
-5        0x32BB        96,536      97,126        -590
-6        0x3FF8        83,237      82,177      +1,060
-7        0x50A7        72,282      73,288      -1,006
-total                1,688,611   1,655,654     +32,957
+0        0x1000    549,894     524,288     +25,606
+1        0x142A    358,351     352,311     +6,040
+2        0x1966    239,393     239,276     +117
+3        0x1FFE    165,816     164,736     +1,080
+4        0x2848    123,102     122,452     +650
+5        0x32BB    96,536      97,126      -590
+6        0x3FF8    83,237      82,177      +1,060
+7        0x50A7    72,282      73,288      -1,006
+total              1,688,611   1,655,654   +32,957
 =======  ========  ==========  ==========  ==========
 
 ::

@@ -27,14 +27,14 @@ gaps. Reserves of 0.4 on Metal2, 0.3 on Metal3 and 0.1 on Metal4 and
 Metal5, with a full re-route after repair, gave 0 overflow. An
 incremental re-route could not clear the band below C3.
 
-=============================  ========  =====================
-Setting                        Overflow  Note
-=============================  ========  =====================
-stock reserves, Metal2 lowest  21 / 9    before / after repair
-Metal2 0.6                     0         signed off
+================================  ========  =====================
+Setting                           Overflow  Note
+================================  ========  =====================
+stock reserves, Metal2 lowest     21 / 9    before / after repair
+Metal2 0.6                        0         signed off
 Metal1 lowest (floorplan rule) 8
-gap blockages under 160 um     10 / 9
-density 0.55                   1 / 3
-new RTL, same settings         29
-Metal2 0.4, Metal3 0.3, 0.1    0         full re-route
-=============================  ========  =====================
+gap blockages under 160 um        10 / 9
+density 0.55                      1 / 3
+new RTL, same settings            29
+Metal2 0.4, Metal3 0.3, 0.1       0         full re-route
+================================  ========  =====================

@@ -1,6 +1,6 @@
-==========================================
+============================================
 R18 130 MHz grade: placed timing and closure
-==========================================
+============================================
 
 .. ------------------------------------------------------------------
 .. R18_grade_placed_timing.rst : the grade's classes and their fixes

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R21 130 MHz grade: DRC with the extra rules
-==========================================
+===========================================
 
 .. ------------------------------------------------------------------
 .. R21_grade_drc_extra.rst : the grade's layout against the full rule set

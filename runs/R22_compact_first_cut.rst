@@ -1,6 +1,6 @@
-==================================================
+==========================================================
 R22 Compact derivative: outline and macros at global route
-==================================================
+==========================================================
 
 .. ------------------------------------------------------------------
 .. R22_compact_first_cut.rst : the derivative's arrangement, judged by overflow
@@ -43,12 +43,12 @@ Run  Arrangement                                                 Placed  Overflo
 a    plan's first cut: cell store in the north-east (C0 at       +1.26   30        the 62 um slot between L0's top and C2's
      360 um, 140 um gap), line store column L3 to L0 from                          bottom: the north-west pocket (scaler,
      the south, west pins between L2 and L1 (200 um gap)                           gradient) reaches the east only there
-b    column lowered, L0 at 695 um: 226 um under C2                +1.20   8         west margin beside L0 and L1: 135 west
+b    column lowered, L0's top at 814 um, 221 um under C2         +1.20   8         west margin beside L0 and L1: 135 west
                                                                                    pins in 122 um between L2 and L1
 c    all four line store macros mirrored, stacked from the       +0.90   3         corners of L0 at the west margin: nets
      south edge; west pins above L0                                                from the column's channels to the
                                                                                    north-west turn round it
-d    c, with the stacked rows' channels open to placement       +1.23   31        W1's input latches placed in the W0 to
+d    c, with the stacked rows' channels open to placement        +1.23   31        W1's input latches placed in the W0 to
                                                                                    W1 channel, below their pins, and routed
                                                                                    round W1 by the east margin
 e    c, with the cell store gap open to placement                +1.12   6         the gap's mouth under C3: cells there
@@ -56,19 +56,21 @@ e    c, with the cell store gap open to placement                +1.12   6      
 f    c, with Metal2 and Metal4 keeping back 0.3 and 0.05         +0.90   2         one corner of L0, and under C3
 g    f, with the line store's and weight store's pin cells in    +1.09   21        east margin beside W1: W0's registers at
      their channels                                                                its east end route north by the margin
-h    f, with the line store's pin cells alone                     +1.23   3         corners of L0
-i    h, with the column 20 um off the west edge                   +1.30   16        the strip draws the nets to the north-
+h    f, with the line store's pin cells alone                    +1.23   3         corners of L0
+i    h, with the column 20 um off the west edge                  +1.30   16        the strip draws the nets to the north-
                                                                                    west and fills
 j    h, with no capacity kept back in the die margin             +1.23   245       the margin fills on every side
 k    h, with C0 and C2 against the west edge and C1 and C3       +1.19   1         Metal4 at C3's south-west corner
      against the east edge (490 um bay), west pins between
      L0 and C2
-l    k, with no capacity kept back on Metal4                      +1.19   0         none: kept
+l    k, with no capacity kept back on Metal4                     +1.19   0         none: kept
 ===  ==========================================================  ======  ========  ==========================================
 
-The cause in runs a to j was the same: the north-west corner held the
-logic next to the west pins, and the nets between it and the line
-store's channels had no way past the column but its ends. With the cell
+In runs a to c and f to j the cause was the same: the north-west corner
+held the logic next to the west pins, and the nets between it and the
+line store's channels had no way past the column but its ends. Runs d
+and e show that the channels, with their pins, and the cell store's gap
+are better left to the registers at the pins and to the crossing wires. With the cell
 store's stacks against the west and east edges (run k) there is no
 pocket: the west pins stand between L0 and C2, in a 361 um gap open to
 the east, and the pin nets of C0 and C1 cross the second row through a

@@ -1,6 +1,6 @@
-==================================================
+=======================================================
 R23 Compact derivative: three flow choices of the grade
-==================================================
+=======================================================
 
 .. ------------------------------------------------------------------
 .. R23_compact_flow_choices.rst : each choice kept or dropped by a run

@@ -22,6 +22,10 @@ capacity by 5 tracks, all with free tracks left, after which detailed
 routing left no violation. R11's area is the ECO script's count and
 R12's the sign-off command's, on the same layout. R18a ran on work in
 progress after 03dfac9, before the grade's closure steps were committed.
+R22a and R22l ran on work in progress after 180589a, with the grade's
+flow settings and no spare cells; their hold is the flow's own estimate
+at global route. R23's figures are the flow's estimates at global route
+(run T0, the derivative's settings).
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -63,5 +67,19 @@ R20    d559c9b     release 1.1: clean    +0.710    0        +0.114  0         0 
                    make signoff of all   +0.693             +0.110  5 adj.           1,244,836      with --release; 56 min 6 s
                    three and --release   +0.394             +0.115  0                1,283,677
 R21    6cc23be     grade DRC, extra      --        --       --      --        0      --             862 rules, no marker
+                   rules
+R22a   180589a+    compact, plan's       +1.26     0        --      30 edges  --     --             pocket north-west of the
+                   first cut, GRT        ideal                                                      column; see record
+R22l   180589a+    compact, kept         +1.19     0        +0.084  0         --     1,258,562      west column, cell store
+                   arrangement, GRT      ideal                                                      stacks on both edges
+R23    c82430b     compact, flow         +0.747    0        +0.062  0         --     1,245,823      modes, corner capacitance
+                   choices, GRT (T0)                                                                and slack-limited long wires
+R24    c82430b     compact, routed,      +1.016    0        +0.122  0         0      1,255,487      SIGNOFF PASS fulmar_compact,
+                   sign-off                                                                         30 checks, with --record
+R25    df7f624     release 1.2: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all four, and
+                   make signoff of all   +0.693             +0.110  5 adj.           1,244,836      fulmar_compact with --release;
+                   four and --release    +0.394             +0.115  0                1,283,677      84 min 8 s
+                                         +1.016             +0.122  0                1,255,510
+R26    df7f624     compact DRC, extra    --        --       --      --        0      --             862 rules, no marker
                    rules
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -2,7 +2,8 @@
 
 Fulmar-ODE is a sliding-window object detection engine for a low-cost
 automotive camera SoC with two 30 fps cameras. It is one flat hard block,
-`fulmar`, on IHP SG13G2 at 115 MHz and, as a second grade, 130 MHz: a scaler that builds an eight-level
+`fulmar`, on IHP SG13G2 at 115 MHz and, as a second grade, 130 MHz, with a
+compact derivative at 115 MHz in a smaller outline: a scaler that builds an eight-level
 pyramid from a 1024 x 512 luma frame, a channel unit that sums 4 x 4-pixel
 cells of eight channels, a 6 x 6-cell window array with four select ports,
 an early cascade of 64 stumps and a late cascade of four MAC units, with
@@ -11,6 +12,9 @@ ten SRAM macros, an AXI4-Lite control port and a detection stream.
 Release 1.0 runs at 115 MHz and is delivered for the kit as installed
 and for its update. Release 1.1 adds a 130 MHz grade of the same RTL,
 laid out anew on the kit update, with the same outline and pins.
+Release 1.2 adds a compact derivative of the same RTL at 115 MHz on the
+kit update, in an outline 19% smaller, with spare cells for metal-only
+changes.
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -20,50 +24,63 @@ Release 1.0 routed: 2315.5 x 1663.2 um, ten macros, 68,935 placed cells
 ![Routed layout, 130 MHz grade](runs/fulmar_130_routed.png)
 
 The 130 MHz grade routed: the same outline, pins and macro places,
-70,405 placed cells (run R20). The pictures are made by `make
-runs-picture` and `make GRADE=130 runs-picture`, which also draws the
-grade's congestion map at global route
-([runs/fulmar_130_congestion.png](runs/fulmar_130_congestion.png), R18).
+70,405 placed cells (run R20).
+
+![Routed layout, compact derivative](runs/fulmar_compact_routed.png)
+
+The compact derivative routed: 2079.4 x 1493.1 um, the line store as a
+west column, the cell store in two stacks on the north edge, 68,521
+placed cells with 64 spare cell groups (run R24). The pictures are made
+by `make runs-picture`, `make GRADE=130 runs-picture` and `make
+GRADE=compact runs-picture`, which also draw the derivatives'
+congestion maps at global route
+([runs/fulmar_130_congestion.png](runs/fulmar_130_congestion.png), R18;
+[runs/fulmar_compact_congestion.png](runs/fulmar_compact_congestion.png),
+R22) and the compact derivative's placement
+([runs/fulmar_compact_placed.png](runs/fulmar_compact_placed.png)).
 
 ## Targets and results
 
 Release 1.0 is delivered for two kit releases: the IHP SG13G2 kit as
 installed, and its update, which bans seven cells and adds 10% to the
 wire capacitance of Metal1 to Metal5 (specification, section 7). The
-130 MHz grade is built on the update (specification, section 9). Unless
-another run is named, the figures of release 1.0 are from run R17, one
-`make signoff` from a clean checkout of commit 64a79fc, and those of the
-grade from run R20, one `make signoff` from a clean checkout of commit
-d559c9b, each followed by `signoff run --release`. Timing is at the
+130 MHz grade and the compact derivative are built on the update
+(specification, sections 9 and 10). Unless another run is named, the
+figures of release 1.0 are from run R17, one `make signoff` from a clean
+checkout of commit 64a79fc, those of the grade from run R20, one `make
+signoff` from a clean checkout of commit d559c9b, and those of the
+compact derivative from run R25, one `make signoff` from a clean
+checkout of commit df7f624, each followed by `signoff run --release`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
 
-| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade |
-|---|---|---|---|---|
-| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns |
-| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns |
-| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns |
-| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) |
-| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15 and R21 | 0 | 0 | 0 | 0 |
-| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW |
-| Utilization, synthesized / routed | 52% at synthesis | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% |
-| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um | same | same | same |
-| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops |
-| Hand-off views read back | every item | pass | pass | pass |
-| `window_cycles` | <= 16 | 16 | 16 | 16 |
-| `decision_latency` | <= 21 | 17 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 (64,000 for the grade) | 57,361 | 57,361 | 56,793 |
-| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 |
+| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact |
+|---|---|---|---|---|---|
+| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 30 checks |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| DRC markers with the kit's extra rules, R15, R21 and R26 | 0 | 0 | 0 | 0 | 0 |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW |
+| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% |
+| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um |
+| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 |
+| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops |
+| Hand-off views read back | every item | pass | pass | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (64,000 for the grade) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare |
+| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -81,15 +98,21 @@ as follows.
 
 ## Status
 
-Both releases are **signed off**. Release 1.0 was signed off for both
+All three releases are **signed off**. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
 R17, then the grade from synthesis to GDS, ran every project check of
 all three with its planted faults, and printed `SIGNOFF PASS fulmar`,
 `SIGNOFF PASS fulmar_eco` and `SIGNOFF PASS fulmar_130`; `signoff run
---release` then passed on all three configurations. The pending list
-(`signoff/pending`) is empty.
+--release` then passed on all three configurations. The compact
+derivative of release 1.2 was signed off in R25 at commit df7f624: one
+`make signoff` from a clean checkout rebuilt release 1.0, its ECO and the
+grade with the figures of R17 and R20, then the derivative from
+synthesis to GDS, ran every project check of all four with its planted
+faults, and printed `SIGNOFF PASS` for `fulmar`, `fulmar_eco`,
+`fulmar_130` and `fulmar_compact`; `signoff run --release` then passed
+on `fulmar_compact`. The pending list (`signoff/pending`) is empty.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
@@ -104,12 +127,21 @@ Closed:
   the kit update, with release 1.0's outline and pins, the cell store's
   read registers at their macro pins and no drive-1 cell on a long wire
   (R18);
-- the project's own checks on all three layouts: clock insertion and skew
-  at three corners, floorplan and scan rules, scan flush of the routed
-  netlist, four-state reset check, banned instances, the read registers'
-  distance from their pins (grade), and the views' read-back, each seen
-  to fail on planted faults;
-- hand-off views of all three and the integration notes
+- the compact derivative (`make GRADE=compact`): a new layout of the
+  frozen RTL at 115 MHz on the kit update in a 2079.36 x 1493.10 um
+  outline (19.4% below release 1.0's), with the line store as a west
+  column, the cell store in two stacks on the north edge, pins on
+  release 1.0's edges in release 1.0's order, and 64 spare cell groups
+  on an 8 x 8 grid, stitched into the scan chains (R22 to R24);
+- the project's own checks on all four layouts: clock insertion and skew
+  at three corners, floorplan and scan rules (with the derivative's
+  arrangement and utilization band), scan flush of the routed netlist,
+  four-state reset check, banned instances, the read registers' distance
+  from their pins (grade and derivative), the spare cells (derivative),
+  and the views' read-back, each seen to fail on planted faults. The
+  derivative's pin order is judged by the sign-off command's frozen
+  check against release 1.0's routed layout;
+- hand-off views of all four and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -117,11 +149,12 @@ Open:
   so density stays with the chip, which fills. The kit's extra DRC rules,
   which a release of this size leaves out, were run once on release
   1.0's two layouts with `make drc-extra` (R15) and on the grade's with
-  `make GRADE=130 drc-extra` (R21), and found nothing;
+  `make GRADE=130 drc-extra` (R21) and on the compact derivative's
+  with `make GRADE=compact drc-extra` (R26), and found nothing;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
-- the `rtl` check leaves 72 MAC product bits (70 in the grade) to 20,000
-  random cycles rather than a full proof.
+- the `rtl` check leaves 72 MAC product bits (70 in the grade, 76 in the
+  compact derivative) to 20,000 random cycles rather than a full proof.
 
 Margin of release 1.0. By sign-off, the worst setup path of both kit
 releases is the read of cell store bank C1, from the macro's data output
@@ -148,6 +181,15 @@ clocked 0.334 ns after the mean and the cell store macros up to
 mostly cell store reads and the horizontal scaler; R19 gives the
 classes and what would be tried first.
 
+Margin of the compact derivative. By sign-off the worst setup path has
++1.016 ns and hold +0.122 ns (SRAM input latches). With the views'
+parasitics the horizontal scaler leads at +0.912 ns (37 stages), then
+the weight store to stump path at +0.949 ns (7.089 ns of data delay,
+against 7.328 ns in release 1.0 on the kit update); no `func` endpoint
+fails at a period 10% shorter. The clock skew of `clk` is 0.236 ns at
+the slow corner: no macro is clocked more than 0.09 ns from the mean
+(R24).
+
 Known weaknesses:
 - mutant 3 (a saturation constant of a performance counter) survives; it
   changes a value that no input leads the design to read (R08b);
@@ -159,31 +201,38 @@ Known weaknesses:
   0, flops behind a closed clock gate see no reset edge, so the bench
   holds `scan_en` high during its start-up reset; the hardware resets
   them by level;
-- the flow leaves `scan_mode` free, so its paths to the level control's
-  registers are repaired in the flow although sign-off holds `scan_mode`
-  constant in both modes (R18).
+- the flow of release 1.0 and the grade leaves `scan_mode` free, so its
+  paths to the level control's registers are repaired in the flow
+  although sign-off holds `scan_mode` constant in both modes (R18); the
+  compact derivative's flow times sign-off's two modes instead (R23);
+- in the compact derivative, a few scan hops to spare flops are long (up
+  to 823 um at global placement), since each chain takes exactly eight
+  spares; and the spare groups of the grid's top three rows stand below
+  the cell store, up to 418 um from their grid points (R24).
 
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check of all three configurations (R20: 56 minutes on 15 cores and 48 GB,
-at most 17.9 GiB in use; 8 threads a tool, set by `THREADS`). `build/`
-may be a link to a cache folder. Release 1.0 builds into `build/` and
-the 130 MHz grade into `build/grade_130/`, selected by `GRADE=130` on
+check of all four configurations (R25: 84 minutes on 15 cores and 48 GB,
+its largest process 8.9 GiB; 8 threads a tool, set by `THREADS`). `build/`
+may be a link to a cache folder. Release 1.0 builds into `build/`, the
+130 MHz grade into `build/grade_130/` and the compact derivative into
+`build/grade_compact/`, selected by `GRADE=130` or `GRADE=compact` on
 make's command line; without it make builds release 1.0 exactly as
-before. `make views`, `make eco-views` and `make GRADE=130 views` build
-the hand-off views alone. `make drc-extra` runs the DRC check with the
+before. `make views`, `make eco-views`, `make GRADE=130 views` and `make
+GRADE=compact views` build the hand-off views alone. `make drc-extra` runs the DRC check with the
 kit's extra rules on release 1.0's layouts (35 minutes) or, with
-`GRADE=130`, on the grade's (42 minutes), `make
-worst-paths` (with `GRADE=130` too) and `make eco-worst-paths` write the
+`GRADE=130` or `GRADE=compact`, on the grade's (42 minutes) or the
+derivative's (35 minutes), `make
+worst-paths` (with `GRADE=130` or `GRADE=compact` too) and `make eco-worst-paths` write the
 worst-path tables from views already built, `make synth-units` the
 cells by unit, and `make power-feeds` writes the power sources of the
 sign-off configurations. The test command is `make ci` (CI runs it
 through `.ci/run`): model tests, unit benches, sign-off's function
-groups, the reset check, and the flow of release 1.0 and of the grade
-through placement with the early sign-off run, the floorplan check and
-the equivalence proof, and the grade's read-register check, in about 10
-minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
+groups, the reset check, and the flow of release 1.0, of the grade and
+of the compact derivative through placement with the early sign-off
+run, the floorplan check and the equivalence proof, and the derivatives'
+read-register checks, in about 14 minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,
@@ -217,6 +266,23 @@ and the pending list is empty. What stays open is listed under Status:
 metal density, which the chip checks after its fill, the SRAMs' insides, MAC product bits left to
 random cycles, and two surviving mutants.
 
+## Release 1.2
+
+Release 1.2 is the implementation of commit df7f624, on which the
+release run R25 ran, with the same RTL. It adds the compact derivative
+(`clk` 8.696 ns, `clk_cfg` 17.392 ns) on the kit update, built by `make
+GRADE=compact` and signed off as `fulmar_compact`, with its GDS,
+abstract LEF, Liberty and SPEF at three corners, routed netlist and mode
+SDCs, and its sections of the specification (section 10) and the
+integration notes (section 10). Its outline (2079.36 x 1493.10 um,
+3,104,692 um2 against release 1.0's 3,851,173), pin places and LEF are
+new; its ports stand on release 1.0's edges in release 1.0's order. It
+carries 64 spare cell groups (704 cells) for metal-only changes, whose
+use the integration notes describe. It prints SIGNOFF PASS in `make
+signoff` and with `--release`, and the pending list is empty. What
+stays open is listed under Status: metal density, the SRAMs' insides,
+MAC product bits left to random cycles, and two surviving mutants.
+
 ## Contents
 
 | Folder | Content |
@@ -227,9 +293,9 @@ random cycles, and two surviving mutants.
 | `model/` | reference model, its tests and the case generator |
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
 | `constraints/` | SDC of both modes |
-| `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the 130 MHz grade's settings |
+| `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the settings of the 130 MHz grade and the compact derivative |
 | `eco/` | kit-update derivation, ECO script and its check |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | CI driver, floorplan, clock, view and read-register checks, corner rules, congestion map |
+| `scripts/` | CI driver, floorplan, clock, view, read-register and spare-cell checks, corner rules, congestion map, clock power |
 | `signoff/` | sign-off configurations, locked limits |
 | `runs/` | table and records of the runs |

@@ -10,6 +10,14 @@ SHELL := /bin/bash
 # sources when FULMAR_GRADE names it) and its sign-off configuration.
 # Unset, make builds release 1.0 and its kit-update ECO.
 GRADE ?=
+
+# Revision 2 of the compact derivative (REVISION=2) is a metal-only
+# change on the compact derivative's routed layout, built into a folder
+# of its own; its targets read the derivative's settings and layout.
+REVISION ?=
+ifeq ($(REVISION),2)
+override GRADE := compact
+endif
 ifeq ($(GRADE),)
 BUILD := build
 export FULMAR_GRADE :=
@@ -67,7 +75,9 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         check-views check-views-test eco-check-views eco-check-views-test \
         power-feeds drc-extra synth-units worst-paths eco-worst-paths \
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
-        read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact
+        read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact \
+        r2-sources r2-synth r2-patch r2-eco r2-gds r2-views r2-check-views r2-worst-paths r2-check-spares \
+        r2-check-banned r2-read-registers r2-checks
 .DELETE_ON_ERROR:
 
 all: gds
@@ -151,7 +161,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 # Release 1.0's routed layout, for a derivative's pins
 ifneq ($(GRADE),)
 $(RELEASE_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE= final
+	$(MAKE) --no-print-directory GRADE= REVISION= final
 endif
 
 # ------------------------------------------------------------------
@@ -487,6 +497,12 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory GRADE=130 signoff
 	$(MAKE) --no-print-directory GRADE=compact signoff
+	$(MAKE) --no-print-directory REVISION=2 signoff
+else ifeq ($(REVISION),2)
+signoff: $(R2_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory rc-rules-test
+	$(MAKE) --no-print-directory r2-checks
+	signoff run signoff/fulmar_compact_r2.toml $(SIGNOFF_FLAGS)
 else
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
@@ -638,6 +654,142 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 	$(MAKE) --no-print-directory eco-worst-paths
 	$(call power_feeds) --def $(ECO_DIR)/7_eco.def
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------
+# Revision 2: sources
+# ------------------------------------------------------------------
+
+# The released RTL and bench are copied into revision 2's folder and
+# patched there; eco/r2/design.json names the copies
+R2_DIR      := build/compact_r2
+R2_SRC      := $(R2_DIR)/src
+R2_PATCHES  := $(wildcard eco/r2/rtl.patch eco/r2/bench.patch)
+R2_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r2/design.json"))["files"]))')
+
+r2-sources: $(R2_SRC)/patched
+
+$(R2_DIR)/sources.sha: FORCE
+	$(call stamp,$(wildcard rtl/*.sv) tb/fulmar_tb.sv $(R2_PATCHES))
+
+$(R2_SRC)/patched: $(R2_DIR)/sources.sha
+	rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
+	cp -r rtl tb $(R2_SRC)/
+	for patch in $(R2_PATCHES); do \
+	  (cd $(R2_SRC) && patch -s -p1 --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------
+# Revision 2: synthesis
+# ------------------------------------------------------------------
+
+# The same synthesis as release 1.2's, on the patched RTL, with the same
+# spare cells added: the reference of the ECO's equivalence proof
+R2_SYNTH := $(R2_DIR)/synth
+
+r2-synth: $(R2_SYNTH)/fulmar.v
+
+$(R2_SYNTH)/inputs.sha: $(R2_SRC)/patched $(KIT_DEPS) FORCE
+	$(call stamp,$(R2_RTL) $(SDC) tools/synth.tcl $(SETTINGS) $(KIT_DEPS) scripts/spare_cells.py)
+
+$(R2_SYNTH)/fulmar.v: $(R2_SYNTH)/inputs.sha
+	rm -rf $(R2_SYNTH)/stages
+	$(call synthesize,$(R2_SYNTH),$(R2_RTL)) || { tail -20 $(R2_SYNTH)/synth.log; exit 1; }
+	@cat $(R2_SYNTH)/counts.rpt
+	mv $(R2_SYNTH)/fulmar.v $(R2_SYNTH)/fulmar_logic.v
+	python3 scripts/spare_cells.py insert $(R2_SYNTH)/fulmar_logic.v $(R2_SYNTH)/fulmar.v
+
+# ------------------------------------------------------------------
+# Revision 2: the ECO stage on release 1.2's routed layout
+# ------------------------------------------------------------------
+
+# The logic difference between the revisions' synthesized netlists,
+# mapped onto the routed layout's spare cells as a list of pin changes;
+# eco/r2/changes.txt is the committed copy
+R2_ECO := $(R2_DIR)/eco
+
+r2-patch: $(R2_ECO)/changes.txt
+
+$(R2_ECO)/changes.txt: eco/r2/patch.py $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.v $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(R2_ECO)
+	python3 eco/r2/patch.py --liberty $(call settings,$$cell_lib) --old $(SYNTH_DIR)/fulmar.v \
+	  --new $(R2_SYNTH)/fulmar.v --routed $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
+	  --out $(R2_ECO)/patch > $(R2_ECO)/patch.log 2>&1 || { tail -20 $(R2_ECO)/patch.log; exit 1; }
+	@grep -E '^difference: u_|^patch: u_' $(R2_ECO)/patch.log
+	cp $(R2_ECO)/patch/changes.txt $@
+
+# Pin changes, the new paths' timing on estimated wires, the route of
+# the touched nets, and the results
+r2-eco: $(R2_ECO)/7_eco.odb
+
+$(R2_ECO)/7_eco.odb: $(R2_ECO)/changes.txt eco/r2/eco.tcl $(FLOW_DIR)/6_final.odb $(SDC) $(SETTINGS)
+	FLOW_RESULTS=$(R2_ECO) ECO_START=$(FLOW_DIR)/6_final.odb ECO_CHANGES=$(R2_ECO)/changes.txt \
+	  $(call layout,eco/r2/eco.tcl,$(R2_ECO)/eco.log) || { tail -20 $(R2_ECO)/eco.log; exit 1; }
+	@grep -E '^eco' $(R2_ECO)/eco.log
+
+$(R2_ECO)/7_eco.def $(R2_ECO)/7_eco.v: $(R2_ECO)/7_eco.odb
+
+r2-gds: $(R2_ECO)/7_eco.gds
+
+$(R2_ECO)/7_eco.gds: $(R2_ECO)/7_eco.odb flow/gds.py
+	klayout -b -r flow/gds.py \
+	  -rd def_file=$(R2_ECO)/7_eco.def -rd gds_file=$@ -rd top=fulmar \
+	  -rd tech=$(call settings,$$layout_tech) -rd layer_map=$(call settings,$$layer_map) \
+	  -rd lefs="$(call settings,$$tech_lef $$cell_lef $$sram_lefs)" \
+	  -rd layouts="$(call settings,$$cell_gds $$sram_gds)" > $(R2_ECO)/gds.log 2>&1 || \
+	  { tail -20 $(R2_ECO)/gds.log; exit 1; }
+	@tail -1 $(R2_ECO)/gds.log
+
+# ------------------------------------------------------------------
+# Revision 2: the derivative's own checks on the changed layout
+# ------------------------------------------------------------------
+
+R2_CLOCK := CLOCK_DEF=$(R2_ECO)/7_eco.def CLOCK_DIR=$(R2_ECO)/clock
+R2_SCAN  := SCAN_NETLIST=$(R2_ECO)/7_eco.v SCAN_DIR=$(R2_ECO)/scan_sim
+R2_PLAN  := FLOORPLAN_DEF=$(R2_ECO)/7_eco.def FLOORPLAN_TEST_DIR=$(R2_ECO)/floorplan_test
+
+r2-views: $(R2_ECO)/views/fulmar.gds
+
+$(R2_ECO)/views/fulmar.gds: $(R2_ECO)/7_eco.gds $(RC_DIR)/slow.rules flow/views.tcl $(SDC)
+	$(call make_views,$(R2_ECO)/7_eco.odb,$(R2_ECO)/7_eco.gds,$(R2_ECO)/views,$(RC_DIR))
+
+# The abstract is release 1.2's: a metal change below Metal5 moves no
+# pin and no blockage of the block's edge
+r2-check-views: $(R2_ECO)/views/fulmar.gds
+	$(call check_views,$(R2_ECO)/views,$(R2_ECO)/7_eco.def) --summary $(R2_ECO)/views/summary.txt
+	$(call check_views,$(R2_ECO)/views,$(R2_ECO)/7_eco.def) --self-test $(R2_ECO)/views_test
+	cmp $(R2_ECO)/views/fulmar.lef $(VIEW_DIR)/fulmar.lef && echo "r2: the LEF equals release 1.2's"
+
+r2-worst-paths: $(call WORST_VIEWS,$(R2_ECO)/views)
+	$(call worst_paths,$(R2_ECO)/views,$(R2_ECO)/worst_paths,compact_r2)
+
+r2-check-spares: $(R2_ECO)/7_eco.def $(KIT_DIR)/banned_cells.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R2_ECO)/changes.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R2_ECO)/changes.txt \
+	  --self-test $(R2_ECO)/spares_test
+
+r2-check-banned: $(R2_ECO)/7_eco.def $(KIT_DIR)/banned_cells.txt
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only \
+	  --self-test $(R2_ECO)/banned_test
+
+r2-read-registers: $(R2_ECO)/7_eco.def
+	python3 scripts/check_read_registers.py $< --banks 0,1,2,3
+	python3 scripts/check_read_registers.py $< --self-test $(R2_ECO)/read_registers_test
+
+r2-checks: $(R2_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory r2-read-registers
+	$(MAKE) --no-print-directory clock-report $(R2_CLOCK)
+	$(MAKE) --no-print-directory clock-report-test $(R2_CLOCK)
+	$(MAKE) --no-print-directory check-floorplan $(R2_PLAN)
+	$(MAKE) --no-print-directory check-floorplan-test $(R2_PLAN)
+	$(MAKE) --no-print-directory scan-sim $(R2_SCAN)
+	$(MAKE) --no-print-directory scan-sim-test $(R2_SCAN)
+	$(MAKE) --no-print-directory r2-check-banned
+	$(MAKE) --no-print-directory r2-check-spares
+	$(MAKE) --no-print-directory r2-check-views
+	$(MAKE) --no-print-directory r2-worst-paths
+	$(call power_feeds) --def $(R2_ECO)/7_eco.def $(POWER_DIE)
 
 # ------------------------------------------------------------------
 # Pictures

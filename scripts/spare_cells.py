@@ -470,8 +470,9 @@ def nearest_free(layout, obstacles, row_height, width, point):
 # ------------------------------------------------------------------
 
 class Checker:
-    def __init__(self, layout, settings, banned):
+    def __init__(self, layout, settings, banned, used=None):
         self.layout = layout
+        self.used = used or {}
         self.settings = settings
         self.spec = spare_spec(settings)
         self.banned = banned
@@ -645,6 +646,9 @@ class Checker:
         for member in members[2:]:
             master = self.master_of(member.name)
             component = layout.components[member.name].master
+            if member.name in self.used:
+                self.used_member(member.name, master, high, low)
+                continue
             if self.spec.is_flop(member.master):
                 self.flop(member.name, master, high, low)
                 continue
@@ -656,6 +660,20 @@ class Checker:
                 net = layout.pin_net.get((member.name, pin))
                 if net is not None:
                     self.fail("connections", f"{member.name}/{pin} of the {component} drives {net}, it must stay open")
+
+    # A spare that a metal change used: each pin on the net that the
+    # change list gives it, or still on a tie of its group
+    def used_member(self, name, master, high, low):
+        wanted = self.used[name]
+        for pin in master.inputs() + master.outputs():
+            net = self.layout.pin_net.get((name, pin))
+            if pin in wanted:
+                if net != wanted[pin]:
+                    self.fail("connections", f"{name}/{pin} is on {net or 'no net'}, the change list gives {wanted[pin]}")
+            elif pin in master.inputs() and net not in (high, low):
+                self.fail("connections", f"{name}/{pin} is on {net or 'no net'}, not on a tie of its group")
+            elif pin in master.outputs() and net is not None:
+                self.fail("connections", f"{name}/{pin} drives {net}, which the change list does not give it")
 
     def flop(self, name, master, high, low):
         pin_net = self.layout.pin_net
@@ -717,9 +735,38 @@ def read_banned(path):
     return banned
 
 
-def check(def_path, banned_path, settings, quiet=False):
-    checker = Checker(read_def(def_path), settings, read_banned(banned_path))
+def read_used(path, prefix):
+    """Spare pins that a change list connects: {instance: {pin: net}}."""
+    used = {}
+    if path is None:
+        return used
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise SpareError(f"cannot read the change list {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 4 or words[0] not in ("connect", "disconnect"):
+            raise SpareError(f"{path}:{number}: not an action, instance, pin and net: {line.strip()}")
+        action, instance, pin, net = words
+        if action == "connect" and instance.startswith(prefix + "_"):
+            used.setdefault(instance, {})[pin] = net
+    if not used:
+        raise SpareError(f"the change list {path} uses no spare cell")
+    return used
+
+
+def check(def_path, banned_path, settings, quiet=False, used_path=None):
+    used = read_used(used_path, settings["spare_prefix"])
+    checker = Checker(read_def(def_path), settings, read_banned(banned_path), used)
     failures = checker.run()
+    missing = sorted(name for name in used if name not in checker.layout.components)
+    for name in missing:
+        checker.fail("groups", f"{name}, which the change list uses, is missing")
+    if used:
+        checker.notes.append(f"{len(used)} spare cells used by the change list: " + ", ".join(sorted(used)))
     if not quiet:
         for note in checker.notes:
             print(f"note: {note}")
@@ -730,9 +777,9 @@ def check(def_path, banned_path, settings, quiet=False):
     return failures
 
 
-def attempt(def_path, banned_path, settings):
+def attempt(def_path, banned_path, settings, used_path=None):
     try:
-        return check(def_path, banned_path, settings, quiet=True)
+        return check(def_path, banned_path, settings, quiet=True, used_path=used_path)
     except SpareError as error:
         return [("read", str(error))]
 
@@ -772,6 +819,15 @@ def plant_output(text, gate, pin, flop):
     return text.replace(anchor, f"{anchor} ( {gate} {pin} )")
 
 
+def plant_tie(text, gate, pin, flop):
+    anchor = f"( {flop} Q )"
+    tie = re.search(rf" \( {re.escape(gate)} {pin} \)", text)
+    if text.count(anchor) != 1 or tie is None:
+        raise SpareError(f"no tie on {gate}/{pin}, or no single net on {flop}/Q, to move it to")
+    text = text[:tie.start()] + text[tie.end():]
+    return text.replace(anchor, f"{anchor} ( {gate} {pin} )")
+
+
 def plant_master(text, name, banned):
     line = component_line(name).search(text)
     if not line:
@@ -783,11 +839,11 @@ def plant_master(text, name, banned):
     return text[:line.start(1)] + weaker + text[line.end(1):]
 
 
-def self_test(def_path, banned_path, settings, folder):
+def self_test(def_path, banned_path, settings, folder, used_path=None):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     passed = True
-    clean = attempt(def_path, banned_path, settings)
+    clean = attempt(def_path, banned_path, settings, used_path)
     if clean:
         print(f"FAIL clean case: {clean[0][0]}: {clean[0][1]} ({len(clean)} findings)")
         passed = False
@@ -815,8 +871,10 @@ def self_test(def_path, banned_path, settings, folder):
         ("output", "connections", f"{gate.name}/",
          lambda: plant_output(text, gate.name, masters[gate.master].outputs()[0], flop.name)),
         ("banned", "masters", f"{weak.name} is a", lambda: plant_master(text, weak.name, banned)),
+        ("tie", "connections", f"{gate.name}/",
+         lambda: plant_tie(text, gate.name, masters[gate.master].inputs()[0], flop.name)),
     ]
-    words = {"missing": "missing", "moved": "abut", "output": "open", "banned": "bans"}
+    words = {"missing": "missing", "moved": "abut", "output": "open", "banned": "bans", "tie": "not on a tie"}
     for case, rule, target, plant in cases:
         path = folder / f"{case}.def"
         try:
@@ -825,7 +883,8 @@ def self_test(def_path, banned_path, settings, folder):
             print(f"FAIL {case} case: {error}")
             passed = False
             continue
-        found = [(r, message) for r, message in attempt(path, banned_path, settings) if (r, message) not in clean]
+        found = [(r, message) for r, message in attempt(path, banned_path, settings, used_path)
+                 if (r, message) not in clean]
         caught = [message for r, message in found if r == rule and target in message and words[case] in message]
         if caught:
             print(f"PASS {case} case fails: {rule}: {caught[0]}")
@@ -857,6 +916,7 @@ def main():
     checking.add_argument("def_path", help="placed or routed DEF")
     checking.add_argument("--banned", required=True, help="the kit update's banned masters, one a line")
     checking.add_argument("--self-test", metavar="FOLDER", help="plant faults in copies of the DEF under FOLDER")
+    checking.add_argument("--used", metavar="CHANGES", help="change list of a metal change that uses spare cells")
     args = parser.parse_args()
     if any("=" not in item for item in args.set):
         parser.error("--set takes NAME=VALUE")
@@ -866,8 +926,8 @@ def main():
         if args.command == "insert":
             return 0 if insert(args.netlist, args.output, settings) else 1
         if args.self_test:
-            return 0 if self_test(args.def_path, args.banned, settings, args.self_test) else 1
-        return 1 if check(args.def_path, args.banned, settings) else 0
+            return 0 if self_test(args.def_path, args.banned, settings, args.self_test, args.used) else 1
+        return 1 if check(args.def_path, args.banned, settings, used_path=args.used) else 0
     except SpareError as error:
         print(f"FAIL {error}")
         print("SPARES FAIL" if args.command == "check" else "SPARE INSERT FAIL")

@@ -52,6 +52,15 @@ REG_FRAME_COUNT        = 0x080
 REG_DETECTION_COUNT    = 0x084
 REG_WEIGHT             = 0x1000
 
+STATUS_DONE            = 1 << 2
+STATUS_START_ERROR     = 1 << 3
+STATUS_FRAMING_ERROR   = 1 << 4
+STATUS_ABORTED         = 1 << 5
+STATUS_ERRORS          = STATUS_START_ERROR | STATUS_FRAMING_ERROR | STATUS_ABORTED
+
+# ID value of each revision
+ID_VALUES = {1: 0x464D_0001, 2: 0x464D_0002}
+
 RECORD_DETECTION = 0b01
 RECORD_FRAME_END = 0b10
 
@@ -205,6 +214,36 @@ class Config:
         for entry in self.used_entries():
             writes.append((REG_WEIGHT + 4 * entry, self.weights[entry]))
         return writes
+
+
+# ------------------------------------------------------------------
+# Identity and interrupt
+# ------------------------------------------------------------------
+
+def id_value(revision):
+    if revision not in ID_VALUES:
+        raise ValueError(f"unknown revision {revision}")
+    return ID_VALUES[revision]
+
+
+def next_irq(revision, irq_enable, done, errors, cleared):
+    """irq after a clk_cfg edge.
+
+    irq_enable and done are the values that IRQ_ENABLE and DONE take at
+    the edge. errors holds the STATUS error bits as registered before it,
+    and cleared the data of a STATUS write acting at it (0 without one).
+    From revision 2 on, an error bit raises irq one cycle after it is set
+    and holds it until the write that clears it.
+    """
+    if revision not in ID_VALUES:
+        raise ValueError(f"unknown revision {revision}")
+    if not irq_enable:
+        return 0
+    if done:
+        return 1
+    if revision >= 2 and errors & ~cleared & STATUS_ERRORS:
+        return 1
+    return 0
 
 
 # ------------------------------------------------------------------

@@ -376,6 +376,80 @@ def test_pixel_beats():
 
 
 # ------------------------------------------------------------------
+# Identity and interrupt
+# ------------------------------------------------------------------
+
+ERROR_BITS = [model.STATUS_START_ERROR, model.STATUS_FRAMING_ERROR, model.STATUS_ABORTED]
+
+
+def test_id_values():
+    assert model.id_value(1) == 0x464D_0001
+    assert model.id_value(2) == 0x464D_0002
+    with pytest.raises(ValueError):
+        model.id_value(3)
+    with pytest.raises(ValueError):
+        model.next_irq(0, 1, 1, 0, 0)
+
+
+def test_irq_revision_1_follows_done():
+    for enable in (0, 1):
+        for done in (0, 1):
+            for errors in range(0, 0x40, 4):
+                for cleared in (0, 0x3C):
+                    assert model.next_irq(1, enable, done, errors, cleared) == (enable & done)
+
+
+@pytest.mark.parametrize("error", ERROR_BITS)
+def test_irq_error_bit(error):
+    assert model.next_irq(2, 1, 0, error, 0) == 1
+    assert model.next_irq(2, 0, 0, error, 0) == 0
+    assert model.next_irq(2, 1, 0, error, error) == 0
+    assert model.next_irq(2, 1, 0, error, model.STATUS_ERRORS & ~error) == 1
+    assert model.next_irq(2, 1, 1, error, error) == 1
+    assert model.next_irq(1, 1, 0, error, 0) == 0
+
+
+def test_irq_ignores_other_status_bits():
+    # ARMED, BUSY and CORE_IN_RESET never raise irq
+    assert model.next_irq(2, 1, 0, 0x43, 0) == 0
+    assert model.next_irq(2, 1, 0, model.STATUS_DONE, 0) == 0
+
+
+def test_irq_errors_cleared_one_at_a_time():
+    held = model.STATUS_START_ERROR | model.STATUS_ABORTED
+    assert model.next_irq(2, 1, 0, held, model.STATUS_START_ERROR) == 1
+    assert model.next_irq(2, 1, 0, model.STATUS_ABORTED, model.STATUS_ABORTED) == 0
+    assert model.next_irq(2, 1, 0, held, held) == 0
+
+
+def step_status(revision, status, enable, events, cleared):
+    """One clk_cfg edge of STATUS bits 2 to 5 and of irq."""
+    kept = events | (status & ~cleared)
+    irq = model.next_irq(revision, enable, kept & model.STATUS_DONE, status, cleared)
+    return kept & (model.STATUS_DONE | model.STATUS_ERRORS), irq
+
+
+def test_irq_sequence():
+    # events and W1C data of each cycle, then irq after its edge in revisions 1 and 2
+    cycles = [
+        (model.STATUS_FRAMING_ERROR, 0, 0, 0),
+        (0, 0, 0, 1),
+        (model.STATUS_DONE, 0, 1, 1),
+        (0, model.STATUS_DONE, 0, 1),
+        (0, 0, 0, 1),
+        (0, model.STATUS_FRAMING_ERROR, 0, 0),
+        (model.STATUS_DONE, 0, 1, 1),
+        (0, model.STATUS_DONE, 0, 0),
+    ]
+    for revision in (1, 2):
+        status = 0
+        for events, cleared, irq_1, irq_2 in cycles:
+            status, irq = step_status(revision, status, 1, events, cleared)
+            assert irq == (irq_1 if revision == 1 else irq_2)
+        assert status == 0
+
+
+# ------------------------------------------------------------------
 # Level and frame
 # ------------------------------------------------------------------
 

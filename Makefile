@@ -77,7 +77,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
         read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact \
         r2-sources r2-synth r2-patch r2-eco r2-gds r2-views r2-check-views r2-worst-paths r2-check-spares \
-        r2-check-banned r2-read-registers r2-checks
+        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench
 .DELETE_ON_ERROR:
 
 all: gds
@@ -679,6 +679,10 @@ $(R2_SRC)/patched: $(R2_DIR)/sources.sha
 	done
 	touch $@
 
+# Revision 2's bench and design checks, as every landing runs them
+r2-bench: $(R2_SRC)/patched
+	signoff run signoff/fulmar_compact_r2.toml --only design,bench --out $(R2_DIR)/signoff/bench
+
 # ------------------------------------------------------------------
 # Revision 2: synthesis
 # ------------------------------------------------------------------
@@ -777,6 +781,23 @@ r2-read-registers: $(R2_ECO)/7_eco.def
 	python3 scripts/check_read_registers.py $< --banks 0,1,2,3
 	python3 scripts/check_read_registers.py $< --self-test $(R2_ECO)/read_registers_test
 
+# The window of the core reset at the status registers at each corner,
+# on release 1.2's views and on revision 2's
+R2_WINDOW := $(R2_DIR)/reset_window
+
+r2-reset-window: $(VIEW_DIR)/fulmar.gds $(R2_ECO)/views/fulmar.gds
+	rm -rf $(R2_WINDOW) && mkdir -p $(R2_WINDOW)
+	@for release in compact compact_r2; do \
+	  views=$(VIEW_DIR); test $$release = compact || views=$(R2_ECO)/views; \
+	  for corner in $(CORNERS); do \
+	    WINDOW_NETLIST=$$views/fulmar.v WINDOW_SPEF=$$views/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	      WINDOW_REPORT=$(R2_WINDOW)/$${release}_$$corner.rpt \
+	      openroad -exit -no_splash -no_init -threads 1 scripts/reset_window.tcl \
+	      > $(R2_WINDOW)/$${release}_$$corner.log 2>&1 || { tail -20 $(R2_WINDOW)/$${release}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@for file in $(R2_WINDOW)/*.rpt; do echo "$$(basename $$file .rpt): $$(grep 'all registers' $$file)"; done
+
 r2-checks: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory r2-read-registers
 	$(MAKE) --no-print-directory clock-report $(R2_CLOCK)
@@ -789,6 +810,7 @@ r2-checks: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory r2-check-spares
 	$(MAKE) --no-print-directory r2-check-views
 	$(MAKE) --no-print-directory r2-worst-paths
+	$(MAKE) --no-print-directory r2-reset-window
 	$(call power_feeds) --def $(R2_ECO)/7_eco.def $(POWER_DIE)
 
 # ------------------------------------------------------------------

@@ -56,6 +56,10 @@ step read_registers make read-registers GRADE=130
 step flow_compact make ci-flow GRADE=compact
 step read_registers_compact make read-registers GRADE=compact
 
+# Revision 2 of the compact derivative: the patches applied to copies,
+# then its design and bench checks
+step bench_r2 make REVISION=2 r2-bench
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -716,10 +716,10 @@ r2-patch: $(R2_ECO)/changes.txt
 
 $(R2_ECO)/changes.txt: eco/r2/patch.py $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.v $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(R2_ECO)
-	python3 eco/r2/patch.py --liberty $(call settings,$$cell_lib) --old $(SYNTH_DIR)/fulmar.v \
+	python3 eco/r2/patch.py --self-test --liberty $(call settings,$$cell_lib) --old $(SYNTH_DIR)/fulmar.v \
 	  --new $(R2_SYNTH)/fulmar.v --routed $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
 	  --out $(R2_ECO)/patch > $(R2_ECO)/patch.log 2>&1 || { tail -20 $(R2_ECO)/patch.log; exit 1; }
-	@grep -E '^difference: u_|^patch: u_' $(R2_ECO)/patch.log
+	@grep -E '^difference: u_|^patch: u_|^patch: [0-9]' $(R2_ECO)/patch.log
 	cp $(R2_ECO)/patch/changes.txt $@
 
 # Pin changes, the new paths' timing on estimated wires, the route of

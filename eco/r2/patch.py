@@ -138,9 +138,6 @@ class Netlist:
         if module is None:
             raise PatchError(f"{path}: no module fulmar")
         body = module.group(1)
-        self.inputs = []
-        for kind, names in re.findall(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?([^;]*);", body, re.M):
-            pass
         self.ports = {}
         for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[[^\]]*\])?\s*([^;]*);", body, re.M):
             for name in names.split(","):
@@ -352,14 +349,14 @@ def signature(values):
 class Frontier:
     """Routed nets by the function they carry, for both polarities."""
 
-    def __init__(self, routed, functions, positions, avoid):
+    def __init__(self, routed, functions, positions):
         self.routed = routed
         self.sim = Simulation(routed, functions)
         self.by_signature = {}
         self.positions = positions
         for net in routed.driver:
             name, pin = routed.driver[net]
-            if name in avoid or name.startswith("spare_") or net.startswith("clknet"):
+            if name.startswith("spare_") or net.startswith("clknet"):
                 continue
             master = routed.instances[name][0]
             if master.startswith("sg13g2_tie") or master.startswith("sg13g2_fill"):
@@ -632,10 +629,9 @@ def verilog_name(text):
     return "\\" + text + " "
 
 
-def cone_module(module, netlist, roots, extra_gates, inputs_out):
+def cone_module(netlist, roots, inputs_out):
     """A module with the cones of the given nets, inputs named by their cut keys."""
-    lines, gate_lines, wires = [], [], set()
-    seen = set()
+    gate_lines, wires, seen = [], set(), set()
     for net in roots:
         gates, leaves = cone(netlist, net)
         for leaf, key in leaves:
@@ -654,15 +650,16 @@ def cone_module(module, netlist, roots, extra_gates, inputs_out):
     return gate_lines, wires
 
 
-def prove(work, liberty, new, routed, root, old_d, gates, positions_unused=None):
+def prove(work, liberty, new, routed, root, old_d, gates):
     """yosys SAT proof that the routed nets with the patch gates give
     revision 2's next state."""
+    os.makedirs(work, exist_ok=True)
     keys = {}
-    gold_lines, gold_wires = cone_module("gold", new, [root], [], keys)
+    gold_lines, gold_wires = cone_module(new, [root], keys)
     used = sorted({value for _, pins in gates for value in pins.values()
                    if isinstance(value, str) and value not in ("tie_hi", "tie_lo")})
     gate_keys = {}
-    gate_lines, gate_wires = cone_module("gate", routed, used, [], gate_keys)
+    gate_lines, gate_wires = cone_module(routed, used, gate_keys)
     keys.update(gate_keys)
     for index, (kind, pins) in enumerate(gates):
         master, inputs, output = SPARE_KINDS[kind]
@@ -734,45 +731,45 @@ def group_of(name):
     return match.group(1)
 
 
-def assign_spares(gates, spares, used, anchor):
-    chosen = []
-    for kind, _ in gates:
-        free = [item for item in spares[kind] if item[0] not in used]
-        if not free:
-            raise PatchError(f"patch: no free spare {kind} is left")
-        name, place = min(free, key=lambda item: (abs(item[1][0] - anchor[0]) + abs(item[1][1] - anchor[1]), item[0]))
-        used.add(name)
-        chosen.append((name, place))
-    return chosen
+def nearest_spare(kind, spares, used, anchor):
+    free = [item for item in spares[kind] if item[0] not in used]
+    if not free:
+        raise PatchError(f"patch: no free spare {kind} is left")
+    name, place = min(free, key=lambda item: (abs(item[1][0] - anchor[0]) + abs(item[1][1] - anchor[1]), item[0]))
+    used.add(name)
+    return name, place
 
 
-def change_list(label, gates, chosen, instance, old_d, routed):
-    """Pin changes: ('connect'|'disconnect', instance, pin, net)."""
-    changes = []
-    nets = []
-    for index, ((kind, pins), (spare, _)) in enumerate(zip(gates, chosen)):
+def place_gates(label, gates, spares, used, anchor, routed, shared):
+    """Spare cells for the gates, nearest to the pins' centre first, and
+    their pin changes: ('connect'|'disconnect', instance, pin, net). A gate
+    that an earlier patch already built from the same nets is shared."""
+    changes, placed, outputs = [], [], {}
+    for index, (kind, pins) in enumerate(gates):
         master, inputs, output = SPARE_KINDS[kind]
+        wanted = {}
+        for pin in inputs:
+            value = pins[pin]
+            wanted[pin] = outputs[value] if isinstance(value, int) else value
+        last = index == len(gates) - 1
+        key = (kind, tuple(sorted(wanted.items())))
+        if not last and key in shared and "tie_hi" not in wanted.values() and "tie_lo" not in wanted.values():
+            outputs[index], spare, place = shared[key]
+            placed.append((kind, spare, place, outputs[index], True))
+            continue
+        spare, place = nearest_spare(kind, spares, used, anchor)
         group = group_of(spare)
         current = routed.instances[spare][1]
         for pin in inputs:
-            value = pins[pin]
-            if value == "tie_hi":
-                net = f"{group}_hi"
-            elif value == "tie_lo":
-                net = f"{group}_lo"
-            elif isinstance(value, int):
-                net = f"eco_r2_{label}_{value}"
-            else:
-                net = value
+            net = {"tie_hi": f"{group}_hi", "tie_lo": f"{group}_lo"}.get(wanted[pin], wanted[pin])
             if current.get(pin) != net:
                 changes.append(("disconnect", spare, pin, current.get(pin)))
                 changes.append(("connect", spare, pin, net))
-        out_net = f"eco_r2_{label}_{index}" if index < len(gates) - 1 else f"eco_r2_{label}_next"
-        nets.append(out_net)
-        changes.append(("connect", spare, output, out_net))
-    changes.append(("disconnect", instance, "D", old_d))
-    changes.append(("connect", instance, "D", f"eco_r2_{label}_next"))
-    return changes, nets
+        outputs[index] = f"eco_r2_{label}_next" if last else f"eco_r2_{label}_{index}"
+        changes.append(("connect", spare, output, outputs[index]))
+        shared[key] = (outputs[index], spare, place)
+        placed.append((kind, spare, place, outputs[index], False))
+    return changes, placed
 
 
 # ------------------------------------------------------------------
@@ -787,6 +784,8 @@ def main():
     parser.add_argument("--routed", required=True, help="release 1.2's routed netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="release 1.2's routed DEF")
     parser.add_argument("--out", required=True, help="folder of the change list and the work files")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also prove a patch with a planted fault, which must fail, for each register")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -810,13 +809,14 @@ def main():
     places = read_def_places(args.def_file)
     routed_registers = registers(routed)
     new_registers = registers(new)
-    frontier = Frontier(routed, functions, places, set())
+    frontier = Frontier(routed, functions, places)
     new_sim = Simulation(new, functions)
     log(f"patch: {len(frontier.by_signature)} functions among the routed layout's nets")
     spares = free_spares(routed, places)
     log("patch: free spares " + ", ".join(f"{kind} {len(items)}" for kind, items in spares.items()))
 
     used = set()
+    shared = {}
     all_changes = []
     summary = {"difference": report, "patches": {}}
     for name in changed:
@@ -856,6 +856,22 @@ def main():
         log(f"patch: {name}: {len(gates)} spare gates, proved equal to revision 2's next state over "
             f"{inputs_proved} inputs")
 
+        # A planted fault must fail the proof: the first gate's kind or the
+        # mux's data inputs swapped
+        if args.self_test:
+            faulty = [(kind, dict(pins)) for kind, pins in gates]
+            kind, pins = faulty[0]
+            if kind == "mux2":
+                pins["A0"], pins["A1"] = pins["A1"], pins["A0"]
+            else:
+                faulty[0] = ({"nand2": "nor2", "nor2": "nand2", "inv": "buf"}[kind], pins)
+            try:
+                prove(os.path.join(work, "fault"), args.liberty, new, routed, root, old_d, faulty)
+            except PatchError:
+                log(f"patch: {name}: PASS the planted fault ({faulty[0][0]} in place of {kind}) fails the proof")
+            else:
+                raise PatchError(f"{name}: the proof passed a patch with a planted fault")
+
         # Spares nearest to the pins that the gates join
         pins = [places[instance]]
         for _, connections in gates:
@@ -863,19 +879,19 @@ def main():
                 if isinstance(value, str) and value in routed.driver:
                     pins.append(places.get(routed.driver[value][0], places[instance]))
         anchor = (sum(p[0] for p in pins) / len(pins), sum(p[1] for p in pins) / len(pins))
-        chosen = assign_spares(gates, spares, used, anchor)
-        changes, new_nets = change_list(label, gates, chosen, instance, old_d, routed)
+        changes, placed = place_gates(label, gates, spares, used, anchor, routed, shared)
         all_changes += changes
+        all_changes += [("disconnect", instance, "D", old_d), ("connect", instance, "D", f"eco_r2_{label}_next")]
         summary["patches"][name] = {
             "register": instance, "old_next": old_d, "anchor_um": [round(anchor[0], 1), round(anchor[1], 1)],
-            "gates": [{"kind": kind, "spare": spare, "place_um": list(place),
+            "gates": [{"kind": kind, "spare": spare, "place_um": list(place), "output": net, "shared": reused,
                        "pins": {pin: value if not isinstance(value, int) else f"gate {value}"
                                 for pin, value in connections.items()}}
-                      for (kind, connections), (spare, place) in zip(gates, chosen)],
-            "new_nets": new_nets}
-        for (kind, _), (spare, place) in zip(gates, chosen):
+                      for (kind, connections), (kind, spare, place, net, reused) in zip(gates, placed)]}
+        for kind, spare, place, net, reused in placed:
             distance = abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
-            log(f"patch:   {kind:5s} {spare:22s} at ({place[0]:.1f}, {place[1]:.1f}), {distance:.0f} um from the pins' centre")
+            log(f"patch:   {kind:5s} {spare:22s} at ({place[0]:.1f}, {place[1]:.1f}), {distance:.0f} um from the "
+                f"pins' centre, drives {net}{' (shared)' if reused else ''}")
 
     with open(os.path.join(args.out, "changes.txt"), "w") as out:
         out.write("# Revision 2's pin changes on release 1.2's routed layout, generated by eco/r2/patch.py\n")

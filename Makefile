@@ -722,14 +722,21 @@ $(R2_ECO)/changes.txt: eco/r2/patch.py $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.
 	@grep -E '^difference: u_|^patch: u_|^patch: [0-9]' $(R2_ECO)/patch.log
 	cp $(R2_ECO)/patch/changes.txt $@
 
-# Pin changes, the new paths' timing on estimated wires, the route of
-# the touched nets, and the results
+# Pin changes, the new paths' timing on estimated wires, and the route
+# of the touched nets with every other wire held; then the routes are
+# joined to the held wiring, and the result is written and timed
+R2_SCRIPTS := eco/r2/eco.tcl eco/r2/paths.tcl eco/r2/join_routes.py eco/r2/finish.tcl tools/eco_route.tcl
+
 r2-eco: $(R2_ECO)/7_eco.odb
 
-$(R2_ECO)/7_eco.odb: $(R2_ECO)/changes.txt eco/r2/eco.tcl $(FLOW_DIR)/6_final.odb $(SDC) $(SETTINGS)
+$(R2_ECO)/7_eco.odb: $(R2_ECO)/changes.txt $(R2_SCRIPTS) $(FLOW_DIR)/6_final.odb $(SDC) $(SETTINGS)
 	FLOW_RESULTS=$(R2_ECO) ECO_START=$(FLOW_DIR)/6_final.odb ECO_CHANGES=$(R2_ECO)/changes.txt \
 	  $(call layout,eco/r2/eco.tcl,$(R2_ECO)/eco.log) || { tail -20 $(R2_ECO)/eco.log; exit 1; }
-	@grep -E '^eco' $(R2_ECO)/eco.log
+	python3 eco/r2/join_routes.py $(R2_ECO)/7_edited.def $(R2_ECO)/7_routed.def $(R2_ECO)/changes.txt \
+	  $(R2_ECO)/7_joined.def --moved $(R2_ECO)/moved_nets.txt
+	FLOW_RESULTS=$(R2_ECO) ECO_JOINED=$(R2_ECO)/7_joined.def ECO_CHANGES=$(R2_ECO)/changes.txt \
+	  $(call layout,eco/r2/finish.tcl,$(R2_ECO)/finish.log) || { tail -20 $(R2_ECO)/finish.log; exit 1; }
+	@grep -hE '^eco' $(R2_ECO)/eco.log $(R2_ECO)/finish.log
 
 $(R2_ECO)/7_eco.def $(R2_ECO)/7_eco.v: $(R2_ECO)/7_eco.odb
 

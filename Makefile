@@ -765,11 +765,14 @@ $(R2_ECO)/views/fulmar.gds: $(R2_ECO)/7_eco.gds $(RC_DIR)/slow.rules flow/views.
 	$(call make_views,$(R2_ECO)/7_eco.odb,$(R2_ECO)/7_eco.gds,$(R2_ECO)/views,$(RC_DIR))
 
 # The abstract is release 1.2's: a metal change below Metal5 moves no
-# pin and no blockage of the block's edge
+# pin and no blockage of the block's edge. The database read from the
+# joined DEF lists the supply pins first, so the pins are compared
+# whatever their order.
 r2-check-views: $(R2_ECO)/views/fulmar.gds
 	$(call check_views,$(R2_ECO)/views,$(R2_ECO)/7_eco.def) --summary $(R2_ECO)/views/summary.txt
 	$(call check_views,$(R2_ECO)/views,$(R2_ECO)/7_eco.def) --self-test $(R2_ECO)/views_test
-	cmp $(R2_ECO)/views/fulmar.lef $(VIEW_DIR)/fulmar.lef && echo "r2: the LEF equals release 1.2's"
+	python3 scripts/compare_lef.py $(R2_ECO)/views/fulmar.lef $(VIEW_DIR)/fulmar.lef
+	python3 scripts/compare_lef.py $(R2_ECO)/views/fulmar.lef $(VIEW_DIR)/fulmar.lef --self-test $(R2_ECO)/lef_test
 
 r2-worst-paths: $(call WORST_VIEWS,$(R2_ECO)/views)
 	$(call worst_paths,$(R2_ECO)/views,$(R2_ECO)/worst_paths,compact_r2)

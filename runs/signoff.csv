@@ -45,6 +45,22 @@ fulmar_compact,setup_slack_ns,1.01622
 fulmar_compact,synth_cells,57315
 fulmar_compact,timed_endpoints,46514
 fulmar_compact,wire_length_um,4.36815e+06
+fulmar_compact_r2,bench_decision_latency,17
+fulmar_compact_r2,bench_window_cycles,16
+fulmar_compact_r2,cell_area_um2,1.25551e+06
+fulmar_compact_r2,core_area_um2,3.02789e+06
+fulmar_compact_r2,die_area_um2,3.10469e+06
+fulmar_compact_r2,die_aspect,1.39265
+fulmar_compact_r2,excepted_endpoints,5336
+fulmar_compact_r2,exceptions,6
+fulmar_compact_r2,hold_slack_ns,0.121688
+fulmar_compact_r2,max_delays_ns,8.696
+fulmar_compact_r2,period_ns,8.696
+fulmar_compact_r2,power_mw,59.207
+fulmar_compact_r2,setup_slack_ns,1.01622
+fulmar_compact_r2,synth_cells,57179
+fulmar_compact_r2,timed_endpoints,46515
+fulmar_compact_r2,wire_length_um,4.37094e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
 fulmar_eco,cell_area_um2,1.24484e+06

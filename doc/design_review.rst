@@ -357,3 +357,78 @@ reviewed with the findings below.
        (run R24); the floorplan check, which passes on the derivative and
        fails on its planted faults (W0 off the east edge, pins,
        orientation, channels, band)
+
+5 Revision 2 review
+===================
+
+The plan of revision 2 of the compact derivative (specification,
+section 11) was reviewed with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first cut put a revision setting into the frozen register
+       file and revision-2 checks into the locked testbench. The lock
+       check then fails on every configuration, and an edited source can
+       move release 1.2's rebuilt layout, from which the metal change
+       must start.
+     - serious
+     - The RTL and bench stay as released. Revision 2's changes are
+       patches in ``eco/r2`` that make applies to copies in
+       ``build/compact_r2/src``, which revision 2's design file names.
+       The patched bench replaces revision 1's ``ID`` and ``irq``
+       expectations and keeps twelve runs (specification, section 11).
+     - the lock check of every configuration; release 1.2's routed DEF
+       rebuilt equal by checksum (run R28); the patched bench's twelve
+       runs on fulmar_compact_r2, which pass there and fail on
+       revision 1's RTL (run R27)
+   * - E2
+     - ``IRQ_ENABLE`` and ``BUSY`` set, and ``rst_n`` falls just before
+       a ``clk_cfg`` edge. ``core_released`` falls at once, so an ``irq``
+       input taken from ``ABORTED``'s next state changes inside the edge's
+       window, and ``irq`` can go metastable at the port.
+     - serious
+     - The error terms come from the status registers' outputs, masked
+       by the clearing write, so ``irq`` rises one ``clk_cfg`` cycle after
+       an error bit. The hazard that remains in both revisions is listed
+       with its window (specification, section 11.5).
+     - the patched bench's ``rst_n`` during a frame and during an event,
+       and its check that ``irq`` rises exactly one cycle after each
+       error bit (run R27); the window measured on both releases' views
+       (``make REVISION=2 r2-reset-window``, run R27); the weakness in
+       the README and the integration notes
+   * - E3
+     - The ECO's route reused release 1.2's settings (top layer
+       TopMetal1, whole-design detailed route), so a new net or a
+       ripped-up neighbour could take TopMetal1 and TopVia1, the power
+       grid's layers.
+     - serious
+     - The touched nets are held to Metal1 to Metal4, every other routed
+       net is held as special wiring during the route, and nets that
+       block a spare's pin are routed anew only below Metal5. The frozen
+       check names every layer that the change leaves (specification,
+       section 11.3).
+     - sign-off's frozen check of fulmar_compact_r2 with Metal5, Via4,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged (runs R27 and
+       R28); the mask list in the integration notes (section 11.4)
+   * - E4
+     - The ``DONE`` term and the error flags' next states are launched
+       by ``clk`` registers, so the ``irq`` cone's budget is one ``clk``
+       period, and several drive-1 spare gates and a few hundred um of
+       wire go on a path that already crosses the core. Groups under
+       the cell store stand up to 418 um from their grid points.
+     - serious
+     - The error terms come from the status registers (E2), leaving
+       only the ``DONE`` term on a ``clk`` to ``clk_cfg`` path. Spare
+       groups are chosen from their placed positions, and the new paths
+       are timed on estimated wires before the route.
+     - the ECO's record of the new paths' slack before and after the
+       route (run R27, +3.996 and +4.122 ns into ``irq``); sign-off's
+       timing on fulmar_compact_r2 (run R28)

@@ -451,9 +451,9 @@ from its output. A spare flop keeps its clock leaf and its scan
 connections (``SCE``, ``SCD``, and ``Q`` to the next scan input) and
 takes new wires to ``D`` and, where needed, ``RESET_B``. The tie cells
 stay and may tie the inputs that a change leaves unused. The spare-cell
-check (``make GRADE=compact check-spares``) wants every spare input
-tied, so after a change it lists the cells used, and the change must
-update what the check expects.
+check wants every unused spare input tied. After a change it reads the
+change's list of pin changes and holds each used spare to the nets that
+the list gives it (``make REVISION=2 r2-check-spares``, section 11.5).
 
 The table below gives the place of each group, as the lower-left corner
 of its first cell in um, with grid rows from north (7) to south (0) and
@@ -475,3 +475,164 @@ Row  Column 0      Column 1      Column 2      Column 3      Column 4      Colum
 1    (487, 284)    (487, 287)    (633, 284)    (890, 284)    (1148, 284)   (1405, 374)   (1663, 378)   (1920, 378)
 0    (487, 102)    (487, 98)     (633, 102)    (890, 102)    (1148, 102)   (1184, 98)    (1663, 374)   (1920, 374)
 ===  ============  ============  ============  ============  ============  ============  ============  ============
+
+11 Revision 2 of the compact derivative
+=======================================
+
+Revision 2 of the compact derivative, release 1.3, is a metal-only
+change of release 1.2's layout, signed off as ``fulmar_compact_r2``
+(specification, section 11). Its outline, pins, LEF, clocks, budgets
+and power grid are release 1.2's, and the chip takes it in release
+1.2's place with new masks for Metal1 to Metal4 and Via1 to Via3 alone.
+Figures in this section are from run R27, the ECO's first full sign-off,
+unless another run is named. The release run, run R28, repeats them.
+
+11.1 The driver's view
+----------------------
+
+Revision 2 differs from revision 1 in two registers only (interface,
+section 3.2). ``ID`` reads ``0x464D0002``, where revision 1 reads
+``0x464D0001``, so a driver reads ``ID`` once at start-up and takes the
+low 16 bits as the revision. ``irq`` also signals the three error
+events. With ``IRQ_ENABLE`` set, it rises one ``clk_cfg`` cycle after
+``START_ERROR``, ``FRAMING_ERROR`` or ``ABORTED`` is set, as it rises
+with ``DONE``, and stays high until the write to ``STATUS`` that clears
+the last of the four bits. A driver of revision 2 therefore reads
+``STATUS`` in its interrupt handler and clears every bit that it finds
+set, or ``irq`` stays high. A frame lost to a core reset now interrupts
+through ``ABORTED``, where a driver of revision 1 waits for its time-out.
+A driver written for revision 1 runs on revision 2 unchanged if it
+clears every set bit of ``STATUS``; one that clears ``DONE`` alone sees
+``irq`` stay high after an error.
+
+11.2 Masks
+----------
+
+The change connects eight spare cells and the ``D`` pins of three
+registers by wire alone. No cell is added, removed, moved or resized,
+and the fill is release 1.2's, so the base layers (Activ, GatPoly, the
+implants and the wells) and the contacts (Cont) are reused. The masks
+below change; every other mask is release 1.2's, which sign-off's frozen
+check compares (Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2,
+the placement and the base layers, the pins, their order, the outline
+and the clock tree).
+
+======  ====================================================
+Mask    Change
+======  ====================================================
+Metal1  cut and new wire at the spare cells' pins
+Via1    new vias
+Metal2  new wire
+Via2    new vias
+Metal3  new wire
+Via3    new vias
+Metal4  new wire
+======  ====================================================
+
+28 nets changed their wiring: the 8 new nets, the 15 nets whose pins
+changed (among them the four tie nets of the two groups used and the
+three registers' old ``D`` nets), and 5 nets that passed over the used
+spares' pins and were routed anew on Metal1 to Metal4. The wire grew by
+2,794 um, 2,222 um of it on Metal4, and the vias by 112.
+
+11.3 Spare groups
+-----------------
+
+The change uses the cells below, in groups ``spare_r0_c3`` (890, 102)
+and ``spare_r1_c3`` (890, 284), below the register file. Every other
+group, 62 of 64, is unused.
+
+===============  ===================================  ==================================
+Group            Used                                 Left
+===============  ===================================  ==================================
+``spare_r0_c3``  both nand2, both nor2, mux2          both inv, buf, flop
+``spare_r1_c3``  ``nand2_2``, ``nor2_2``, mux2        ``nand2_1``, ``nor2_1``, both inv,
+                                                      buf, flop
+===============  ===================================  ==================================
+
+Left for later changes are 125 NAND2, 125 NOR2, 128 inverters, 62
+MUX2, 64 buffers and 64 flops. No spare flop and no spare buffer is
+used, so the scan chains stay eight of 1,258 flops.
+
+11.4 Figures
+------------
+
+The table gives revision 2's figures beside release 1.2's (run R25).
+Timing is sign-off's, setup at the slow corner and hold at the fast
+one.
+
+==========================================  =====================  =====================
+Figure                                      Release 1.2 (R25)      Revision 2 (R27)
+==========================================  =====================  =====================
+setup slack, ``func``                       +1.016 ns              +1.016 ns
+setup slack, ``shift``                      +2.680 ns              +2.619 ns
+hold slack                                  +0.122 ns              +0.122 ns
+``clk`` insertion / skew, slow              1.812 / 0.236 ns       1.812 / 0.236 ns
+``clk`` insertion / skew, typical           1.108 / 0.145 ns       1.108 / 0.145 ns
+``clk`` insertion / skew, fast              0.720 / 0.099 ns       0.720 / 0.099 ns
+``clk_cfg`` insertion / skew, slow          1.745 / 0.030 ns       1.745 / 0.030 ns
+``clk_cfg`` insertion / skew, typical       1.075 / 0.018 ns       1.075 / 0.018 ns
+``clk_cfg`` insertion / skew, fast          0.717 / 0.011 ns       0.717 / 0.011 ns
+static IR drop, VDD / VSS                   0.096% / 0.086%        0.096% / 0.086%
+workload power                              59.206 mW              59.207 mW
+DRC markers, LVS, router violations         0, clean, 0            0, clean, 0
+placed cells                                68,526                 68,526
+wire length                                 4,368,148 um           4,370,941 um
+==========================================  =====================  =====================
+
+The change's own paths have several nanoseconds of slack (specification,
+section 11.4). Setup in ``shift`` lost 0.061 ns on its worst paths, from
+``rst_n`` through the reset bypass of ``scan_mode`` to the
+``LATE_THRESHOLD`` registers. No wire of theirs changed, but two nets
+at their start in the register file run beside the change's new wires,
+and their capacitance grew by coupling (``core_released``'s multiplexer
+output from 65 to 68 fF, its buffer's output from 60 to 70 fF). The mean
+clock arrival of ``clk_cfg`` at the slow corner moved by 1 ps (1.724 to
+1.725 ns) in the same way.
+
+11.5 Views and checks
+---------------------
+
+The views are built by ``make REVISION=2 r2-views`` under
+``build/compact_r2/eco/views/`` with the file names of section 2, and
+read back by ``make REVISION=2 r2-check-views``. The LEF holds release
+1.2's pins, obstructions and outline; it lists the supply pins first,
+since revision 2's database is read from the joined DEF, and is
+otherwise release 1.2's, which the read-back compares pin by pin. The
+change list, ``eco/r2/changes.txt``, gives each pin connected or cut by
+instance and net, and sign-off compares it with the one that the ECO
+stage builds.
+
+Every check of the derivative runs on revision 2 in ``make REVISION=2
+signoff``, each with its planted faults: the clock report at three
+corners, the floorplan and scan rules, the scan flush of eight chains
+of 1,258, the banned count, the read registers, the spare cells with
+the cells that the change list uses, the utilization band, the power
+feeds and the views' read-back.
+
+11.6 Reset hazard
+-----------------
+
+``busy``, ``aborted`` and the ``DONE`` event take ``core_released`` as
+data, and it falls with ``rst_n`` at once. A fall of ``rst_n`` in the
+window before a ``clk_cfg`` edge given below can leave one of ``busy``,
+``aborted``, ``done`` and ``irq`` metastable, or leave ``irq`` set by a
+``DONE`` event that ``DONE`` missed (specification, section 11.5). The
+window is measured from the fall at the block's pin to the ``clk_cfg``
+edge at its pin.
+
+=========  =====================  =====================
+Corner     Release 1.2            Revision 2
+=========  =====================  =====================
+slow       3.104 to 0.211 ns      4.120 to 0.250 ns
+typical    1.844 to 0.092 ns      2.423 to 0.114 ns
+fast       1.120 to 0.022 ns      1.439 to 0.035 ns
+=========  =====================  =====================
+
+The chip avoids the hazard by asserting ``rst_n`` only while the core is
+idle or while ``rst_cfg_n`` is also asserted, or by asserting it in step
+with ``clk_cfg`` outside the window. A metal change cannot remove it,
+because the fix needs a register of ``core_released`` in the ``clk_cfg``
+domain, and the spare flops are ``clk`` sinks on a clock tree that the
+change must keep. It stays a known weakness of both revisions.
+

@@ -45,7 +45,7 @@ Port                Dir    Width     Edge  Function
 ``cfg_rresp``       out    2         S     OKAY (0) or SLVERR (2)
 ``cfg_rvalid``      out    1         S
 ``cfg_rready``      in     1         S
-``irq``             out    1         S     frame done, level, on ``clk_cfg``
+``irq``             out    1         S     interrupt, level, on ``clk_cfg`` (section 3.2)
 ``scan_en``         in     1         S     scan shift enable
 ``scan_mode``       in     1         S     test mode, bypasses the reset synchronizers
 ``scan_in``         in     8         S     scan chain inputs
@@ -126,7 +126,8 @@ puts a field outside its range.
 =========  ====================  ======  ======  ==============================================
 Address    Name                  Kind    Reset   Fields
 =========  ====================  ======  ======  ==============================================
-0x000      ID                    RO      --      ``0x464D0001``
+0x000      ID                    RO      --      ``0x464D0001`` (revision 1),
+                                                 ``0x464D0002`` (revision 2)
 0x004      CTRL                  RW      0       bit 0 ``ARM`` (write 1 to commit; reads 0);
                                                  bit 1 ``IRQ_ENABLE``
 0x008      STATUS                RO/W1C  0       bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
@@ -159,8 +160,8 @@ Address    Name                  Kind    Reset   Fields
 to a read-only register, or with every strobe low, completes with OKAY
 and changes nothing. ``FRAME_COUNT`` holds the frame field of the last
 end-of-frame record, zero-extended. The ``LATE_GROUPS`` limit applies to
-the sum of its four bytes whatever ``LATE_STAGES`` is.
-``irq`` is ``DONE`` and ``IRQ_ENABLE``.
+the sum of its four bytes whatever ``LATE_STAGES`` is. ``irq`` is given
+in section 3.2.
 
 A write of 1 to ``CTRL.ARM`` completes with SLVERR, and the set stays
 unarmed, when a set is already armed, when ``IN_WIDTH`` is 0, or when any
@@ -189,6 +190,36 @@ not rejected before stage 3, and the cascade never waited for
 the largest number of cycles from a window's ``win_start`` to its stage-3
 decision, over windows that reached stage 3 without such a wait. A
 camera frame with no such window leaves 0.
+
+3.2 Interrupt and revisions
+---------------------------
+
+``irq`` is a register on ``clk_cfg`` and is low while ``rst_cfg_n`` is
+asserted. Two revisions of the block exist, which differ in ``ID`` and
+in what raises ``irq``, and in nothing else. Releases 1.0 to 1.2 are
+revision 1, and release 1.3 is revision 2 of the compact derivative.
+
+========  ==============  ===================================================
+Revision  ``ID``          ``irq`` after a ``clk_cfg`` edge
+========  ==============  ===================================================
+1         ``0x464D0001``  ``IRQ_ENABLE`` and ``DONE``, as both stand after
+                          the same edge
+2         ``0x464D0002``  ``IRQ_ENABLE`` as it stands after the edge, and
+                          either ``DONE`` as it stands after the edge or one
+                          of ``START_ERROR``, ``FRAMING_ERROR`` and
+                          ``ABORTED`` as it stood before the edge, unless
+                          the write that completes at the edge clears it
+========  ==============  ===================================================
+
+In revision 2, ``irq`` therefore rises with ``DONE`` as in revision 1,
+and one ``clk_cfg`` cycle after an error bit is set. It stays high while
+any of the four bits is set and ``IRQ_ENABLE`` is set. It falls with the
+edge at which the write that clears the last of them completes, so it
+is low in the cycle after that write, and it falls in the same way with
+a write that clears ``IRQ_ENABLE``. A write that sets ``IRQ_ENABLE``
+while an error bit is set raises ``irq`` at the edge at which it
+completes. A frame lost to a core reset thus interrupts through
+``ABORTED``, where revision 1 gives no interrupt.
 
 4 Weight store access
 =====================

@@ -961,3 +961,186 @@ long wires     drive 2 at least on     the same, only where the      8 buffers i
 Together, the grade's three settings took 24,242 um2 (2.0%) more cell
 area after the clock tree than the derivative's, and did not route
 globally without an overflow.
+
+11 Revision 2 of the compact derivative
+=======================================
+
+Revision 2 is a metal-only change of release 1.2's routed layout, made
+with its spare cells so that the base layers and their masks stay as
+they are. It changes ``ID`` and what raises ``irq`` (interface, section
+3.2). Ports, records, throughput, clocks, budgets and every other
+register are release 1.2's, and so are its limits.
+
+The RTL, the testbench and the flow scripts of release 1.2 stay as they
+are, and make rebuilds release 1.2's database from them. Revision 2's
+RTL and bench are patches in ``eco/r2`` that make applies to copies in
+``build/compact_r2/src``, which ``eco/r2/design.json`` names.
+``make REVISION=2`` selects revision 2, its build folder
+``build/compact_r2`` and its sign-off configuration,
+``fulmar_compact_r2``.
+
+11.1 Change
+-----------
+
+The register file computes two new terms. The error terms are taken
+from the status registers' outputs, each masked by the write that clears
+it, and not from their next state. ``ABORTED``'s next state follows
+``core_released``, which falls at once with ``rst_n``, so an ``irq``
+input taken from it would change inside a ``clk_cfg`` edge whenever a
+frame is aborted.
+
+============  ==========================================================
+Register      Next state in revision 2
+============  ==========================================================
+``irq``       ``irq_enable_next & (done_next | error_held)``, where
+              ``error_held`` is ``start_error & ~clear[1] |
+              framing_error & ~clear[2] | aborted & ~clear[3]``
+read data     ``0x464D0002`` at address 0x000 (revision 1:
+              ``0x464D0001``)
+============  ==========================================================
+
+11.2 Logic difference
+---------------------
+
+Both revisions are synthesized with release 1.2's script and spare
+cells. ``eco/r2/patch.py`` simulates both netlists over 8,192 patterns,
+with every register, port and macro output as a free input and the bits
+of each bus sharing a bias in each block of 64 patterns, so that whole
+address decodes are met. Exactly three of the 10,642 registers take a
+different next state (run R27).
+
+====================  =====================================  ==============================
+Register              Difference                             Inputs
+====================  =====================================  ==============================
+``irq``               rises on 1,300 patterns, never falls   38 before, 44 after: the three
+                                                             error bits and ``wdata[5:3]``
+``cfg_rdata[0]``      falls on 351 patterns, never rises     195, the same
+``cfg_rdata[1]``      rises on 351 patterns, never falls     196, the same
+====================  =====================================  ==============================
+
+Where a register's next state only rises (or only falls), the script
+looks among the routed netlist's nets for one, or a pair, whose product
+makes the difference. For both read-data bits it finds two nets whose
+product is a read of address 0x000, so the decode of the ``ID`` address
+is a net of the routed netlist after one NAND2. For ``irq`` no such
+pair exists, and the script takes revision 2's gates above the nets
+that the routed netlist already has: ``done_next``, ``irq_enable_next``
+inverted, the two held error terms of ``START_ERROR`` and
+``FRAMING_ERROR``, the clearing term of ``ABORTED`` and ``ABORTED``
+itself. The open synthesis tool maps those gates onto NAND2, NOR2,
+inverters and MUX2 alone. Each patch is proved equal to revision 2's
+next state by a SAT proof over the cut points of both cones, and a
+patch with a planted fault must fail that proof. The script proves the
+candidates in turn, since two of the pairs that held on the patterns
+did not hold in the proof.
+
+11.3 Spare cells and route
+--------------------------
+
+The patch takes eight spare cells of two groups, the nearest to the
+centre of the pins that the gates join. They stand below the register
+file, where the cell store's south edge leaves room.
+
+=======================  =====  ============  =====================================
+Spare cell               Kind   Place (um)    Function
+=======================  =====  ============  =====================================
+``spare_r0_c3_nand2_2``  nand2  (896, 102)    not a read of ``ID``
+``spare_r0_c3_mux2``     mux2   (906, 102)    ``cfg_rdata[0]`` next state, 0 for ``ID``
+``spare_r1_c3_mux2``     mux2   (906, 284)    ``cfg_rdata[1]`` next state, 1 for ``ID``
+``spare_r0_c3_nand2_1``  nand2  (894, 102)    ``ABORTED`` not held
+``spare_r0_c3_nor2_2``   nor2   (900, 102)    neither other error held
+``spare_r1_c3_nand2_2``  nand2  (896, 284)    any error held
+``spare_r0_c3_nor2_1``   nor2   (898, 102)    neither ``DONE`` nor an error
+``spare_r1_c3_nor2_2``   nor2   (900, 284)    ``irq`` next state
+=======================  =====  ============  =====================================
+
+The ECO stage (``eco/r2/eco.tcl``) reads release 1.2's routed database,
+disconnects the used spares' inputs from their tie nets, connects them
+and the three registers' ``D`` pins as the change list
+``eco/r2/changes.txt`` gives (48 pin changes), and times the new paths
+on wires estimated from the placement. No cell is added, removed,
+moved or resized, and the fill stays.
+
+The router moves other wires to make way, and a net that it moves can
+climb to another layer. Each routed net that the change does not touch
+is therefore held as special wiring of its own shapes while the touched
+nets are routed, and released afterwards. The touched nets are held to
+Metal1 to Metal4 in global and detailed route. Where a held wire blocks
+the way into a spare cell's pin, the held nets within 0.5 um of the
+router's violations are released and routed anew on the same layers,
+unless they have wire above Metal4. In run R27 five such nets were
+routed anew. The touched nets' routes are then joined to the held
+wiring (``eco/r2/join_routes.py``), and ``eco/r2/finish.tcl`` writes and
+times the result. Antennas are cured by wire alone, since a diode would
+be a new cell, and none was needed.
+
+The change therefore alters Metal1 to Metal4 and Via1 to Via3. Metal5,
+Via4 and every layer above them, the base layers, the pins and the clock
+tree are release 1.2's, which sign-off's frozen check compares.
+
+11.4 Budgets
+------------
+
+The error terms run from ``clk_cfg`` registers to the ``irq`` register,
+with 17.392 ns. The ``DONE`` term keeps revision 1's path from the
+core's ``frame_done_toggle``, launched by ``clk``, so it has one ``clk``
+period (8.696 ns less uncertainty), and the two gates that the change
+puts on it add to a path that already crosses the core. The read-data
+bits have their ``clk_cfg`` period. The table gives the worst setup and
+hold slack into each changed register at the slow corner, on estimated
+wires before the route and on extracted wires after it (run R27).
+
+=================  ==============  ==============  ===============  ===============
+Register           Setup estimate  Setup routed    Hold estimate    Hold routed
+=================  ==============  ==============  ===============  ===============
+``irq``            +3.996 ns       +4.122 ns       +0.529 ns        +0.540 ns
+``cfg_rdata[0]``   +3.965 ns       +4.004 ns       +0.518 ns        +0.430 ns
+``cfg_rdata[1]``   +3.397 ns       +3.394 ns       +0.732 ns        +0.589 ns
+=================  ==============  ==============  ===============  ===============
+
+The worst setup path into ``irq`` starts at ``frame_done_toggle``, and
+those into the read-data bits at the weight store's acknowledge, a
+``clk`` register. No hold or drive repair was needed, so no spare buffer
+is used.
+
+11.5 Reset hazard
+-----------------
+
+``busy``, ``aborted`` and the ``DONE`` event take ``core_released`` as
+data, and it falls with ``rst_n`` at once, through the reset-to-output
+arc of the core's reset view in the ``clk_cfg`` domain. A fall of
+``rst_n`` whose effect reaches one of these registers, or ``irq``,
+inside its setup and hold window can leave it metastable, or leave two
+of them disagreeing: ``busy`` clear with ``ABORTED`` unset, or ``irq``
+set by a ``DONE`` event that ``DONE`` itself missed. This holds in both
+revisions, and sign-off does not judge reset-domain crossings.
+
+``make REVISION=2 r2-reset-window`` measures the window on each
+release's views, with ``rst_n`` launched at a ``clk_cfg`` edge and the
+setup and hold slack into ``busy``, ``aborted``, ``done`` and ``irq``
+placing the two ends of each register's window. Times are those of the
+fall of ``rst_n`` at the pin, before the ``clk_cfg`` edge at the pin.
+
+=========  ===================  ========  ===================  ========
+Corner     Release 1.2          Width     Revision 2           Width
+=========  ===================  ========  ===================  ========
+slow       3.104 to 0.211 ns    2.893 ns  4.120 to 0.250 ns    3.870 ns
+typical    1.844 to 0.092 ns    1.752 ns  2.423 to 0.114 ns    2.309 ns
+fast       1.120 to 0.022 ns    1.099 ns  1.439 to 0.035 ns    1.404 ns
+=========  ===================  ========  ===================  ========
+
+The widest window of one register is ``irq``'s, 1.535 ns at the slow
+corner in revision 2 (1.798 ns in release 1.2), and the narrowest is
+``aborted``'s, 0.106 ns.
+The window opens earlier in revision 2 because ``irq``'s path from
+``frame_done_toggle`` now passes the spare gates and their wires. In both layouts
+``busy``'s window ends before ``aborted``'s opens, so a fall of ``rst_n``
+cannot give ``busy`` the new value and ``aborted`` the old one, but each
+register's own window remains, and ``irq`` and ``done`` can disagree.
+The fix needs new registers: ``busy``, ``aborted`` and the ``DONE``
+event would take a copy of ``core_released`` registered in the
+``clk_cfg`` domain. The spare flops are ``clk`` sinks on the clock
+tree, and a ``clk_cfg`` register among them would change the clock tree
+that the frozen check holds, and delay ``STATUS`` by a cycle that the
+interface does not allow for, so a metal change cannot make it safely.
+It is listed as a known weakness of both revisions.

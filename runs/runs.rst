@@ -25,7 +25,8 @@ progress after 03dfac9, before the grade's closure steps were committed.
 R22a and R22l ran on work in progress after 180589a, with the grade's
 flow settings and no spare cells; their hold is the flow's own estimate
 at global route. R23's figures are the flow's estimates at global route
-(run T0, the derivative's settings).
+(run T0, the derivative's settings). R27's overflow is that of the
+ECO's incremental global route of the touched nets.
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -82,4 +83,7 @@ R25    df7f624     release 1.2: clean    +0.710    0        +0.114  0         0 
                                          +1.016             +0.122  0                1,255,510
 R26    df7f624     compact DRC, extra    --        --       --      --        0      --             862 rules, no marker
                    rules
+R27    b300849     revision 2, ECO on    +1.016    0        +0.122  0         0      1,255,487      SIGNOFF PASS fulmar_compact_r2,
+                   release 1.2,                                                                     31 checks, with --record; 28
+                   sign-off                                                                         nets rerouted, no cell moved
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -79,8 +79,8 @@ foreach line [split [read [open $changes]] \n] {
 set touched [lsort -unique $touched]
 puts "eco: $count pin changes, [llength $new_nets] new nets, [llength $touched] nets touched"
 
-# Cells, places and masters must be release 1.2's: the change list only
-# moves pins between nets
+# The change list only moves pins between nets, so every cell keeps its
+# place; sign-off's frozen check compares them with release 1.2's
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {PLACED FIXED FIRM LOCKED}} {
     error "eco: [$inst getName] is [$inst getPlacementStatus]"

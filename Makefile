@@ -714,7 +714,12 @@ R2_ECO := $(R2_DIR)/eco
 
 r2-patch: $(R2_ECO)/changes.txt
 
-$(R2_ECO)/changes.txt: eco/r2/patch.py $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.v $(FLOW_DIR)/6_final.odb
+R2_PATCH_INPUTS := eco/r2/patch.py $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def
+
+$(R2_ECO)/patch.sha: $(SYNTH_DIR)/fulmar.v $(R2_SYNTH)/fulmar.v $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(R2_PATCH_INPUTS))
+
+$(R2_ECO)/changes.txt: $(R2_ECO)/patch.sha
 	@mkdir -p $(R2_ECO)
 	python3 eco/r2/patch.py --self-test --liberty $(call settings,$$cell_lib) --old $(SYNTH_DIR)/fulmar.v \
 	  --new $(R2_SYNTH)/fulmar.v --routed $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
@@ -729,7 +734,10 @@ R2_SCRIPTS := eco/r2/eco.tcl eco/r2/paths.tcl eco/r2/join_routes.py eco/r2/finis
 
 r2-eco: $(R2_ECO)/7_eco.odb
 
-$(R2_ECO)/7_eco.odb: $(R2_ECO)/changes.txt $(R2_SCRIPTS) $(FLOW_DIR)/6_final.odb $(SDC) $(SETTINGS)
+$(R2_ECO)/eco.sha: $(R2_ECO)/changes.txt $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(R2_ECO)/changes.txt $(R2_SCRIPTS) $(FLOW_DIR)/6_final.odb $(SDC) $(SETTINGS))
+
+$(R2_ECO)/7_eco.odb: $(R2_ECO)/eco.sha
 	FLOW_RESULTS=$(R2_ECO) ECO_START=$(FLOW_DIR)/6_final.odb ECO_CHANGES=$(R2_ECO)/changes.txt \
 	  $(call layout,eco/r2/eco.tcl,$(R2_ECO)/eco.log) || { tail -20 $(R2_ECO)/eco.log; exit 1; }
 	python3 eco/r2/join_routes.py $(R2_ECO)/7_edited.def $(R2_ECO)/7_routed.def $(R2_ECO)/changes.txt \

@@ -283,7 +283,10 @@ weight access           the control side toggles its request at ``clk_cfg`` edge
                         the read data when ``weight_ack`` arrives; the response is valid at
                         the next ``clk_cfg`` edge
 error events            each pulse is stretched to two ``clk`` cycles and sets its sticky bit
-                        at the next ``clk_cfg`` edge; a new event wins over a W1C
+                        at the next ``clk_cfg`` edge; a new event wins over a W1C. In
+                        revision 2, ``irq`` follows the bit one ``clk_cfg`` edge later;
+                        where a new event and the write that clears its bit meet at one
+                        edge, the bit stays set and ``irq`` is low for that one cycle
 resets                  every toggle and its receiving copy are held at 0 while either domain
                         is seen in reset; a frame or weight access that sees a control reset
                         is not reported

@@ -80,8 +80,9 @@ The stage then released the five held nets within 0.5 um of the
 violations, none with wire above Metal4, and routed them anew with the
 touched nets: ``_016638_``, ``_046981_``, ``detection_count[5]``,
 ``late_threshold[12]`` and ``late_threshold[13]``. The second round
-ended with no violation and no antenna fault. The 23 touched and 5
-released nets' routes were joined to the held wiring of the DEF
+ended with no violation and no antenna fault. Each incremental global
+route ended without overflow, which the router would have refused.
+The 23 touched and 5 released nets' routes were joined to the held wiring of the DEF
 written before the route.
 
 3 Result
@@ -182,12 +183,24 @@ other seeds are given in section 6.
 5 Worst paths and reset window
 ==============================
 
-The worst-path tables of the views (``make REVISION=2 r2-worst-paths``)
-equal release 1.2's in ``func`` (setup +0.912 ns, the horizontal scaler;
-weight store to stump units +0.949 ns; hold +0.123 ns). In ``shift``,
-setup is +2.554 ns against +2.615 ns, for the coupling of section 3;
-hold is +0.123 ns in both. At a period 10% shorter no ``func`` endpoint
-fails in either.
+The worst paths of the views (``make REVISION=2 r2-worst-paths``, and
+release 1.2's from ``make GRADE=compact worst-paths``), setup at the
+slow corner and hold at the fast one, in ns:
+
+==============  ===========================================================  ===========  ==========
+Mode, check     Path                                                         Release 1.2  Revision 2
+==============  ===========================================================  ===========  ==========
+func, setup     ``scaler_horizontal.position_q[1]`` to ``produced_q[10]``    +0.912       +0.912
+func, setup     weight store ``rdata[32]`` to stump 1 ``leaf[2]``            +0.949       +0.949
+func, hold      weight store 1 ``wen_q`` to its input latch                  +0.123       +0.123
+shift, setup    ``rst_n`` to ``late_threshold[13]``                          +2.615       +2.554
+shift, setup    ``rst_n`` to ``late_threshold[12]``                          +2.619       +2.558
+shift, hold     weight store 1 ``wen_q`` to its input latch                  +0.123       +0.123
+==============  ===========================================================  ===========  ==========
+
+The ``func`` tables are the same path for path; ``shift`` setup lost
+0.061 ns for the coupling of section 3. At a period 10% shorter no
+``func`` endpoint fails in either.
 
 The window of the core reset at the status registers (``make REVISION=2
 r2-reset-window``), as the time before a ``clk_cfg`` edge at which a

@@ -77,7 +77,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
         read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact \
         r2-sources r2-synth r2-patch r2-eco r2-gds r2-views r2-check-views r2-worst-paths r2-check-spares \
-        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench
+        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench r2-mutants
 .DELETE_ON_ERROR:
 
 all: gds
@@ -682,6 +682,11 @@ $(R2_SRC)/patched: $(R2_DIR)/sources.sha
 # Revision 2's bench and design checks, as every landing runs them
 r2-bench: $(R2_SRC)/patched
 	signoff run signoff/fulmar_compact_r2.toml --only design,bench --out $(R2_DIR)/signoff/bench
+
+# Mutants of the lines that revision 2 changes, each of which the
+# patched bench must catch; run by hand (about 6 minutes)
+r2-mutants: $(R2_SRC)/patched
+	bash tests/mutants_r2/run.sh
 
 # ------------------------------------------------------------------
 # Revision 2: synthesis

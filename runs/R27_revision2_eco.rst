@@ -173,12 +173,46 @@ and at its new ``irq`` checks:
 Coverage on revision 2 is 99.73% of lines and 99.35% of branches, and
 mutants 29 of 30 (96.7%) and 19 of 20 in control (95.0%), with the
 survivors of release 1.2 (mutants 3 and 91). No mutant of sign-off's
-draw lies in the changed lines. Seventeen mutants of those lines, made
-by hand (the ``ID`` constant, each error term dropped or its clearing
-term stuck, ``|`` and ``&`` exchanged, ``IRQ_ENABLE`` stuck at 1, and
-``ABORTED`` or ``START_ERROR`` taken from the next state), were each
-caught by the patched bench. Further draws of sign-off's mutants with
-other seeds are given in section 6.
+draw lies in the changed lines. The project's twenty mutants of those
+lines (``tests/mutants_r2``, ``make REVISION=2 r2-mutants``: the ``ID``
+constant, each error term dropped, its clearing term stuck or wrong, or
+taken from the next state, the operators of the ``irq`` expression, and
+``IRQ_ENABLE`` stuck or taken from the register) were each caught by
+the patched bench, with the unmutated copy passing, in 345 s:
+
+.. code-block:: text
+
+   caught    aborted_from_next            test=reset_core (1 of 12 runs fail): check_irq_rise: ABORTED: irq 1, 1 rise(s), last at clk cycle 3796, expected one at 3798
+   caught    start_error_clear_stuck      test=illegal (1 of 12 runs fail): clear_irq_last: START_ERROR cleared last: irq 0, 1 fall(s), last at clk cycle 4408, expected one at 4406
+   caught    id_bit1_cleared              test=access (4 of 12 runs fail): read of 0000: 464d0000, expected 464d0002 (mask ffffffff)
+   MUTANTS R2 PASS 20 of 20 caught
+
+Eleven of them are caught by one run alone, mostly ``test=illegal``, and
+the five that take a term from its next state or keep a clearing mask
+rest on one cycle-exact edge check each. The script was seen to fail on
+a mutant that changes nothing, on a patch that does not apply and on a
+clean copy that does not build.
+
+Ten further draws of sign-off's mutants, ``signoff run
+signoff/fulmar_compact_r2.toml --only mutants --seed N`` for N from 2
+to 11, put three mutants in the changed lines, and the patched bench
+caught each:
+
+.. code-block:: text
+
+   seed 7: fulmar_registers.sv:386: 'start_error & ~status_clear[1]' stuck at 1, in the logic of error_held   caught by test=illegal
+   seed 8: fulmar_registers.sv:386: status_clear[1] stuck at 0 in '~status_clear[1]', in the logic of error_held   caught by test=illegal
+   seed 9: fulmar_registers.sv:386: framing_error stuck at 0 in 'framing_error & ~status_clear[2]'   caught by test=illegal
+
+Two of those ten draws missed the bar of the whole design: seeds 5 and
+6 caught 25 of 30 (83.3%, 85% needed), with their control draws
+passing. Their survivors lie in logic that revision 2 leaves as
+released, such as registers without a reset (``step_q``,
+``access_q``, ``stage1`` of the control reset's synchronizer), a bit of
+the vertical scaler's ratio table and a stuck request of a cell store
+bank. The other eight draws passed. The released bench, which these
+survivors would need, is locked, so they are listed as a weakness of
+the released bench and not answered here.
 
 5 Worst paths and reset window
 ==============================

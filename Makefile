@@ -77,7 +77,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
         read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact \
         r2-sources r2-synth r2-patch r2-eco r2-gds r2-views r2-check-views r2-worst-paths r2-check-spares \
-        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench r2-mutants
+        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench r2-mutants r2-picture
 .DELETE_ON_ERROR:
 
 all: gds
@@ -835,6 +835,14 @@ r2-checks: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory r2-worst-paths
 	$(MAKE) --no-print-directory r2-reset-window
 	$(call power_feeds) --def $(R2_ECO)/7_eco.def $(POWER_DIE)
+
+# A close-up of the change: the cells and the 28 changed nets alone,
+# over the spare groups below the register file
+r2-picture: $(R2_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl
+	python3 eco/r2/picture_nets.py $(FLOW_DIR)/6_final.def $(R2_ECO)/7_eco.def $(R2_ECO)/changed_nets.def
+	PICTURE_DEF=$(R2_ECO)/changed_nets.def PICTURE_PNG=$(R2_ECO)/change.png PICTURE_AREA="850 40 980 320" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl > $(R2_ECO)/picture.log 2>&1
+	convert $(R2_ECO)/change.png -resize 400x -colors 32 -strip runs/fulmar_compact_r2_change.png
 
 # ------------------------------------------------------------------
 # Pictures

@@ -840,7 +840,7 @@ r2-checks: $(R2_ECO)/7_eco.gds
 # over the spare groups below the register file
 r2-picture: $(R2_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl
 	python3 eco/r2/picture_nets.py $(FLOW_DIR)/6_final.def $(R2_ECO)/7_eco.def $(R2_ECO)/changed_nets.def
-	PICTURE_DEF=$(R2_ECO)/changed_nets.def PICTURE_PNG=$(R2_ECO)/change.png PICTURE_AREA="850 40 980 320" \
+	PICTURE_DEF=$(R2_ECO)/changed_nets.def PICTURE_PNG=$(R2_ECO)/change.png PICTURE_AREA="850 0 1010 320" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl > $(R2_ECO)/picture.log 2>&1
 	convert $(R2_ECO)/change.png -resize 400x -colors 32 -strip runs/fulmar_compact_r2_change.png
 

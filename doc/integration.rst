@@ -539,7 +539,8 @@ spares' pins and were routed anew on Metal1 to Metal4. The wire grew by
 -----------------
 
 The change uses the cells below, in groups ``spare_r0_c3`` (890, 102)
-and ``spare_r1_c3`` (890, 284), below the register file. Every other
+and ``spare_r1_c3`` (890, 284), north of the three changed registers,
+which stand at the south edge beside the ``cfg_*`` pins. Every other
 group, 62 of 64, is unused.
 
 ===============  ===================================  ==================================

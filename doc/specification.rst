@@ -1038,8 +1038,9 @@ did not hold in the proof.
 --------------------------
 
 The patch takes eight spare cells of two groups, the nearest to the
-centre of the pins that the gates join. They stand below the register
-file, where the cell store's south edge leaves room.
+centre of the pins that the gates join. The three registers stand at
+the south edge beside the ``cfg_*`` pins (x from 926 to 998 um, y from
+11 to 30 um), and the groups 70 to 270 um north of them.
 
 =======================  =====  ============  =====================================
 Spare cell               Kind   Place (um)    Function

@@ -18,6 +18,11 @@ REVISION ?=
 ifeq ($(REVISION),2)
 override GRADE := compact
 endif
+
+# Revision 2's folders, which the sign-off target below names
+R2_DIR   := build/compact_r2
+R2_SYNTH := $(R2_DIR)/synth
+R2_ECO   := $(R2_DIR)/eco
 ifeq ($(GRADE),)
 BUILD := build
 export FULMAR_GRADE :=
@@ -661,7 +666,6 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 
 # The released RTL and bench are copied into revision 2's folder and
 # patched there; eco/r2/design.json names the copies
-R2_DIR      := build/compact_r2
 R2_SRC      := $(R2_DIR)/src
 R2_PATCHES  := $(wildcard eco/r2/rtl.patch eco/r2/bench.patch)
 R2_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r2/design.json"))["files"]))')
@@ -694,7 +698,6 @@ r2-mutants: $(R2_SRC)/patched
 
 # The same synthesis as release 1.2's, on the patched RTL, with the same
 # spare cells added: the reference of the ECO's equivalence proof
-R2_SYNTH := $(R2_DIR)/synth
 
 r2-synth: $(R2_SYNTH)/fulmar.v
 
@@ -715,7 +718,6 @@ $(R2_SYNTH)/fulmar.v: $(R2_SYNTH)/inputs.sha
 # The logic difference between the revisions' synthesized netlists,
 # mapped onto the routed layout's spare cells as a list of pin changes;
 # eco/r2/changes.txt is the committed copy
-R2_ECO := $(R2_DIR)/eco
 
 r2-patch: $(R2_ECO)/changes.txt
 

@@ -26,7 +26,8 @@ R22a and R22l ran on work in progress after 180589a, with the grade's
 flow settings and no spare cells; their hold is the flow's own estimate
 at global route. R23's figures are the flow's estimates at global route
 (run T0, the derivative's settings). R27's overflow is that of the
-ECO's incremental global route of the touched nets.
+ECO's incremental global route of the touched nets. R28a stopped
+before revision 2, so its figures are those of R28.
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -86,4 +87,12 @@ R26    df7f624     compact DRC, extra    --        --       --      --        0 
 R27    b300849     revision 2, ECO on    +1.016    0        +0.122  0         0      1,255,487      SIGNOFF PASS fulmar_compact_r2,
                    release 1.2,                                                                     31 checks, with --record; 28
                    sign-off                                                                         nets rerouted, no cell moved
+R28a   223a6b4     release 1.3, make     --        --       --      --        --     --             four configurations PASS, then
+                   signoff                                                                          stopped: no rule for revision
+                                                                                                    2's GDS; see R28
+R28    8121579     release 1.3: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all five, and
+                   make signoff of all   +0.693             +0.110  5 adj.           1,244,836      fulmar_compact_r2 with
+                   five and --release    +0.394             +0.115  0                1,283,677      --release; 103 min 29 s
+                                         +1.016             +0.122  0                1,255,510
+                                         +1.016             +0.122  0                1,255,510
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

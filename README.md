@@ -14,7 +14,10 @@ and for its update. Release 1.1 adds a 130 MHz grade of the same RTL,
 laid out anew on the kit update, with the same outline and pins.
 Release 1.2 adds a compact derivative of the same RTL at 115 MHz on the
 kit update, in an outline 19% smaller, with spare cells for metal-only
-changes.
+changes. Release 1.3 is revision 2 of the compact derivative, a
+metal-only change of release 1.2's layout made with eight of its spare
+cells: `irq` also signals the error events, and `ID` reads
+`0x464D0002`.
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -38,6 +41,12 @@ congestion maps at global route
 [runs/fulmar_compact_congestion.png](runs/fulmar_compact_congestion.png),
 R22) and the compact derivative's placement
 ([runs/fulmar_compact_placed.png](runs/fulmar_compact_placed.png)).
+![Revision 2's change, close-up](runs/fulmar_compact_r2_change.png)
+
+Revision 2 has release 1.2's cells, places and fill. The close-up shows
+its 28 changed nets alone, on Metal1 to Metal4, between the two spare
+groups used (at y = 102 and 284 um) and the three changed registers at
+the south edge, in a 160 x 320 um window from x = 850 um, y = 0 (`make REVISION=2 r2-picture`, R27).
 
 ## Targets and results
 
@@ -50,37 +59,41 @@ figures of release 1.0 are from run R17, one `make signoff` from a clean
 checkout of commit 64a79fc, those of the grade from run R20, one `make
 signoff` from a clean checkout of commit d559c9b, and those of the
 compact derivative from run R25, one `make signoff` from a clean
-checkout of commit df7f624, each followed by `signoff run --release`. Timing is at the
+checkout of commit df7f624, and those of revision 2 from run R28, one
+`make signoff` from a clean checkout of commit 8121579, each followed by
+`signoff run --release`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
 
-| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact |
-|---|---|---|---|---|---|
-| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 30 checks |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns |
-| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns |
-| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns |
-| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) |
-| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15, R21 and R26 | 0 | 0 | 0 | 0 | 0 |
-| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW |
-| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% |
-| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um |
-| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 |
-| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops |
-| Hand-off views read back | every item | pass | pass | pass | pass |
-| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 |
-| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 (64,000 for the grade) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare |
-| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 |
+| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 |
+|---|---|---|---|---|---|---|
+| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| DRC markers with the kit's extra rules, R15, R21 and R26 | 0 | 0 | 0 | 0 | 0 | not run |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW |
+| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells |
+| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's |
+| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 |
+| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops |
+| Hand-off views read back | every item | pass | pass | pass | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference |
+| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 |
+| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) |
+| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -98,7 +111,7 @@ as follows.
 
 ## Status
 
-All three releases are **signed off**. Release 1.0 was signed off for both
+All four releases are **signed off**. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
@@ -112,7 +125,14 @@ grade with the figures of R17 and R20, then the derivative from
 synthesis to GDS, ran every project check of all four with its planted
 faults, and printed `SIGNOFF PASS` for `fulmar`, `fulmar_eco`,
 `fulmar_130` and `fulmar_compact`; `signoff run --release` then passed
-on `fulmar_compact`. The pending list (`signoff/pending`) is empty.
+on `fulmar_compact`. Revision 2 of the compact derivative, release 1.3,
+was signed off in R28 at commit 8121579: one `make signoff` from a
+clean checkout rebuilt every earlier configuration with the figures of
+R25, release 1.2's routed DEF equal by checksum to R25's, then made the
+change on it, ran every project check of the derivative on the changed
+layout with its planted faults, and printed `SIGNOFF PASS` for all five
+configurations; `signoff run --release` then passed on
+`fulmar_compact_r2`. The pending list (`signoff/pending`) is empty.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
@@ -133,15 +153,24 @@ Closed:
   column, the cell store in two stacks on the north edge, pins on
   release 1.0's edges in release 1.0's order, and 64 spare cell groups
   on an 8 x 8 grid, stitched into the scan chains (R22 to R24);
-- the project's own checks on all four layouts: clock insertion and skew
+- the project's own checks on all five layouts: clock insertion and skew
   at three corners, floorplan and scan rules (with the derivative's
   arrangement and utilization band), scan flush of the routed netlist,
   four-state reset check, banned instances, the read registers' distance
-  from their pins (grade and derivative), the spare cells (derivative),
-  and the views' read-back, each seen to fail on planted faults. The
+  from their pins (grade and derivative), the spare cells (derivative,
+  and in revision 2 with the cells that its change list uses), and the
+  views' read-back, each seen to fail on planted faults. Revision 2's
+  logic patch is proved against its resynthesized netlist before the
+  route, and the proof fails on a planted fault. The
   derivative's pin order is judged by the sign-off command's frozen
   check against release 1.0's routed layout;
-- hand-off views of all four and the integration notes
+- revision 2 of the compact derivative (`make REVISION=2`): the RTL and
+  bench changes as patches applied to copies, the logic difference
+  between the revisions' synthesized netlists found and proved, and
+  mapped onto eight spare cells of two groups by pin changes alone; the
+  touched nets routed on Metal1 to Metal4 with every other wire held, so
+  that no cell, fill or wire on Metal5 and above changed (R27);
+- hand-off views of all five and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -154,7 +183,19 @@ Open:
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the `rtl` check leaves 72 MAC product bits (70 in the grade, 76 in the
-  compact derivative) to 20,000 random cycles rather than a full proof.
+  compact derivative and in revision 2) to 20,000 random cycles rather
+  than a full proof;
+- the kit's extra DRC rules were not run on revision 2;
+- no mutant of sign-off's own draw falls in revision 2's changed lines.
+  The changed logic rests on the project's twenty mutants of those
+  lines (`make REVISION=2 r2-mutants`, each caught by the patched bench) and on ten
+  draws with other seeds, which put three mutants there, all caught
+  (R27). Two of those ten draws caught 25 of 30 mutants of the whole
+  design, under the 85% bar, all of their survivors in logic that is
+  unchanged since release 1.0;
+- the released bench fails on revision 2's RTL only at its `ID` check:
+  its `irq` checks hold no error bit with `IRQ_ENABLE` set, so they pass
+  on revision 2's rule (R27).
 
 Margin of release 1.0. By sign-off, the worst setup path of both kit
 releases is the read of cell store bank C1, from the macro's data output
@@ -190,6 +231,14 @@ fails at a period 10% shorter. The clock skew of `clk` is 0.236 ns at
 the slow corner: no macro is clocked more than 0.09 ns from the mean
 (R24).
 
+Margin of revision 2. Sign-off's setup and hold slack are release
+1.2's, +1.016 and +0.122 ns. The change's own paths keep at least
++3.394 ns of setup and +0.430 ns of hold slack after the route; the
+worst, into `cfg_rdata[1]`, starts at the weight store's acknowledge in
+the `clk` domain. Setup in `shift` fell from +2.680 to +2.619 ns,
+because the change's new wires add coupling to two nets at the start of
+the `rst_n` paths to the `LATE_THRESHOLD` registers (R27).
+
 Known weaknesses:
 - mutant 3 (a saturation constant of a performance counter) survives; it
   changes a value that no input leads the design to read (R08b);
@@ -208,18 +257,29 @@ Known weaknesses:
 - in the compact derivative, a few scan hops to spare flops are long (up
   to 823 um at global placement), since each chain takes exactly eight
   spares; and the spare groups of the grid's top three rows stand below
-  the cell store, up to 418 um from their grid points (R24).
+  the cell store, up to 418 um from their grid points (R24);
+- in every release, `busy`, `aborted` and the `DONE` event take
+  `core_released` as data, which falls at once with `rst_n`. A fall of
+  `rst_n` in a window before a `clk_cfg` edge, 4.120 to 0.250 ns at the
+  slow corner in revision 2 (3.104 to 0.211 ns in release 1.2), can
+  leave one of them or `irq` metastable, or raise `irq` for a `DONE`
+  event that `DONE` misses. The fix needs a register of `core_released`
+  in the `clk_cfg` domain, which a metal change cannot add without
+  changing the clock tree, so revision 2 keeps it (specification,
+  section 11.5; integration notes, section 11.6).
 
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check of all four configurations (R25: 84 minutes on 15 cores and 48 GB,
-its largest process 8.9 GiB; 8 threads a tool, set by `THREADS`). `build/`
+check of all five configurations (R28: 103 minutes on 15 cores and 48 GB,
+its largest process 9.0 GiB; 8 threads a tool, set by `THREADS`). `build/`
 may be a link to a cache folder. Release 1.0 builds into `build/`, the
 130 MHz grade into `build/grade_130/` and the compact derivative into
 `build/grade_compact/`, selected by `GRADE=130` or `GRADE=compact` on
 make's command line; without it make builds release 1.0 exactly as
-before. `make views`, `make eco-views`, `make GRADE=130 views` and `make
+before. `REVISION=2` selects revision 2 of the compact derivative, which
+builds into `build/compact_r2/` from the derivative's routed layout;
+`make REVISION=2 signoff` runs its part alone. `make views`, `make eco-views`, `make GRADE=130 views` and `make
 GRADE=compact views` build the hand-off views alone. `make drc-extra` runs the DRC check with the
 kit's extra rules on release 1.0's layouts (35 minutes) or, with
 `GRADE=130` or `GRADE=compact`, on the grade's (42 minutes) or the
@@ -231,8 +291,9 @@ sign-off configurations. The test command is `make ci` (CI runs it
 through `.ci/run`): model tests, unit benches, sign-off's function
 groups, the reset check, and the flow of release 1.0, of the grade and
 of the compact derivative through placement with the early sign-off
-run, the floorplan check and the equivalence proof, and the derivatives'
-read-register checks, in about 14 minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
+run, the floorplan check and the equivalence proof, the derivatives'
+read-register checks, and revision 2's patched sources with its design
+and bench checks: 14 steps in about 17 minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,
@@ -283,6 +344,25 @@ signoff` and with `--release`, and the pending list is empty. What
 stays open is listed under Status: metal density, the SRAMs' insides,
 MAC product bits left to random cycles, and two surviving mutants.
 
+## Release 1.3
+
+Release 1.3 is the implementation of commit 8121579, on which the
+release run R28 ran. It is revision 2 of the compact derivative, built
+by `make REVISION=2` and signed off as `fulmar_compact_r2`: a
+metal-only change of release 1.2's layout, in which `irq` also signals
+`START_ERROR`, `FRAMING_ERROR` and `ABORTED`, and `ID` reads
+`0x464D0002` (interface, section 3.2). Its RTL and bench are release
+1.2's with the patches in `eco/r2`; releases 1.0 to 1.2 rebuild as
+before. It delivers the GDS, the LEF (release 1.2's pins and outline),
+Liberty and SPEF at three corners, the routed netlist, the SDC of both
+modes, the change list (`eco/r2/changes.txt`) and its sections of the
+specification (section 11) and the integration notes (section 11),
+with the masks that change: Metal1 to Metal4 and Via1 to Via3. It
+prints SIGNOFF PASS in `make signoff` and with `--release`, and the
+pending list is empty. What stays open is listed under Status: metal
+density, the SRAMs' insides, MAC product bits left to random cycles,
+two surviving mutants, and the reset hazard that both revisions keep.
+
 ## Contents
 
 | Folder | Content |
@@ -294,7 +374,7 @@ MAC product bits left to random cycles, and two surviving mutants.
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
 | `constraints/` | SDC of both modes |
 | `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the settings of the 130 MHz grade and the compact derivative |
-| `eco/` | kit-update derivation, ECO script and its check |
+| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list |
 | `tools/` | tool commands, synthesis script, versions |
 | `scripts/` | CI driver, floorplan, clock, view, read-register and spare-cell checks, corner rules, congestion map, clock power |
 | `signoff/` | sign-off configurations, locked limits |

@@ -110,3 +110,20 @@ xcheck-test:
 # specify blocks stay off
 scan_sim = poppy sim -f $(1) --top fulmar_scan_tb --seed 1 -nospecify --threads $(THREADS) \
   +lengths=$(2) > $(3) 2>&1
+
+# ------------------------------------------------------------------
+# The workload's frame span, for the power over the frame alone
+# ------------------------------------------------------------------
+
+# The bench's workload run on revision 3's RTL and bench, with a monitor
+# that prints the first accepted pixel beat and the DONE interrupt
+FRAME_DIR := build/compact_r3/frame_window
+
+frame-window: build/compact_r3/src/patched
+	@mkdir -p $(FRAME_DIR)
+	printf '%s\n' $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r3/design.json"))["files"]))') \
+	  tb/models/*.v $(SRAM_MODELS) build/compact_r3/src/tb/fulmar_tb.sv tests/power/frame_window.sv > $(FRAME_DIR)/files.f
+	poppy sim -f $(FRAME_DIR)/files.f --timescale 1ns/1ps --top fulmar_tb --top frame_window +test=workload \
+	  > $(FRAME_DIR)/workload.log 2>&1 || { tail -5 $(FRAME_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(FRAME_DIR)/workload.log
+	@grep '^FRAME WINDOW' $(FRAME_DIR)/workload.log

@@ -19,6 +19,14 @@ ifeq ($(REVISION),2)
 override GRADE := compact
 endif
 
+# Revision 3 (REVISION=3) is the compact derivative laid out anew on
+# every layer from revision 2's RTL with a clock-gating patch, in a
+# folder of its own, with the derivative's settings and its own
+# (flow/revision_3.tcl)
+ifeq ($(REVISION),3)
+override GRADE := compact
+endif
+
 # Revision 2's folders, which the sign-off target below names
 R2_DIR   := build/compact_r2
 R2_SYNTH := $(R2_DIR)/synth
@@ -31,6 +39,16 @@ else
 BUILD := build/grade_$(GRADE)
 export FULMAR_GRADE := $(GRADE)
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+endif
+
+ifeq ($(REVISION),3)
+BUILD := build/compact_r3
+export FULMAR_REVISION := 3
+GRADE_SETTINGS += flow/revision_3.tcl
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r3/design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/fulmar_compact_r3.toml
+else
+export FULMAR_REVISION :=
 endif
 
 SYNTH_DIR := $(BUILD)/synth
@@ -368,7 +386,7 @@ define worst_paths
 endef
 
 worst-paths: $(call WORST_VIEWS,$(VIEW_DIR))
-	$(call worst_paths,$(VIEW_DIR),$(BUILD)/worst_paths,$(if $(GRADE),grade_$(GRADE),frozen))
+	$(call worst_paths,$(VIEW_DIR),$(BUILD)/worst_paths,$(if $(REVISION),compact_r$(REVISION),$(if $(GRADE),grade_$(GRADE),frozen)))
 
 eco-worst-paths: $(call WORST_VIEWS,$(ECO_DIR)/views)
 	$(call worst_paths,$(ECO_DIR)/views,$(ECO_DIR)/worst_paths,eco)
@@ -503,11 +521,34 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory GRADE=130 signoff
 	$(MAKE) --no-print-directory GRADE=compact signoff
 	$(MAKE) --no-print-directory REVISION=2 signoff
+	$(MAKE) --no-print-directory REVISION=3 signoff
 else ifeq ($(REVISION),2)
 signoff: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory r2-checks
 	signoff run signoff/fulmar_compact_r2.toml $(SIGNOFF_FLAGS)
+else ifeq ($(REVISION),3)
+signoff: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory r3-release-views
+	$(MAKE) --no-print-directory rc-rules-test
+	$(MAKE) --no-print-directory read-registers
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report-test
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan-test FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory scan-sim-test
+	$(MAKE) --no-print-directory check-banned
+	$(MAKE) --no-print-directory r3-check-spares
+	$(MAKE) --no-print-directory r3-check-sram-clocks
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-test
+	$(MAKE) --no-print-directory r3-compare-lef
+	$(MAKE) --no-print-directory worst-paths
+	$(MAKE) --no-print-directory r3-reset-window
+	$(call power_feeds) --def $(FLOW_DIR)/6_final.def $(POWER_DIE)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory r3-power-table
 else
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
@@ -845,6 +886,85 @@ r2-picture: $(R2_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl
 	PICTURE_DEF=$(R2_ECO)/changed_nets.def PICTURE_PNG=$(R2_ECO)/change.png PICTURE_AREA="850 0 1010 320" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl > $(R2_ECO)/picture.log 2>&1
 	convert $(R2_ECO)/change.png -resize 400x -colors 32 -strip runs/fulmar_compact_r2_change.png
+
+# ------------------------------------------------------------------
+# Revision 3: sources
+# ------------------------------------------------------------------
+
+# The released RTL and bench are copied into revision 3's folder and
+# patched there, with revision 2's patches and then revision 3's own;
+# eco/r3/design.json names the copies
+R3_DIR     := build/compact_r3
+R3_SRC     := $(R3_DIR)/src
+R3_PATCHES := eco/r2/rtl.patch eco/r2/bench.patch eco/r3/rtl.patch
+
+r3-sources: $(R3_SRC)/patched
+
+$(R3_DIR)/sources.sha: FORCE
+	$(call stamp,$(wildcard rtl/*.sv) tb/fulmar_tb.sv $(R3_PATCHES))
+
+$(R3_SRC)/patched: $(R3_DIR)/sources.sha
+	rm -rf $(R3_SRC) && mkdir -p $(R3_SRC)
+	cp -r rtl tb $(R3_SRC)/
+	for patch in $(R3_PATCHES); do \
+	  (cd $(R3_SRC) && patch -s -p1 --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	touch $@
+
+ifeq ($(REVISION),3)
+$(SYNTH_DIR)/inputs.sha: $(R3_SRC)/patched
+endif
+
+# Revision 3's bench and design checks, as every landing runs them
+r3-bench: $(R3_SRC)/patched
+	signoff run signoff/fulmar_compact_r3.toml --only design,bench --out $(R3_DIR)/signoff/bench
+
+# ------------------------------------------------------------------
+# Revision 3: its own checks
+# ------------------------------------------------------------------
+
+# Release 1.2's routed layout and views, which revision 3's pins,
+# outline and abstract are compared with
+R12_FLOW := build/grade_compact/flow
+
+r3-release-views:
+	$(MAKE) --no-print-directory REVISION= GRADE=compact views
+
+# Each SRAM's clock pin, input latches and input registers behind the
+# same clock gates, in the synthesized and the routed netlist
+r3-check-sram-clocks: $(FLOW_DIR)/6_final.v
+	python3 scripts/check_sram_clocks.py $(SYNTH_DIR)/fulmar.v $(FLOW_DIR)/6_final.v
+	python3 scripts/check_sram_clocks.py $(SYNTH_DIR)/fulmar.v $(FLOW_DIR)/6_final.v --self-test $(FLOW_DIR)/sram_clocks_test
+
+# The spare groups, each spare flop on a leaf with no gate between it and
+# clk, and the list of those leaves
+r3-check-spares: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --leaves $(FLOW_DIR)/reports/spare_leaves.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --self-test $(FLOW_DIR)/spares_test
+
+# The abstract equals release 1.2's up to the order of its pins
+r3-compare-lef: $(VIEW_DIR)/fulmar.gds
+	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef
+	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef --self-test $(FLOW_DIR)/lef_test
+
+# The window of the core reset at the status registers at each corner
+r3-reset-window: $(VIEW_DIR)/fulmar.gds
+	rm -rf $(R3_DIR)/reset_window && mkdir -p $(R3_DIR)/reset_window
+	@for corner in $(CORNERS); do \
+	  WINDOW_NETLIST=$(VIEW_DIR)/fulmar.v WINDOW_SPEF=$(VIEW_DIR)/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	    WINDOW_REPORT=$(R3_DIR)/reset_window/$$corner.rpt \
+	    openroad -exit -no_splash -no_init -threads 1 scripts/reset_window.tcl \
+	    > $(R3_DIR)/reset_window/$$corner.log 2>&1 || { tail -20 $(R3_DIR)/reset_window/$$corner.log; exit 1; }; \
+	  echo "$$corner: $$(grep 'all registers' $(R3_DIR)/reset_window/$$corner.rpt)"; \
+	done
+
+# Power by part and by unit, from sign-off's table by instance, for
+# release 1.2 and revision 3 (after both sign-off runs)
+r3-power-table:
+	python3 scripts/power_table.py build/signoff/fulmar_compact/power/instances.tsv $(R12_FLOW)/6_final.v \
+	  --label "release 1.2" --out $(R3_DIR)/power_release_1_2.txt
+	python3 scripts/power_table.py build/signoff/fulmar_compact_r3/power/instances.tsv $(FLOW_DIR)/6_final.v \
+	  --label "revision 3" --out $(R3_DIR)/power_revision_3.txt
 
 # ------------------------------------------------------------------
 # Pictures

@@ -22,12 +22,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # One build for clk and clk_cfg, flops and SRAM clock pins alike. The
 # skew bound keeps the builder from spending skew on data paths.
 estimate_parasitics -placement
+set cts_options {}
+if {[info exists cts_leaf_buffer]} {
+  lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew \
+  {*}$cts_options
 
 # ------------------------------------------------------------------
 # clk_cfg balanced to clk

@@ -204,6 +204,12 @@ if {[info exists ::env(FULMAR_GRADE)] && $::env(FULMAR_GRADE) ne ""} {
   source flow/grade_$::env(FULMAR_GRADE).tcl
 }
 
+# FULMAR_REVISION names a revision of the compact derivative that is laid
+# out anew, with settings that replace some of the derivative's
+if {[info exists ::env(FULMAR_REVISION)] && $::env(FULMAR_REVISION) ne ""} {
+  source flow/revision_$::env(FULMAR_REVISION).tcl
+}
+
 # A run that judges a setting names a file of trial settings, read last
 # (FULMAR_TRIAL); builds of record leave it unset
 if {[info exists ::env(FULMAR_TRIAL)] && $::env(FULMAR_TRIAL) ne ""} {

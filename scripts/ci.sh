@@ -60,6 +60,10 @@ step read_registers_compact make read-registers GRADE=compact
 # then its design and bench checks
 step bench_r2 make REVISION=2 r2-bench
 
+# Revision 3: the clock-gating patch applied after revision 2's, then its
+# design and bench checks
+step bench_r3 make REVISION=3 r3-bench
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -725,6 +725,28 @@ class Checker:
         return None, inversions
 
 
+def clock_leaves(def_path, settings, out_path):
+    """Each spare flop's clock leaf: the net on its clock pin, the buffer
+    that drives it and how far that buffer stands from the flop."""
+    layout = read_def(def_path)
+    prefix = settings["spare_prefix"] + "_"
+    lines = [f"{'spare flop':28s} {'leaf net':28s} {'leaf buffer':28s} {'distance um':>11s}"]
+    for name, component in sorted(layout.components.items()):
+        if not name.startswith(prefix) or (name, "CLK") not in layout.pin_net:
+            continue
+        net = layout.pin_net[(name, "CLK")]
+        drivers = [member for member, pin in layout.nets[net] if member != "PIN" and pin in ("X", "Y", "GCLK")]
+        if len(drivers) != 1:
+            raise SpareError(f"{name}/CLK is on {net}, which has {len(drivers)} drivers")
+        buffer = layout.components[drivers[0]]
+        distance = abs(buffer.x - component.x) + abs(buffer.y - component.y)
+        lines.append(f"{name:28s} {net:28s} {buffer.name:28s} {distance:11.1f}")
+    if len(lines) == 1:
+        raise SpareError(f"no spare flop with a clock in {def_path}")
+    Path(out_path).write_text("\n".join(lines) + "\n")
+    print(f"note: {len(lines) - 1} spare flops' clock leaves written to {out_path}")
+
+
 def read_banned(path):
     try:
         banned = set(Path(path).read_text().split())
@@ -828,6 +850,19 @@ def plant_tie(text, gate, pin, flop):
     return text.replace(anchor, f"{anchor} ( {gate} {pin} )")
 
 
+def plant_gated(text, flop):
+    """The flop's clock moved onto the output of a clock gate."""
+    gate = re.search(r"^[ \t]*- (\S+) sg13g2_\w*lgcp_\d+ ", text, re.M)
+    clock = re.search(rf" \( {re.escape(flop)} CLK \)", text)
+    if gate is None or clock is None:
+        raise SpareError(f"no clock gate in the layout, or no clock on {flop}, to plant a gated leaf")
+    anchor = f"( {gate.group(1)} GCLK )"
+    if text.count(anchor) != 1:
+        raise SpareError(f"no single net on {gate.group(1)}/GCLK")
+    text = text[:clock.start()] + text[clock.end():]
+    return text.replace(anchor, f"{anchor} ( {flop} CLK )")
+
+
 def plant_master(text, name, banned):
     line = component_line(name).search(text)
     if not line:
@@ -874,7 +909,10 @@ def self_test(def_path, banned_path, settings, folder, used_path=None):
         ("tie", "connections", f"{gate.name}/",
          lambda: plant_tie(text, gate.name, masters[gate.master].inputs()[0], flop.name)),
     ]
-    words = {"missing": "missing", "moved": "abut", "output": "open", "banned": "bans", "tie": "not on a tie"}
+    if re.search(r"^[ \t]*- \S+ sg13g2_\w*lgcp_\d+ ", text, re.M):
+        cases.append(("gated", "connections", f"{flop.name}/CLK", lambda: plant_gated(text, flop.name)))
+    words = {"missing": "missing", "moved": "abut", "output": "open", "banned": "bans", "tie": "not on a tie",
+             "gated": "not from"}
     for case, rule, target, plant in cases:
         path = folder / f"{case}.def"
         try:
@@ -917,6 +955,7 @@ def main():
     checking.add_argument("--banned", required=True, help="the kit update's banned masters, one a line")
     checking.add_argument("--self-test", metavar="FOLDER", help="plant faults in copies of the DEF under FOLDER")
     checking.add_argument("--used", metavar="CHANGES", help="change list of a metal change that uses spare cells")
+    checking.add_argument("--leaves", metavar="FILE", help="write each spare flop's clock leaf to FILE")
     args = parser.parse_args()
     if any("=" not in item for item in args.set):
         parser.error("--set takes NAME=VALUE")
@@ -927,7 +966,10 @@ def main():
             return 0 if insert(args.netlist, args.output, settings) else 1
         if args.self_test:
             return 0 if self_test(args.def_path, args.banned, settings, args.self_test, args.used) else 1
-        return 1 if check(args.def_path, args.banned, settings, used_path=args.used) else 0
+        failures = check(args.def_path, args.banned, settings, used_path=args.used)
+        if args.leaves:
+            clock_leaves(args.def_path, settings, args.leaves)
+        return 1 if failures else 0
     except SpareError as error:
         print(f"FAIL {error}")
         print("SPARES FAIL" if args.command == "check" else "SPARE INSERT FAIL")

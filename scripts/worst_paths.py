@@ -413,6 +413,24 @@ def leaf_line(file, release):
             f"skew {number(path['skew'], signed=True)} ns"]
 
 
+def gate_line(file, release, check, corner):
+    """The worst enable path into a clock gate, checked at the gate."""
+    where = str(file)
+    if not file.is_file():
+        raise ReportError(f"{where}: missing")
+    lines = file.read_text().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.startswith("Startpoint: ")]
+    if not starts:
+        raise ReportError(f"{where}: no path")
+    ends = starts[1:] + [len(lines)]
+    paths = [parse_path(lines[start:end], f"{where}:{start + 1}") for start, end in zip(starts, ends)]
+    path = min(paths, key=lambda found: found["slack"])
+    return [f"{release} worst {check} into a clock gate's enable ({corner}): {number(path['slack'], signed=True)} ns "
+            f"from {register(path['start'])} ({unit(path['start'], path['start_port'])}) to "
+            f"{path['end']}, data delay {number(path['cell'] + path['wire'])} ns, {path['stages']} stages, "
+            f"skew {number(path['skew'], signed=True)} ns"]
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -438,6 +456,10 @@ def main():
                 out.append("")
                 if path_delay == "max" and mode == "func":
                     out.extend(leaf_line(arguments.reports / f"{mode}_{corner}_leaf.rpt", arguments.release))
+                    out.append("")
+                if mode == "func":
+                    out.extend(gate_line(arguments.reports / f"{mode}_{corner}_gates.rpt", arguments.release,
+                                         check, corner))
                     out.append("")
                 if path_delay == "max":
                     periods = near["periods"]

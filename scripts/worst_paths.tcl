@@ -90,6 +90,22 @@ if {$path_delay eq "max" && $mode eq "func"} {
     > [file rootname $report_file]_leaf.rpt
 }
 
+# The worst enable path into a clock gate, checked at the gate's own
+# clock pin, in a report of its own
+if {$mode eq "func"} {
+  set gate_pins {}
+  foreach cell [get_cells *] {
+    if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+      lappend gate_pins [get_pins -of_objects $cell -filter "name == GATE"]
+    }
+  }
+  if {[llength $gate_pins]} {
+    report_checks -path_delay $path_delay -to $gate_pins -group_path_count 1 -endpoint_path_count 1 \
+      -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 \
+      > [file rootname $report_file]_gates.rpt
+  }
+}
+
 report_wns -$path_delay -digits 3 >> $report_file
 report_tns -$path_delay -digits 3 >> $report_file
 report_worst_slack -$path_delay -digits 3 >> $report_file

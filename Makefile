@@ -616,12 +616,18 @@ power-feeds-compact:
 	$(power_feeds) $(POWER_DIE) --out signoff/power_feeds_compact.toml
 
 # The DRC check with the kit's extra rules, on both of release 1.0's
-# layouts, or with GRADE=130 on the grade's. Off by default, as at a
-# release; run by hand, not by make signoff.
+# layouts, or with GRADE or REVISION on that layout. Off by default, as
+# at a release; run by hand, not by make signoff.
 ifeq ($(GRADE),)
 drc-extra: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/7_eco.gds
 	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra
 	signoff run $(SIGNOFF_ECO_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra_eco
+else ifeq ($(REVISION),2)
+drc-extra: $(R2_ECO)/7_eco.gds
+	signoff run signoff/fulmar_compact_r2.toml -D drc_rules=extra --only drc --out build/signoff/drc_extra_compact_r2
+else ifeq ($(REVISION),3)
+drc-extra: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_compact_r3
 else
 drc-extra: $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_$(GRADE)
@@ -942,10 +948,11 @@ r3-check-spares: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
 	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --leaves $(FLOW_DIR)/reports/spare_leaves.txt
 	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --self-test $(FLOW_DIR)/spares_test
 
-# The abstract equals release 1.2's up to the order of its pins
+# The abstract equals release 1.2's up to the order of its pins, but for
+# the pins' antenna figures, which follow the new wiring and are listed
 r3-compare-lef: $(VIEW_DIR)/fulmar.gds
-	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef
-	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef --self-test $(FLOW_DIR)/lef_test
+	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef --geometry
+	python3 scripts/compare_lef.py $(VIEW_DIR)/fulmar.lef $(R12_FLOW)/views/fulmar.lef --geometry --self-test $(FLOW_DIR)/lef_test
 
 # The window of the core reset at the status registers at each corner
 r3-reset-window: $(VIEW_DIR)/fulmar.gds
@@ -957,6 +964,13 @@ r3-reset-window: $(VIEW_DIR)/fulmar.gds
 	    > $(R3_DIR)/reset_window/$$corner.log 2>&1 || { tail -20 $(R3_DIR)/reset_window/$$corner.log; exit 1; }; \
 	  echo "$$corner: $$(grep 'all registers' $(R3_DIR)/reset_window/$$corner.rpt)"; \
 	done
+
+# Sign-off's equiv of revision 3's routed netlist against revision 2's
+# synthesized netlist, which proves the clock gates against revision
+# 2's function register by register; run by hand
+r3-equiv-r2: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory REVISION=2 r2-synth
+	signoff run $(SIGNOFF_CONFIG) --only equiv -D synth=$(R2_SYNTH)/fulmar.v --out $(R3_DIR)/signoff/equiv_r2
 
 # Power by part and by unit, from sign-off's table by instance, for
 # release 1.2 and revision 3 (after both sign-off runs)

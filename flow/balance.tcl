@@ -49,6 +49,11 @@ proc center_um {inst} {
   list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_um {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Mean late arrival of a clock's rising edge over all its sinks, flops,
 # latches and SRAM clock pins alike, as the clock report counts it
 proc sink_mean {clock} {
@@ -66,7 +71,7 @@ proc sink_mean {clock} {
 # Delay buffers ahead of early SRAM clock pins, and more or fewer in the
 # clk_cfg chain; returns the number of edits
 proc balance_clocks {} {
-  global cfg_balance_buffer cfg_balance_step sram_balance_tolerance sram_balance_exempt
+  global cfg_balance_buffer cfg_balance_step sram_balance_tolerance sram_balance_exempt sram_delay_at_pin
   set edits 0
   set clock_mean [sink_mean clk]
 
@@ -81,9 +86,13 @@ proc balance_clocks {} {
     }
     set count [expr {max(1, int(round($early / $cfg_balance_step)))}]
     set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock_delay
+    set location [center_um $inst]
+    if {[info exists sram_delay_at_pin] && $sram_delay_at_pin} {
+      set location [pin_um $pin]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set_dont_touch [insert_buffer -buffer_cell $cfg_balance_buffer -load_pins [list $pin] \
-        -location [center_um $inst] -buffer_name $name -net_name $name]
+        -location $location -buffer_name $name -net_name $name]
     }
     puts [format "balance: [$inst getName] %.3f ns early, %d delay buffers" $early $count]
     incr edits $count

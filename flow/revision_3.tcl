@@ -50,6 +50,12 @@ set place_density 0.69
 set cts_leaf_buffer sg13g2_buf_2
 set cts_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A delay buffer ahead of an early SRAM clock pin stands at the pin, not
+# at the macro's centre: legalized below the macro some 200 um from the
+# pin, one such buffer behind a drive-2 leaf made the weight store's
+# second macro 0.56 ns late (R29)
+set sram_delay_at_pin 1
+
 set corner_rules_dir $grade_build/rc
 
 # ------------------------------------------------------------------
@@ -65,5 +71,11 @@ set route_adjustments {
   Metal5    0.1
   TopMetal1 0.0
 }
+
+# After routing, hold repair adds some 2,400 buffers (the gated branches
+# arrive later in shift), and their route can leave antenna faults, 117
+# nets in the first routed build of record (R29): they are cured and
+# routed again, up to three rounds
+set route_antenna_rounds 3
 
 set rc_rules $kit_dir/IHP_rcx_patterns.rules

@@ -73,6 +73,25 @@ detailed_route \
   -top_routing_layer $max_routing_layer \
   -verbose 1
 
+# Antenna faults that the route leaves are cured with diodes or bridges
+# and routed again, round by round, where the settings ask for it
+if {[info exists route_antenna_rounds]} {
+  for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+    set faults [check_antennas]
+    if {$faults == 0} {
+      break
+    }
+    puts "route: antenna round $round, $faults nets"
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route \
+      -output_drc $results/reports/route_antenna_drc.rpt \
+      -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer \
+      -verbose 1
+  }
+}
+
 check_antennas -report_file $results/reports/route_antennas.rpt
 
 # ------------------------------------------------------------------

@@ -704,7 +704,10 @@ def self_test(def_path, netlist, folder):
         results.append((f"setting {overrides} is caught by {rule}", any(r == rule for r, _ in found), found[:1]))
     settings = read_settings(SETTINGS, {})
     if "core_utilization_band" in settings and netlist:
-        found = check(def_path, netlist, {"core_utilization_band": "0.60 0.64"}, quiet=True)
+        # A band just above the configured one
+        high = max(float(value) for value in tcl_list(settings, "core_utilization_band"))
+        band = f"{high + 0.01:.2f} {high + 0.05:.2f}"
+        found = check(def_path, netlist, {"core_utilization_band": band}, quiet=True)
         results.append(("a synthesized utilization outside the band is caught by utilization",
                         any(r == "utilization" and "outside" in m for r, m in found), found[:1]))
     # The weight store's W0 moved 100 um west, off the east edge in either arrangement

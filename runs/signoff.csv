@@ -61,6 +61,22 @@ fulmar_compact_r2,setup_slack_ns,1.01622
 fulmar_compact_r2,synth_cells,57179
 fulmar_compact_r2,timed_endpoints,46515
 fulmar_compact_r2,wire_length_um,4.37094e+06
+fulmar_compact_r3,bench_decision_latency,17
+fulmar_compact_r3,bench_window_cycles,16
+fulmar_compact_r3,cell_area_um2,1.19714e+06
+fulmar_compact_r3,core_area_um2,3.02789e+06
+fulmar_compact_r3,die_area_um2,3.10469e+06
+fulmar_compact_r3,die_aspect,1.39265
+fulmar_compact_r3,excepted_endpoints,3684
+fulmar_compact_r3,exceptions,6
+fulmar_compact_r3,hold_slack_ns,0.115862
+fulmar_compact_r3,max_delays_ns,8.696
+fulmar_compact_r3,period_ns,8.696
+fulmar_compact_r3,power_mw,34.0696
+fulmar_compact_r3,setup_slack_ns,0.826897
+fulmar_compact_r3,synth_cells,51602
+fulmar_compact_r3,timed_endpoints,46652
+fulmar_compact_r3,wire_length_um,4.31169e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
 fulmar_eco,cell_area_um2,1.24484e+06

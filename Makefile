@@ -925,6 +925,12 @@ endif
 r3-bench: $(R3_SRC)/patched
 	signoff run signoff/fulmar_compact_r3.toml --only design,bench --out $(R3_DIR)/signoff/bench
 
+# Tests of the mutants that survive sign-off's draw on revision 3: unit
+# benches that catch them, or proofs of equivalence; run by hand (about
+# a minute)
+r3-mutants: $(R3_SRC)/patched
+	bash tests/mutants_r3/run.sh
+
 # ------------------------------------------------------------------
 # Revision 3: its own checks
 # ------------------------------------------------------------------
@@ -993,11 +999,13 @@ ifeq ($(GRADE),)
 runs-picture: $(FLOW_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 -strip runs/fulmar_routed.png
 else
+PICTURE_NAME := $(if $(REVISION),compact_r$(REVISION),$(GRADE))
+
 runs-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/5_1_grt_congestion.png $(if $(SPARES),$(FLOW_DIR)/3_place.png)
-	convert $< -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_routed.png
-	convert $(FLOW_DIR)/5_1_grt_congestion.png -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_congestion.png
+	convert $< -resize 640x -colors 64 -strip runs/fulmar_$(PICTURE_NAME)_routed.png
+	convert $(FLOW_DIR)/5_1_grt_congestion.png -resize 640x -colors 64 -strip runs/fulmar_$(PICTURE_NAME)_congestion.png
 ifneq ($(SPARES),)
-	convert $(FLOW_DIR)/3_place.png -resize 640x -colors 64 -strip runs/fulmar_$(GRADE)_placed.png
+	convert $(FLOW_DIR)/3_place.png -resize 640x -colors 64 -strip runs/fulmar_$(PICTURE_NAME)_placed.png
 endif
 endif
 

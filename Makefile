@@ -922,7 +922,7 @@ $(SYNTH_DIR)/inputs.sha: $(R3_SRC)/patched
 endif
 
 # Revision 3's bench and design checks, as every landing runs them
-r3-bench: $(R3_SRC)/patched
+r3-bench: $(R3_SRC)/patched $(KIT_DIR)/banned_cells.txt
 	signoff run signoff/fulmar_compact_r3.toml --only design,bench --out $(R3_DIR)/signoff/bench
 
 # Tests of the mutants that survive sign-off's draw on revision 3: unit

@@ -432,3 +432,86 @@ section 11) was reviewed with the findings below.
      - the ECO's record of the new paths' slack before and after the
        route (run R27, +3.996 and +4.122 ns into ``irq``); sign-off's
        timing on fulmar_compact_r2 (run R28)
+
+6 Revision 3 review
+===================
+
+The plan of revision 3 of the compact derivative (specification,
+section 12) was reviewed with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goal's figure covers the whole workload run, whose reset,
+       configuration and drain cost almost nothing once the banks are
+       gated, so it can show more saving than sustained operation gives.
+     - serious
+     - The goal stays on the whole run. The power over the frame alone,
+       from the first accepted pixel beat to the DONE interrupt, is
+       reported beside it for release 1.2 and revision 3, and the gated
+       clocks' pulses in sign-off's activity are compared with their
+       enables' high time.
+     - the frame window (``make REVISION=3 frame-window``) and the runs
+       of ``signoff/frames_compact.toml`` and
+       ``signoff/frames_compact_r3.toml`` (run R29, section 6); the
+       pulse and enable comparison of trial T2 (run R29, section 3);
+       both figures in the README and the integration notes
+   * - P2
+     - Gates inferred by synthesis may not fold back into enables in
+       the project's equivalence checks, and some 4,000 registers would
+       then fail.
+     - serious
+     - One unit's inferred gates were proved with eqcheck and the
+       synthesis hints. On the flat design the inference gated almost
+       nothing, so the banks are written into the RTL with the gate
+       wrapper, as the plan gave for that case (specification, section
+       12.2).
+     - the unit proof and its planted fault (run R29, section 2, and
+       the tools notes); sign-off's ``equiv`` and ``rtl`` on
+       fulmar_compact_r3 (runs R29 and R30); ``equiv`` of revision 3's
+       routed netlist against revision 2's synthesized netlist (run R29)
+   * - P3
+     - SRAM input latches gated apart from their macro stand open while
+       the macro is clocked, and an input change reaches the macro inside
+       its hold window, which neither timing nor zero-delay simulation
+       shows.
+     - serious
+     - No SRAM wrapper is changed. Each macro's clock pin, its input
+       latches and its input registers stay on one clock, behind the
+       same gates, and a query of the netlists checks it.
+     - ``make REVISION=3 r3-check-sram-clocks`` on the synthesized and
+       the routed netlist, with its planted latch on a gated clock (runs
+       R29 and R30); hold into the macros at the fast corner in
+       sign-off's timing
+   * - P4
+     - A drive-1 gate that feeds more than one leaf adds a buffer stage
+       after it, so its enable is checked earlier, and a tree that
+       balances by delaying the ungated leaves costs power and insertion.
+     - serious
+     - The tree builder takes each gate as a sink of the tree above it
+       and builds the gated branch below it, balanced against the rest.
+       Enables are timed after the tree at the gate's own clock pin, and
+       the levers are judged on the built tree.
+     - the tree by buffer size and gate count beside release 1.2's, and
+       each trial's power (run R29, section 3); the worst enable paths
+       with the gate's own check (``make REVISION=3 worst-paths``, runs
+       R29 and R30); the clock report
+   * - P5
+     - With most flops behind gates, a spare flop's nearest leaf is
+       often gated, and a later metal change would get a register that
+       loads under an unrelated enable.
+     - serious
+     - The spare flops are clocked from ``clk`` itself, so the tree
+       builder puts them on ungated leaves. The spare check traces each
+       spare flop's clock to the port through buffers alone and lists
+       each leaf.
+     - ``make REVISION=3 r3-check-spares`` with its planted spare on a
+       gate's output (runs R29 and R30); the leaf list in the
+       integration notes (section 12.5)

@@ -637,3 +637,202 @@ because the fix needs a register of ``core_released`` in the ``clk_cfg``
 domain, and the spare flops are ``clk`` sinks on a clock tree that the
 change must keep. It stays a known weakness of both revisions.
 
+
+12 Revision 3 of the compact derivative
+=======================================
+
+Revision 3 of the compact derivative, release 1.4, is a new layout on
+every layer of revision 2's function, for power, signed off as
+``fulmar_compact_r3`` (specification, section 12). The chip takes it in
+release 1.3's place with a full mask set. Figures in this section are
+from run R29, the layout of record, unless another run is named; the
+release run, R30, rebuilt the same layout.
+
+12.1 What changes for the chip
+------------------------------
+
+Nothing changes at the pins. The outline, the pin shapes, places and
+order, the ports, the macro places, the power grid's straps and the
+spare groups' places are release 1.2's, and sign-off's frozen check
+compares the first four with release 1.2's routed layout. The LEF
+equals release 1.2's up to the order of its pins, but for the antenna
+figures of 219 of its 268 pins, which follow the new wiring
+behind each pin. The chip's antenna check must read revision 3's LEF;
+its largest gate-area ratio is 494, against 1172 in
+release 1.2's.
+
+The driver's view is revision 2's: ``ID`` reads ``0x464D0002`` and
+``irq`` signals the error events (section 11.1). Clocks, modes, port
+budgets and resets are release 1.2's.
+
+12.2 Telling revision 3 from revision 2
+---------------------------------------
+
+Software cannot tell the two apart, since ``ID`` is the same. The chip
+tells them apart by their views: the GDS, routed netlist and timing
+views differ throughout, and revision 3's netlist holds 106 instances
+of sg13g2_slgcp_1 where revision 2's holds 8. The table gives
+revision 3's checksums of record (sha256, run R29, which R30 rebuilds)
+beside revision 2's routed DEF (run R28).
+
+=====================  ====================================================================
+View                   sha256
+=====================  ====================================================================
+revision 3, GDS        ``fc2cd6f632be872ce2be7c037beaab91b6b84fc188e41d9aaeee8dc05fb1a86e``
+revision 3, LEF        ``17537cd4688942a0024816d70cf97768c9704316e332bc618531958bef72225c``
+revision 3, DEF        ``2154f171b69b9c1b6ee413ba0daf836e6e0da9f7fba339b12d2ad9d3cad97368``
+revision 2, DEF        ``967b0840...`` (run R28)
+=====================  ====================================================================
+
+12.3 Power and IR drop
+----------------------
+
+The table gives revision 3's power and drop beside release 1.2's, on
+the bench's workload at the typical corner (whole run, and the frame
+alone from its first pixel beat to its DONE interrupt).
+
+=====================================  ==============  ==============
+Figure                                 Release 1.2     Revision 3
+=====================================  ==============  ==============
+workload power, whole run              59.206 mW       34.070 mW
+workload power, frame alone            66.710 mW       39.452 mW
+clock tree power                       16.421 mW       8.307 mW
+static IR drop, VDD                    0.096%          0.091%
+=====================================  ==============  ==============
+
+The static drop stays far under the 3% limit at the lower power. The
+whole-run figure is the goal's, and the frame figure is the one to take
+for sustained two-camera operation.
+
+12.4 Clocks for the top's balancing
+-----------------------------------
+
+The trees are deeper than release 1.2's, since 98 more gates each clock
+a branch of their own, so the top sees a later insertion. The table
+gives the project's clock report of both layouts (minimum, mean and
+maximum arrival at the sinks, and skew).
+
+=========  ==========  =============================  =============================
+Clock      Corner      Release 1.2 (R25)              Revision 3
+=========  ==========  =============================  =============================
+``clk``    slow        max 1.812, skew 0.236          1.729 / 1.969 / 2.073, 0.345
+``clk``    typical     max 1.108, skew 0.145          1.046 / 1.205 / 1.278, 0.232
+``clk``    fast        max 0.720, skew 0.099          0.665 / 0.777 / 0.833, 0.168
+clk_cfg    slow        max 1.745, skew 0.030          1.923 / 1.958 / 1.982, 0.059
+clk_cfg    typical     max 1.075, skew 0.018          1.178 / 1.214 / 1.236, 0.058
+clk_cfg    fast        max 0.717, skew 0.011          0.778 / 0.808 / 0.828, 0.050
+=========  ==========  =============================  =============================
+
+Times are in ns; revision 3 gives minimum, mean and maximum arrival,
+then skew. The SRAM clock pins of revision 3 arrive 1.870 to 2.020 ns
+at the slow corner, within 0.10 ns of the mean of ``clk``'s sinks.
+
+``clk_cfg`` stays balanced against ``clk``: their mean arrivals differ
+by 0.011 ns (1.958 against 1.969 ns) at the slow corner.
+
+12.5 Spare groups
+-----------------
+
+The 64 groups stand where release 1.2's stand (section 10.6), with the
+same cells. Each spare flop is clocked from ``clk`` through buffers
+alone, on a leaf with no clock gate between it and the port, so that a
+later metal change gets a register that loads on every cycle. The spare
+check traces each one to the port and fails on a spare flop moved onto
+a gate's output. The leaves are below (``make REVISION=3
+r3-check-spares``, which writes ``flow/reports/spare_leaves.txt``);
+distance is from the flop to its leaf buffer.
+
+=====================  ==========================  ========
+Spare flop             Leaf buffer                 Distance
+=====================  ==========================  ========
+``spare_r0_c0_flop``   ``clkbuf_leaf_24_clk``      20.5 um
+``spare_r0_c1_flop``   ``clkbuf_leaf_24_clk``      24.2 um
+``spare_r0_c2_flop``   ``clkbuf_leaf_24_clk``      148.6 um
+``spare_r0_c3_flop``   ``clkbuf_leaf_378_clk``     44.6 um
+``spare_r0_c4_flop``   ``clkbuf_leaf_381_clk``     51.2 um
+``spare_r0_c5_flop``   ``clkbuf_leaf_381_clk``     19.5 um
+``spare_r0_c6_flop``   ``clkbuf_leaf_336_clk``     25.2 um
+``spare_r0_c7_flop``   ``clkbuf_leaf_410_clk``     11.9 um
+``spare_r1_c0_flop``   ``clkbuf_leaf_148_clk``     21.4 um
+``spare_r1_c1_flop``   ``clkbuf_leaf_148_clk``     17.6 um
+``spare_r1_c2_flop``   ``clkbuf_leaf_373_clk``     144.1 um
+``spare_r1_c3_flop``   ``clkbuf_leaf_487_clk``     23.8 um
+``spare_r1_c4_flop``   ``clkbuf_leaf_495_clk``     25.8 um
+``spare_r1_c5_flop``   ``clkbuf_leaf_368_clk``     11.3 um
+``spare_r1_c6_flop``   ``clkbuf_leaf_336_clk``     29.0 um
+``spare_r1_c7_flop``   ``clkbuf_leaf_410_clk``     15.7 um
+``spare_r2_c0_flop``   ``clkbuf_leaf_55_clk``      21.9 um
+``spare_r2_c1_flop``   ``clkbuf_leaf_25_clk``      12.8 um
+``spare_r2_c2_flop``   ``clkbuf_leaf_25_clk``      148.7 um
+``spare_r2_c3_flop``   ``clkbuf_leaf_481_clk``     12.9 um
+``spare_r2_c4_flop``   ``clkbuf_leaf_500_clk``     143.3 um
+``spare_r2_c5_flop``   ``clkbuf_leaf_371_clk``     101.8 um
+``spare_r2_c6_flop``   ``clkbuf_leaf_335_clk``     122.1 um
+``spare_r2_c7_flop``   ``clkbuf_leaf_411_clk``     96.0 um
+``spare_r3_c0_flop``   ``clkbuf_leaf_55_clk``      25.7 um
+``spare_r3_c1_flop``   ``clkbuf_leaf_71_clk``      33.6 um
+``spare_r3_c2_flop``   ``clkbuf_leaf_454_clk``     135.9 um
+``spare_r3_c3_flop``   ``clkbuf_leaf_459_clk``     18.5 um
+``spare_r3_c4_flop``   ``clkbuf_leaf_488_clk``     61.7 um
+``spare_r3_c5_flop``   ``clkbuf_leaf_353_clk``     89.3 um
+``spare_r3_c6_flop``   ``clkbuf_leaf_425_clk``     37.9 um
+``spare_r3_c7_flop``   ``clkbuf_leaf_412_clk``     97.0 um
+``spare_r4_c0_flop``   ``clkbuf_leaf_57_clk``      37.6 um
+``spare_r4_c1_flop``   ``clkbuf_leaf_109_clk``     123.8 um
+``spare_r4_c2_flop``   ``clkbuf_leaf_75_clk``      88.0 um
+``spare_r4_c3_flop``   ``clkbuf_leaf_472_clk``     115.6 um
+``spare_r4_c4_flop``   ``clkbuf_leaf_477_clk``     33.8 um
+``spare_r4_c5_flop``   ``clkbuf_leaf_282_clk``     97.7 um
+``spare_r4_c6_flop``   ``clkbuf_leaf_437_clk``     106.0 um
+``spare_r4_c7_flop``   ``clkbuf_leaf_442_clk``     69.6 um
+``spare_r5_c0_flop``   ``clkbuf_leaf_115_clk``     26.2 um
+``spare_r5_c1_flop``   ``clkbuf_leaf_90_clk``      34.5 um
+``spare_r5_c2_flop``   ``clkbuf_leaf_201_clk``     72.4 um
+``spare_r5_c3_flop``   ``clkbuf_leaf_466_clk``     88.8 um
+``spare_r5_c4_flop``   ``clkbuf_leaf_254_clk``     29.3 um
+``spare_r5_c5_flop``   ``clkbuf_leaf_284_clk``     34.5 um
+``spare_r5_c6_flop``   ``clkbuf_leaf_266_clk``     31.4 um
+``spare_r5_c7_flop``   ``clkbuf_leaf_440_clk``     16.6 um
+``spare_r6_c0_flop``   ``clkbuf_leaf_117_clk``     54.5 um
+``spare_r6_c1_flop``   ``clkbuf_leaf_103_clk``     42.7 um
+``spare_r6_c2_flop``   ``clkbuf_leaf_247_clk``     22.6 um
+``spare_r6_c3_flop``   ``clkbuf_leaf_247_clk``     16.7 um
+``spare_r6_c4_flop``   ``clkbuf_leaf_251_clk``     34.0 um
+``spare_r6_c5_flop``   ``clkbuf_leaf_251_clk``     12.8 um
+``spare_r6_c6_flop``   ``clkbuf_leaf_323_clk``     33.6 um
+``spare_r6_c7_flop``   ``clkbuf_leaf_449_clk``     23.2 um
+``spare_r7_c0_flop``   ``clkbuf_leaf_113_clk``     29.9 um
+``spare_r7_c1_flop``   ``clkbuf_leaf_95_clk``      49.5 um
+``spare_r7_c2_flop``   ``clkbuf_leaf_238_clk``     32.6 um
+``spare_r7_c3_flop``   ``clkbuf_leaf_238_clk``     14.3 um
+``spare_r7_c4_flop``   ``clkbuf_leaf_240_clk``     19.2 um
+``spare_r7_c5_flop``   ``clkbuf_leaf_241_clk``     17.1 um
+``spare_r7_c6_flop``   ``clkbuf_leaf_266_clk``     47.2 um
+``spare_r7_c7_flop``   ``clkbuf_leaf_444_clk``     36.7 um
+=====================  ==========================  ========
+
+12.6 Test
+---------
+
+Every gate's test enable is ``scan_en``, so shift clocks every flop, and
+the scan flush on the routed netlist passes with the gates in place:
+eight chains of 1,258 flops, as in release 1.2. A tester that holds
+``scan_en`` low while it pulses the clock in capture sees the gates
+closed wherever the design would hold.
+
+12.7 Reset hazard
+-----------------
+
+The hazard of section 11.6 remains in revision 3, measured on its views
+as for release 1.2 and revision 2, from the fall of ``rst_n`` at the
+pin to the ``clk_cfg`` edge at the pin.
+
+=========  =====================  ==========================  ==========================
+Corner     Release 1.2 (R28)      Revision 2 (R28)            Revision 3 (R29)
+=========  =====================  ==========================  ==========================
+slow       3.104 to 0.211 before  4.120 to 0.250 before       2.971 before to 0.251 after
+typical    1.844 to 0.092 before  2.423 to 0.114 before       1.732 before to 0.174 after
+fast       1.120 to 0.022 before  1.439 to 0.035 before       1.011 before to 0.140 after
+=========  =====================  ==========================  ==========================
+
+The chip avoids it in revision 3 as in revision 2 (section 11.6).

@@ -1145,3 +1145,215 @@ tree, and a ``clk_cfg`` register among them would change the clock tree
 that the frozen check holds, and delay ``STATUS`` by a cycle that the
 interface does not allow for, so a metal change cannot make it safely.
 It is listed as a known weakness of both revisions.
+
+12 Revision 3 of the compact derivative
+=======================================
+
+Revision 3 is the compact derivative laid out anew on every layer, with
+revision 2's function and release 1.2's outline, pins, macro
+arrangement and spare groups, to bring the block's workload power under
+50.3 mW. Its RTL is revision 2's with a further patch that puts 98
+clock gates in place of hold multiplexers, and its clock tree drives its
+leaf clusters with drive-2 buffers. ``ID`` stays ``0x464D0002``, since
+software sees no change. ``make REVISION=3`` selects revision 3, its
+build folder ``build/compact_r3`` and its sign-off configuration,
+``fulmar_compact_r3``. The patch is ``eco/r3/rtl.patch``, which make
+applies to copies after revision 2's patches, and revision 3's flow
+settings are in ``flow/revision_3.tcl``.
+
+12.1 Where the power goes
+-------------------------
+
+In release 1.2, 4,098 of the 10,064 flops are clocked on every cycle,
+and each costs 4.5 uW in the workload run, nearly all of it at its clock
+pin, whether it loads or holds. The clock tree adds 16.4 mW, most of it
+in the drive-4 leaves that clock those flops. The levers are therefore
+clock gates in front of the banks that hold, then a tree of smaller
+leaves. Logic is 3.4 mW of 59.2 mW and is not a lever (run R29).
+
+12.2 Clock gates
+----------------
+
+Each gate is an instance of the RTL's gate wrapper, which holds the
+kit's latch-based gate with a test enable, sg13g2_slgcp_1. Its enable
+is the bank's load condition, taken exactly from the ``if`` chain that
+assigned the registers, with the chain's priority kept in their data.
+Its test enable is ``scan_en``, so shift clocks every flop. Asynchronous
+resets stay as written, since they act without a clock. A gate takes
+the clock that its registers had, so banks behind the feature path's
+gate get a second gate in series.
+
+Synthesis' own gate inference on the flat design gated 13 bits and kept
+their multiplexers (run R29, section 2), so the banks are written into
+the RTL. The equivalence checks then see each gate as an instance and
+its registers under their own names, and fold the gate into an enable
+with ``scan_en`` at 0.
+
+The table gives the gates that the patch adds, by unit (synthesized
+netlist of run R29).
+
+======================================  =====  =====  ==============
+Unit                                    Gates  Bits   Largest bank
+======================================  =====  =====  ==============
+``u_feature_path.u_channel_sums``       8      848    106
+``u_control.u_core_control``            6      542    380
+``u_feature_path.u_scaler_horizontal``  13     507    80
+``u_cell_window.u_sum``                 4      484    270
+``u_feature_path.u_line_store``         12     448    96
+``u_control.u_registers``               7      441    128
+``u_cell_window.u_array``               6      384    64
+``u_cascade.u_detection_output``        8      351    64
+``u_feature_path.u_pixel_input``        3      149    66
+``u_feature_path.u_geometry``           4      146    51
+``u_feature_path.u_sequencer``          4      99     45
+``u_control.u_axi_lite``                4      96     36
+``u_feature_path.u_gradient``           1      95     95
+``u_cell_window.u_loader``              6      66     11
+``u_cascade.u_perf_counters``           3      32     16
+``u_cascade.u_early_sum``               2      29     17
+``u_cascade.u_late_score``              1      28     28
+``u_cell_window.u_control``             3      28     10
+``u_cascade.u_control``                 3      22     9
+total                                   98     4,795
+======================================  =====  =====  ==============
+
+Banks of fewer than four bits are left with their multiplexers, as are
+registers that load on nearly every cycle. The rules below hold for
+every gate.
+
+- No register of an SRAM wrapper is gated. Each macro's clock pin, its
+  input latches and its input registers stay on one clock with the same
+  gates ahead of it (none), because latches gated apart from their
+  macro would stand open while the macro is clocked and pass an input
+  change inside its hold window.
+- No reset synchronizer or reset view is gated.
+- Where a bank is an element of an array that was written at a run-time
+  index (FIFO entries, window slots, lane bytes, detection slots), each
+  element is a register of its own generate block, and the array is a
+  wire of their outputs, since elements on separate clocks would read as
+  a memory with a write port for each clock.
+- The set copy of the core control, whose enable ``capture`` follows
+  ``control_released``, is gated. A control reset that races a capture
+  can leave the copy mixed, or clock it with a short pulse, and in both
+  cases the copy is discarded, since a level opens only after two cycles
+  in which the control domain stayed out of reset (section 3.1).
+
+12.3 Clock tree
+---------------
+
+The tree builder takes each gate as a sink of the tree above it and
+builds the gated branch below it, balanced against the rest of the tree
+from the same root. Leaf clusters of up to eight sinks are driven by
+sg13g2_buf_2, the smallest buffer that the kit update allows, and the
+levels above by drive 2 to 16 as their load asks. After routing, an
+SRAM clock pin that arrives over 0.08 ns before the mean of ``clk``'s
+sinks gets a delay buffer placed at the pin itself. The tree of record
+is given below beside release 1.2's (run R29). Buffers are counted on
+the routed netlist, delay buffers of ``clk_cfg`` and of the SRAM clock
+pins included, and insertion and skew in ns are the project's clock
+report.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.2     Revision 3
+=====================================  ==============  ==============
+drive-2 buffers                        0               2,255
+drive-4 buffers                        1,883           618
+drive-8 buffers                        408             286
+drive-16 buffers                       116             161
+clock gates                            8               106
+tree power, workload                   16.421 mW       8.307 mW
+``clk`` insertion / skew, slow         1.812 / 0.236   2.073 / 0.345
+``clk_cfg`` insertion / skew, slow     1.745 / 0.030   1.982 / 0.059
+=====================================  ==============  ==============
+
+12.4 Flow settings that differ
+------------------------------
+
+Revision 3 keeps the derivative's settings (section 10.5) but for those
+below, each with the run that set it.
+
+=====================  ==============  ==============  ====================================
+Setting                Derivative      Revision 3      Reason (run R29)
+=====================  ==============  ==============  ====================================
+utilization band       65% to 66%      62% to 63%      the gates replace some 4,000
+                                                       multiplexers: 62.7% at synthesis
+placement density      0.72            0.69            one Metal3 edge over the window
+                                                       array overflowed at global route
+Metal3 adjustment      0.3             0.25            the same edge, at 0.69 alone
+leaf buffer            drive 4         drive 2         4.0 mW less on release 1.2's netlist
+SRAM delay buffer      macro centre    at the pin      one placed 200 um from its pin made
+                                                       a macro 0.56 ns late
+=====================  ==============  ==============  ====================================
+
+12.5 Budgets
+------------
+
+A gate checks its enable at its own clock pin, before the flops that it
+clocks see the edge, so an enable path has the ``clk`` period less that
+lead and the gate's setup. The enable's hold is checked at the same pin.
+The table gives the worst enable paths beside the block's worst paths,
+at the slow corner for setup and the fast one for hold (``make
+REVISION=3 worst-paths``, run R29).
+
+=====================================  ===================  ===================
+Path, from the views                   Release 1.2          Revision 3
+=====================================  ===================  ===================
+``func`` setup, worst                  +0.912 ns            +0.694 ns
+into a gate's enable, setup            +4.237 ns            +1.261 ns
+``func`` hold, worst                   +0.123 ns            +0.117 ns
+into a gate's enable, hold             +0.554 ns            +0.266 ns
+``shift`` setup, worst                 +2.615 ns            +3.370 ns
+``shift`` hold, worst                  +0.123 ns            +0.117 ns
+=====================================  ===================  ===================
+
+Revision 3's worst ``func`` path is the weight store's read into a
+stump unit's leaf register (7.304 ns of data delay, 26 stages), which
+has no gate. The worst enable path runs from the horizontal scaler's
+position to the gate of its second window slot, whose load condition
+passes a 20-bit add, a compare and the take count (6.402 ns of data
+delay, 37 stages); the gate's clock pin sees the edge 0.762 ns before
+the path's launch register does. The worst enable hold is from the
+``cfg_arvalid`` port into the read address gate of the AXI4-Lite port.
+Release 1.2's worst enable paths are the window array's row gates.
+
+12.6 Power
+----------
+
+Workload power is sign-off's figure on the whole workload run at the
+typical corner. The power over the frame alone, from the first accepted
+pixel beat to the ``DONE`` interrupt (19,760 to 108,450 ns of the run),
+is given beside it, since the gated banks cost little while the run
+resets and loads its configuration.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.2     Revision 3
+=====================================  ==============  ==============
+workload power, whole run              59.206 mW       34.070 mW
+workload power, frame alone            66.710 mW       39.452 mW
+flops clocked on every cycle           4,098           1,446
+flops behind a clock gate              5,902           8,554
+static IR drop, worse rail             0.096%          0.091%
+=====================================  ==============  ==============
+
+Revision 3 draws 42.5% less than release 1.2 over the whole run and
+40.9% less over the frame alone (run R29). The goal is 50.3 mW.
+
+12.7 Reset hazard
+-----------------
+
+The hazard of section 11.5 is not fixed in revision 3, since its fix
+changes when ``ABORTED`` and the events are seen, which the locked bench
+checks cycle for cycle. ``make REVISION=3 r3-reset-window`` measures it
+on revision 3's views in the same way.
+
+=========  =============================  ========
+Corner     Revision 3                     Width
+=========  =============================  ========
+slow       2.971 before to 0.251 after    3.222 ns
+typical    1.732 before to 0.174 after    1.906 ns
+fast       1.011 before to 0.140 after    1.151 ns
+=========  =============================  ========
+
+The window now ends after the ``clk_cfg`` edge at the pin, since the
+deeper tree brings the edge to the four registers about 0.2 ns later
+than in release 1.2 (run R29).

@@ -27,7 +27,9 @@ flow settings and no spare cells; their hold is the flow's own estimate
 at global route. R23's figures are the flow's estimates at global route
 (run T0, the derivative's settings). R27's overflow is that of the
 ECO's incremental global route of the touched nets. R28a stopped
-before revision 2, so its figures are those of R28.
+before revision 2, so its figures are those of R28. R29's figures are
+those of its layout of record (T4); its trials T0 to T3 are in its
+record.
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -95,4 +97,7 @@ R28    8121579     release 1.3: clean    +0.710    0        +0.114  0         0 
                    five and --release    +0.394             +0.115  0                1,283,677      --release; 103 min 29 s
                                          +1.016             +0.122  0                1,255,510
                                          +1.016             +0.122  0                1,255,510
+R29    d5a9093     revision 3, power     +0.827    0        +0.116  0         0      1,197,137      SIGNOFF PASS fulmar_compact_r3,
+                   trials and layout                                                                30 checks, with --record; 34.07
+                   of record, sign-off                                                              mW against 59.21; see record
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

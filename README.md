@@ -17,7 +17,10 @@ kit update, in an outline 19% smaller, with spare cells for metal-only
 changes. Release 1.3 is revision 2 of the compact derivative, a
 metal-only change of release 1.2's layout made with eight of its spare
 cells: `irq` also signals the error events, and `ID` reads
-`0x464D0002`.
+`0x464D0002`. Release 1.4 is revision 3 of the compact derivative, the
+same function laid out anew on every layer in release 1.2's outline and
+pins, with 98 more clock gates and a clock tree of smaller leaves, at
+34.1 mW of workload power against release 1.2's 59.2 mW.
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -48,6 +51,14 @@ its 28 changed nets alone, on Metal1 to Metal4, between the two spare
 groups used (at y = 102 and 284 um) and the three changed registers at
 the south edge, in a 160 x 320 um window from x = 850 um, y = 0 (`make REVISION=2 r2-picture`, R27).
 
+![Routed layout, compact revision 3](runs/fulmar_compact_r3_routed.png)
+
+Revision 3 routed: release 1.2's outline, pins, macro places and spare
+groups, 66,395 placed cells with 106 clock gates (`make REVISION=3
+runs-picture`, R29, which also draws
+[its placement](runs/fulmar_compact_r3_placed.png) and
+[its congestion map at global route](runs/fulmar_compact_r3_congestion.png)).
+
 ## Targets and results
 
 Release 1.0 is delivered for two kit releases: the IHP SG13G2 kit as
@@ -60,40 +71,41 @@ checkout of commit 64a79fc, those of the grade from run R20, one `make
 signoff` from a clean checkout of commit d559c9b, and those of the
 compact derivative from run R25, one `make signoff` from a clean
 checkout of commit df7f624, and those of revision 2 from run R28, one
-`make signoff` from a clean checkout of commit 8121579, each followed by
+`make signoff` from a clean checkout of commit 8121579, and those of revision 3 from run R30, one
+`make signoff` from a clean checkout of commit 83d149b, each followed by
 `signoff run --release`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
 
-| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 |
-|---|---|---|---|---|---|---|
-| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns |
-| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns |
-| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns |
-| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) |
-| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15, R21 and R26 | 0 | 0 | 0 | 0 | 0 | not run |
-| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW |
-| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells |
-| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's |
-| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 |
-| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops |
-| Hand-off views read back | every item | pass | pass | pass | pass | pass |
-| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 |
-| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference |
-| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 |
-| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) |
-| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 |
+| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 |
+|---|---|---|---|---|---|---|---|
+| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 30 checks (R29) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | not yet run (R30) |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns | 0.345 / 0.059 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) | 0.091% (VDD) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 |
+| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) |
+| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's | release 1.2's |
+| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 | 1.393 |
+| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged | release 1.2's pins, unchanged |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops | 8 x 1,258 flops |
+| Hand-off views read back | every item | pass | pass | pass | pass | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare |
+| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
+| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) | a new layout |
+| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 | every layer |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -101,7 +113,7 @@ With the largest units kept apart in synthesis (R16), the cells divide
 as follows.
 
 | Unit | Cells |
-|---|---|
+|---|---|---|
 | Select ports (4 x 3,616) | 14,464 |
 | Window array | 4,199 |
 | Register file | 3,990 |
@@ -111,7 +123,7 @@ as follows.
 
 ## Status
 
-All four releases are **signed off**. Release 1.0 was signed off for both
+Releases 1.0 to 1.3 are **signed off**. Release 1.4 printed SIGNOFF PASS in its layout of record (R29); its release run, R30, had not ended when this was written. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
@@ -132,7 +144,11 @@ R25, release 1.2's routed DEF equal by checksum to R25's, then made the
 change on it, ran every project check of the derivative on the changed
 layout with its planted faults, and printed `SIGNOFF PASS` for all five
 configurations; `signoff run --release` then passed on
-`fulmar_compact_r2`. The pending list (`signoff/pending`) is empty.
+`fulmar_compact_r2`. Revision 3 of the compact derivative, release 1.4,
+printed SIGNOFF PASS as `fulmar_compact_r3` in R29 at commit d5a9093
+(its record row committed at 83d149b), with 34.07 mW of workload power
+against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and had printed SIGNOFF PASS for `fulmar` at 19:00 after 47 minutes. The pending list
+(`signoff/pending`) is empty.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
@@ -170,7 +186,15 @@ Closed:
   mapped onto eight spare cells of two groups by pin changes alone; the
   touched nets routed on Metal1 to Metal4 with every other wire held, so
   that no cell, fill or wire on Metal5 and above changed (R27);
-- hand-off views of all five and the integration notes
+- revision 3 of the compact derivative (`make REVISION=3`): 98 clock
+  gates written into the RTL as a patch on revision 2's, with `scan_en`
+  as their test enable and the SRAM wrappers left whole; the layout built
+  anew in release 1.2's outline, pins, macro places and spare places,
+  with drive-2 leaf buffers; power by part for each trial, the frame-only
+  power, the SRAM clock query, spare flops off gated leaves, the worst
+  enable paths and the LEF comparison (R29);
+- the kit's extra DRC rules on revisions 2 and 3, with no marker (R29);
+- hand-off views of all six and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -179,13 +203,32 @@ Open:
   which a release of this size leaves out, were run once on release
   1.0's two layouts with `make drc-extra` (R15) and on the grade's with
   `make GRADE=130 drc-extra` (R21) and on the compact derivative's
-  with `make GRADE=compact drc-extra` (R26), and found nothing;
+  with `make GRADE=compact drc-extra` (R26), and on revisions 2 and 3
+  with `make REVISION=2 drc-extra` and `make REVISION=3 drc-extra` (R29),
+  and found nothing;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the `rtl` check leaves 72 MAC product bits (70 in the grade, 76 in the
   compact derivative and in revision 2) to 20,000 random cycles rather
   than a full proof;
-- the kit's extra DRC rules were not run on revision 2;
+- the proof of revision 3's routed netlist against revision 2's
+  synthesized netlist (`make REVISION=3 r3-equiv-r2`) left 8 of 10,714
+  registers undecided, bit 28 of the eight entries of the channel sums'
+  queue; revision 3's function rests there on its own `equiv` and `rtl`
+  checks and on the locked bench (R29);
+- four mutants of sign-off's draw on revision 3 survive: 3 (as in every
+  release), 14 (a lane byte of the scaler's word assembly), 15 (the
+  cell sum's row fold) and, in control, 104 and 110, which widen the
+  enables of the band position's and the sequencer's new gates.
+  `make REVISION=3 r3-mutants` (run by hand) catches 110 and 15 with unit
+  benches of the pass sequencer and the cell sum, and proves 104
+  equivalent with `scan_en` low (the proof fails on a planted change);
+  it still fails, on 14, which is read only as a padding byte of a
+  row's last word, for which no rule is written and no proof was made
+  (R29);
+- revision 3's LEF differs from release 1.2's in the antenna figures of
+  219 of 268 pins, which follow the new wiring behind each pin; its
+  geometry is release 1.2's (R29);
 - no mutant of sign-off's own draw falls in revision 2's changed lines.
   The changed logic rests on the project's twenty mutants of those
   lines (`make REVISION=2 r2-mutants`, each caught by the patched bench) and on ten
@@ -195,7 +238,7 @@ Open:
   unchanged since release 1.0;
 - the released bench fails on revision 2's RTL only at its `ID` check:
   its `irq` checks hold no error bit with `IRQ_ENABLE` set, so they pass
-  on revision 2's rule (R27).
+  on revision 2's rule (R27); revision 3 keeps revision 2's bench.
 
 Margin of release 1.0. By sign-off, the worst setup path of both kit
 releases is the read of cell store bank C1, from the macro's data output
@@ -239,6 +282,16 @@ the `clk` domain. Setup in `shift` fell from +2.680 to +2.619 ns,
 because the change's new wires add coupling to two nets at the start of
 the `rst_n` paths to the `LATE_THRESHOLD` registers (R27).
 
+Margin of revision 3. By sign-off the worst setup path has +0.827 ns
+and hold +0.116 ns (SRAM input latches). With the views' parasitics the
+weight store to stump path leads at +0.694 ns (7.304 ns of data delay),
+and the worst enable path into a clock gate, from the horizontal
+scaler's position to the gate of its second window slot, has +1.261 ns
+with the gate's own setup (release 1.2's worst such path, into a window
+array row gate, +4.237 ns); the worst enable hold is +0.266 ns. The
+`clk` skew at the slow corner is 0.345 ns against the 0.6 ns limit, and
+its insertion 2.073 ns against 3.0 ns (R29).
+
 Known weaknesses:
 - mutant 3 (a saturation constant of a performance counter) survives; it
   changes a value that no input leads the design to read (R08b);
@@ -266,24 +319,39 @@ Known weaknesses:
   event that `DONE` misses. The fix needs a register of `core_released`
   in the `clk_cfg` domain, which a metal change cannot add without
   changing the clock tree, so revision 2 keeps it (specification,
-  section 11.5; integration notes, section 11.6).
+  section 11.5; integration notes, section 11.6). Revision 3 keeps it
+  too, since the fix changes when `ABORTED` and the events are seen,
+  which the locked bench checks cycle for cycle: its window is 2.971 ns
+  before to 0.251 ns after the edge at the slow corner (R29);
+- in revision 3 a fall of `rst_n` can reach a gate's enable as it does a
+  register's: the set copy's gate, whose enable follows
+  `control_released`, can give the copy a short clock pulse, which the
+  design discards as it discards a mixed copy (specification, section
+  12.2);
+- revision 3's hold repair after routing adds some 2,400 buffers, most
+  of them on scan paths from ungated to gated flops in `shift`, and
+  their route left 117 antenna faults that one round of repair cured
+  (R29).
 
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check of all five configurations (R28: 103 minutes on 15 cores and 48 GB,
-its largest process 9.0 GiB; 8 threads a tool, set by `THREADS`). `build/`
+check of all six configurations (R28, for five: 103 minutes on 15 cores and 48 GB, its largest process 9.0 GiB; 8 threads a tool, set by
+`THREADS`). `build/`
 may be a link to a cache folder. Release 1.0 builds into `build/`, the
 130 MHz grade into `build/grade_130/` and the compact derivative into
 `build/grade_compact/`, selected by `GRADE=130` or `GRADE=compact` on
 make's command line; without it make builds release 1.0 exactly as
 before. `REVISION=2` selects revision 2 of the compact derivative, which
 builds into `build/compact_r2/` from the derivative's routed layout;
-`make REVISION=2 signoff` runs its part alone. `make views`, `make eco-views`, `make GRADE=130 views` and `make
+`make REVISION=2 signoff` runs its part alone. `REVISION=3` selects
+revision 3, which builds into `build/compact_r3/` from synthesis to GDS,
+and `make REVISION=3 signoff` runs its part alone. `make views`, `make eco-views`, `make GRADE=130 views` and `make
 GRADE=compact views` build the hand-off views alone. `make drc-extra` runs the DRC check with the
 kit's extra rules on release 1.0's layouts (35 minutes) or, with
 `GRADE=130` or `GRADE=compact`, on the grade's (42 minutes) or the
-derivative's (35 minutes), `make
+derivative's (35 minutes), and with `REVISION=2` or `REVISION=3` on
+those revisions (about 75 minutes each beside other runs), `make
 worst-paths` (with `GRADE=130` or `GRADE=compact` too) and `make eco-worst-paths` write the
 worst-path tables from views already built, `make synth-units` the
 cells by unit, and `make power-feeds` writes the power sources of the
@@ -292,8 +360,8 @@ through `.ci/run`): model tests, unit benches, sign-off's function
 groups, the reset check, and the flow of release 1.0, of the grade and
 of the compact derivative through placement with the early sign-off
 run, the floorplan check and the equivalence proof, the derivatives'
-read-register checks, and revision 2's patched sources with its design
-and bench checks: 14 steps in about 17 minutes. `tests/pyramid/run.sh` runs the full-pyramid simulation.
+read-register checks, and revisions 2's and 3's patched sources with
+their design and bench checks: 15 steps, which passed in a clean clone at 4c56f42 with an empty HOME in 34 minutes, with a release run on the same machine (about 16 minutes alone). `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,
@@ -363,10 +431,27 @@ pending list is empty. What stays open is listed under Status: metal
 density, the SRAMs' insides, MAC product bits left to random cycles,
 two surviving mutants, and the reset hazard that both revisions keep.
 
+## Release 1.4
+
+Release 1.4 is the implementation of commit 83d149b, on which the
+release run R30 ran. It is revision 3 of the compact derivative, built
+by `make REVISION=3` and signed off as `fulmar_compact_r3`: revision 2's
+function laid out anew on every layer, with 98 more clock gates in an
+RTL patch (`eco/r3/rtl.patch`) and a clock tree of drive-2 leaves, at
+34.07 mW of workload power against release 1.2's 59.21 mW and the
+goal's 50.3 mW. Its outline, pins, pin order, ports, macro places and
+spare groups are release 1.2's, and its LEF is release 1.2's but for the
+pins' antenna figures; `ID` still reads `0x464D0002`. It delivers the
+GDS, the LEF, Liberty and SPEF at three corners, the routed netlist, the
+SDC of both modes, and its sections of the specification (section 12)
+and the integration notes (section 12), which tell the two revisions
+apart by their views. Releases 1.0 to 1.3 rebuild as before. Its release run, R30, is not yet recorded.
+What stays open is listed under Status.
+
 ## Contents
 
 | Folder | Content |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench and behavioural models of two kit cells |
@@ -374,8 +459,8 @@ two surviving mutants, and the reset hazard that both revisions keep.
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
 | `constraints/` | SDC of both modes |
 | `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the settings of the 130 MHz grade and the compact derivative |
-| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list |
+| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list; `eco/r3/`: revision 3's RTL patch and design file |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | CI driver, floorplan, clock, view, read-register and spare-cell checks, corner rules, congestion map, clock power |
+| `scripts/` | CI driver, floorplan, clock, view, read-register, spare-cell and SRAM clock checks, corner rules, congestion map, clock power, power by part |
 | `signoff/` | sign-off configurations, locked limits |
 | `runs/` | table and records of the runs |

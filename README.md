@@ -361,7 +361,7 @@ groups, the reset check, and the flow of release 1.0, of the grade and
 of the compact derivative through placement with the early sign-off
 run, the floorplan check and the equivalence proof, the derivatives'
 read-register checks, and revisions 2's and 3's patched sources with
-their design and bench checks: 15 steps, which passed in a clean clone at 4c56f42 with an empty HOME in 34 minutes, with a release run on the same machine (about 16 minutes alone). `tests/pyramid/run.sh` runs the full-pyramid simulation.
+their design and bench checks: 15 steps, which passed in a clean clone at 4c56f42 with an empty HOME in 34 minutes, with a release run on the same machine (the 14 steps of 623fd7e took 14 min 40 s alone). `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,

@@ -18,10 +18,12 @@ started at 18:13 UTC. The verdicts so far were::
     SIGNOFF PASS fulmar_eco: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS fulmar_130: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS fulmar_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS fulmar_compact_r2: 32 passed; not applicable: levels, faults
 
 for the configurations signed off when this record was written. The run
-had not ended then: revision 2 and revision 3, and the release run on
-``fulmar_compact_r3``, were still to come.
+had not ended then: revision 3, whose build had begun at 22:00 UTC,
+and the release run on ``fulmar_compact_r3`` were still to come. The
+record check of the first five passed (revision 2: 18 of 18 items).
 
 1 Rebuilt layouts
 =================
@@ -40,6 +42,4 @@ release 1.3, revision 2                ``967b0840b545001b3dd705a34eef5e6bc999831
 release 1.4, revision 3                not yet built
 =====================================  ================================================================
 
-Revision 2's routed DEF was rebuilt before its sign-off, and equals
-R28's. The rows not yet built, and the record check of the last two
-configurations, wait for the end of the run.
+Revision 3's row and its record check wait for the end of the run.

@@ -100,7 +100,7 @@ R28    8121579     release 1.3: clean    +0.710    0        +0.114  0         0 
 R29    d5a9093     revision 3, power     +0.827    0        +0.116  0         0      1,197,137      SIGNOFF PASS fulmar_compact_r3,
                    trials and layout                                                                30 checks, with --record; 34.07
                    of record, sign-off                                                              mW against 59.21; see record
-R30    83d149b     release 1.4: clean    --        --       --      --        --     --             PASS fulmar, fulmar_eco,
-                   make signoff of all                                                              fulmar_130, fulmar_compact;
+R30    83d149b     release 1.4: clean    --        --       --      --        --     --             PASS the five earlier
+                   make signoff of all                                                              configurations; revision 3
                    six and --release                                                                still running; see record
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -147,7 +147,7 @@ configurations; `signoff run --release` then passed on
 `fulmar_compact_r2`. Revision 3 of the compact derivative, release 1.4,
 printed SIGNOFF PASS as `fulmar_compact_r3` in R29 at commit d5a9093
 (its record row committed at 83d149b), with 34.07 mW of workload power
-against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and had printed SIGNOFF PASS for `fulmar`, `fulmar_eco`, `fulmar_130` and `fulmar_compact`, with their routed DEFs and revision 2's equal to R28's by sha256 ([R30](runs/R30_release_1_4_run.rst)). The pending list
+against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and had printed SIGNOFF PASS for the five earlier configurations (`fulmar`, `fulmar_eco`, `fulmar_130`, `fulmar_compact`, `fulmar_compact_r2`), with their routed DEFs equal to R28's by sha256, and was building revision 3 ([R30](runs/R30_release_1_4_run.rst)). The pending list
 (`signoff/pending`) is empty.
 
 Closed:

@@ -672,13 +672,14 @@ Software cannot tell the two apart, since ``ID`` is the same. The chip
 tells them apart by their views: the GDS, routed netlist and timing
 views differ throughout, and revision 3's netlist holds 106 instances
 of sg13g2_slgcp_1 where revision 2's holds 8. The table gives
-revision 3's checksums of record (sha256, run R29, which R30 rebuilds)
-beside revision 2's routed DEF (run R28).
+revision 3's checksums of record (sha256, run R29; R30 rebuilt both)
+beside revision 2's routed DEF (run R28). The GDS holds the time it was
+written, so its checksum differs between builds; it is told apart by
+its netlist and by its LEF.
 
 =====================  ====================================================================
 View                   sha256
 =====================  ====================================================================
-revision 3, GDS        ``fc2cd6f632be872ce2be7c037beaab91b6b84fc188e41d9aaeee8dc05fb1a86e``
 revision 3, LEF        ``17537cd4688942a0024816d70cf97768c9704316e332bc618531958bef72225c``
 revision 3, DEF        ``2154f171b69b9c1b6ee413ba0daf836e6e0da9f7fba339b12d2ad9d3cad97368``
 revision 2, DEF        ``967b0840...`` (run R28)

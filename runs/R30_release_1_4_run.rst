@@ -21,8 +21,8 @@ started at 18:13 UTC. The verdicts so far were::
     SIGNOFF PASS fulmar_compact_r2: 32 passed; not applicable: levels, faults
 
 for the configurations signed off when this record was written. The run
-had not ended then: revision 3, whose build had begun at 22:00 UTC,
-and the release run on ``fulmar_compact_r3`` were still to come. The
+had not ended then: revision 3's sign-off and the release run on
+``fulmar_compact_r3`` were still to come. The
 record check of the first five passed (revision 2: 18 of 18 items).
 
 1 Rebuilt layouts
@@ -39,7 +39,13 @@ release 1.0 on the update, ECO         ``e80d7d184acbbacab0b337b28f476670b8cff05
 release 1.1, 130 MHz grade             ``a9170a5d11c25b2cda64c5afbe70b84d83fb242e7232f341ca627e8018d00229``
 release 1.2, compact derivative        ``a2c26bffeae38494bd1c4ed90282c6594a1d6a8224001cafb67f537b2c136dd4``
 release 1.3, revision 2                ``967b0840b545001b3dd705a34eef5e6bc999831fa2b2493b5ace21f79a21cdf5``
-release 1.4, revision 3                not yet built
+release 1.4, revision 3                ``2154f171b69b9c1b6ee413ba0daf836e6e0da9f7fba339b12d2ad9d3cad97368``
 =====================================  ================================================================
 
-Revision 3's row and its record check wait for the end of the run.
+Revision 3's LEF equals R29's by sha256 (``17537cd4...``); its GDS
+does not, since the stream holds the time it was written. In R30 its
+own checks passed with their planted faults (clock report, floorplan,
+scan flush, spare cells, SRAM clocks, LEF comparison), and its sign-off
+had passed 20 checks, frozen and gatesim among them, at 22:27 UTC. Its
+verdict, record check and the release run on ``fulmar_compact_r3`` were
+still running when this record was written.

@@ -46,6 +46,6 @@ Revision 3's LEF equals R29's by sha256 (``17537cd4...``); its GDS
 does not, since the stream holds the time it was written. In R30 its
 own checks passed with their planted faults (clock report, floorplan,
 scan flush, spare cells, SRAM clocks, LEF comparison), and its sign-off
-had passed 20 checks, frozen and gatesim among them, at 22:27 UTC. Its
+had passed 24 checks, frozen and gatesim among them, by 22:27 UTC. Its
 verdict, record check and the release run on ``fulmar_compact_r3`` were
 still running when this record was written.

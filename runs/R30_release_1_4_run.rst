@@ -19,6 +19,7 @@ started at 18:13 UTC. The verdicts so far were::
     SIGNOFF PASS fulmar_130: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS fulmar_compact: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS fulmar_compact_r2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fulmar_compact_r3: 31 passed; not applicable: rebuilt, levels, faults
 
 for the configurations signed off when this record was written. The run
 had not ended then: revision 3's sign-off and the release run on
@@ -46,6 +47,6 @@ Revision 3's LEF equals R29's by sha256 (``17537cd4...``); its GDS
 does not, since the stream holds the time it was written. In R30 its
 own checks passed with their planted faults (clock report, floorplan,
 scan flush, spare cells, SRAM clocks, LEF comparison), and its sign-off
-had passed 24 checks, frozen and gatesim among them, by 22:27 UTC. Its
-verdict, record check and the release run on ``fulmar_compact_r3`` were
-still running when this record was written.
+printed SIGNOFF PASS with 31 checks at 22:46 UTC, its record check 18 of
+18 items. The release run on ``fulmar_compact_r3`` had not ended when
+this record was written.

@@ -81,7 +81,7 @@ fast corner, with extracted parasitics. The run records are in
 | Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 |
 |---|---|---|---|---|---|---|---|
 | `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 30 checks (R29) |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) |
 | Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | not yet run (R30) |
 | Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns |
 | Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns |
@@ -147,7 +147,7 @@ configurations; `signoff run --release` then passed on
 `fulmar_compact_r2`. Revision 3 of the compact derivative, release 1.4,
 printed SIGNOFF PASS as `fulmar_compact_r3` in R29 at commit d5a9093
 (its record row committed at 83d149b), with 34.07 mW of workload power
-against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and had printed SIGNOFF PASS for the five earlier configurations (`fulmar`, `fulmar_eco`, `fulmar_130`, `fulmar_compact`, `fulmar_compact_r2`), with their routed DEFs equal to R28's by sha256, and was building revision 3 ([R30](runs/R30_release_1_4_run.rst)). The pending list
+against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and printed SIGNOFF PASS for all six configurations in `make signoff`, `fulmar_compact_r3` with 31 checks and its record check passed, with every routed DEF equal to R28's and R29's by sha256; its `--release` run had not ended ([R30](runs/R30_release_1_4_run.rst)). The pending list
 (`signoff/pending`) is empty.
 
 Closed:

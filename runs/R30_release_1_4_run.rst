@@ -12,7 +12,8 @@ linked to a cache folder, ran ``make signoff`` with no other step, and
 then ``signoff run --release`` on ``fulmar_compact_r3``. The machine has
 15 cores and 48 GB, and every tool ran with 8 threads; CI, a proof and
 the extra DRC rules ran beside it for part of the time. ``make signoff``
-started at 18:13 UTC. The verdicts so far were::
+started at 18:13 UTC and took 4 h 29 min 1 s, its largest process
+9.2 GiB. The verdicts were::
 
     SIGNOFF PASS fulmar: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS fulmar_eco: 32 passed; not applicable: rebuilt, levels
@@ -21,15 +22,33 @@ started at 18:13 UTC. The verdicts so far were::
     SIGNOFF PASS fulmar_compact_r2: 32 passed; not applicable: levels, faults
     SIGNOFF PASS fulmar_compact_r3: 31 passed; not applicable: rebuilt, levels, faults
 
-for the configurations signed off when this record was written. The run
-had not ended then: revision 3's sign-off and the release run on
-``fulmar_compact_r3`` were still to come. The
-record check of the first five passed (revision 2: 18 of 18 items).
+The record check passed on all six (revision 3: 18 of 18 items).
+
+The first ``signoff run --release`` on ``fulmar_compact_r3`` started at
+22:46 UTC and was stopped after its ``equiv`` group, when the working
+session that had started it ended; no group had failed. It was run
+again at 23:18 UTC on the same clone and the same ``build/``, which no
+step had changed in between, and passed in 28 min 32 s:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  power        4 of 4 items passed, 991 s
+   PASS  rtl          7 of 7 items passed, 1249 s
+   PASS  lvs          12 of 12 items passed, 1581 s
+   PASS  drc          3 of 3 items passed, 1699 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=34.07 period_ns=8.696 setup_slack_ns=0.8269 hold_slack_ns=0.11586 ...
+   SIGNOFF PASS fulmar_compact_r3: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal R29's: 34.07 mW of workload power, setup +0.827 ns
+and hold +0.116 ns, 51,602 synthesized cells.
 
 1 Rebuilt layouts
 =================
 
-Every routed DEF that the run has rebuilt equals the earlier runs' by
+Every routed DEF that the run rebuilt equals the earlier runs' by
 sha256, R28's for releases 1.0 to 1.3 and R29's for revision 3:
 
 =====================================  ================================================================
@@ -44,9 +63,15 @@ release 1.4, revision 3                ``2154f171b69b9c1b6ee413ba0daf836e6e0da9f
 =====================================  ================================================================
 
 Revision 3's LEF equals R29's by sha256 (``17537cd4...``); its GDS
-does not, since the stream holds the time it was written. In R30 its
+does not, since the stream holds the time it was written. Revision 3's
 own checks passed with their planted faults (clock report, floorplan,
-scan flush, spare cells, SRAM clocks, LEF comparison), and its sign-off
-printed SIGNOFF PASS with 31 checks at 22:46 UTC, its record check 18 of
-18 items. The release run on ``fulmar_compact_r3`` had not ended when
-this record was written.
+scan flush, spare cells, SRAM clocks, LEF comparison).
+
+2 Run time
+==========
+
+``make signoff`` took 4 h 29 min, against R28's 1 h 43 min for five
+configurations, because it also built revision 3 from synthesis to GDS
+and signed it off, while CI, a proof and the extra DRC rules shared the
+cores for part of the time. The release run has no time from a single
+start, since its first try was stopped and repeated.

@@ -100,7 +100,10 @@ R28    8121579     release 1.3: clean    +0.710    0        +0.114  0         0 
 R29    d5a9093     revision 3, power     +0.827    0        +0.116  0         0      1,197,137      SIGNOFF PASS fulmar_compact_r3,
                    trials and layout                                                                30 checks, with --record; 34.07
                    of record, sign-off                                                              mW against 59.21; see record
-R30    83d149b     release 1.4: clean    --        --       --      --        --     --             PASS the five earlier
-                   make signoff of all                                                              configurations; revision 3
-                   six and --release                                                                still running; see record
+R30    83d149b     release 1.4: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all six, and
+                   make signoff of all   +0.693             +0.110  5 adj.           1,244,836      fulmar_compact_r3 with
+                   six and --release     +0.394             +0.115  0                1,283,677      --release (run twice: the
+                                         +1.016             +0.122  0                1,255,510      first was stopped); 4 h 29
+                                         +1.016             +0.122  0                1,255,510      min; see record
+                                         +0.827             +0.116  0                1,197,137
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -82,7 +82,7 @@ fast corner, with extracted parasitics. The run records are in
 |---|---|---|---|---|---|---|---|
 | `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
 | Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | not yet run (R30) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) |
 | Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns |
 | Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns |
 | Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns |
@@ -123,7 +123,7 @@ as follows.
 
 ## Status
 
-Releases 1.0 to 1.3 are **signed off**. Release 1.4 printed SIGNOFF PASS in its layout of record (R29); its release run, R30, had not ended when this was written. Release 1.0 was signed off for both
+Releases 1.0 to 1.4 are **signed off**. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
@@ -147,7 +147,13 @@ configurations; `signoff run --release` then passed on
 `fulmar_compact_r2`. Revision 3 of the compact derivative, release 1.4,
 printed SIGNOFF PASS as `fulmar_compact_r3` in R29 at commit d5a9093
 (its record row committed at 83d149b), with 34.07 mW of workload power
-against the goal's 50.3 mW; the release run R30 (`make signoff` from a clean checkout of 83d149b, then `signoff run --release` on `fulmar_compact_r3`) was still running, and printed SIGNOFF PASS for all six configurations in `make signoff`, `fulmar_compact_r3` with 31 checks and its record check passed, with every routed DEF equal to R28's and R29's by sha256; its `--release` run had not ended ([R30](runs/R30_release_1_4_run.rst)). The pending list
+against the goal's 50.3 mW, and was signed off in R30 at commit
+83d149b: one `make signoff` from a clean checkout rebuilt every earlier
+configuration with every routed DEF equal to R28's by sha256, then
+revision 3 from synthesis to GDS with its DEF equal to R29's, ran every
+project check of the six with its planted faults, and printed `SIGNOFF
+PASS` for all six configurations; `signoff run --release` then passed
+on `fulmar_compact_r3` ([R30](runs/R30_release_1_4_run.rst)). The pending list
 (`signoff/pending`) is empty.
 
 Closed:
@@ -336,8 +342,9 @@ Known weaknesses:
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check of all six configurations (R28, for five: 103 minutes on 15 cores and 48 GB, its largest process 9.0 GiB; 8 threads a tool, set by
-`THREADS`). `build/`
+check of all six configurations (R30: 4 h 29 min on 15 cores and 48 GB
+with other runs beside it, its largest process 9.2 GiB; 8 threads a
+tool, set by `THREADS`). `build/`
 may be a link to a cache folder. Release 1.0 builds into `build/`, the
 130 MHz grade into `build/grade_130/` and the compact derivative into
 `build/grade_compact/`, selected by `GRADE=130` or `GRADE=compact` on
@@ -445,7 +452,9 @@ pins' antenna figures; `ID` still reads `0x464D0002`. It delivers the
 GDS, the LEF, Liberty and SPEF at three corners, the routed netlist, the
 SDC of both modes, and its sections of the specification (section 12)
 and the integration notes (section 12), which tell the two revisions
-apart by their views. Releases 1.0 to 1.3 rebuild as before. Its release run, R30, is not yet recorded.
+apart by their views. Releases 1.0 to 1.3 rebuild as before. It
+prints SIGNOFF PASS in `make signoff` and with `--release` (R30), and
+the pending list is empty.
 What stays open is listed under Status.
 
 ## Contents

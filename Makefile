@@ -97,10 +97,10 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
         check-views check-views-test eco-check-views eco-check-views-test \
         power-feeds drc-extra synth-units worst-paths eco-worst-paths \
-        ci-flow signoff-early check-floorplan check-floorplan-test equivalence pictures clean \
+        ci-flow signoff-early check-floorplan check-floorplan-test equivalence equivalence-routed equivalence-routed-test pictures clean \
         read-registers check-banned congestion-map check-spares check-spares-test power-feeds-compact \
         r2-sources r2-synth r2-patch r2-eco r2-gds r2-views r2-check-views r2-worst-paths r2-check-spares \
-        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench r2-mutants r2-picture
+        r2-check-banned r2-read-registers r2-checks r2-reset-window r2-bench r2-mutants r2-picture release-mutants
 .DELETE_ON_ERROR:
 
 all: gds
@@ -595,6 +595,12 @@ check-banned: $(FLOW_DIR)/6_final.def $(KIT_DIR)/banned_cells.txt
 # The groups that need only the sources, as every landing runs them
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Tests of the two mutants that survive sign-off's draw on the released
+# RTL: a unit bench that catches one, a proof of equivalence for the
+# other; run by hand (about 4 minutes)
+release-mutants:
+	bash tests/mutants/run.sh
 
 # Static IR drop sources of both configurations, from the power grid's
 # settings and the chip's feed pattern; with --def, a layout's straps are

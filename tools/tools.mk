@@ -38,36 +38,81 @@ layout = laypnr -exit -no_splash -no_init -threads $(THREADS) $(1) > $(2) 2>&1
 EQUIV_DIR  := $(FLOW_DIR)/equiv
 EQUIV_WALL ?= 900
 
+# $(call equiv_job,DIR,NETLIST,RTL_FILES,STAGES): the proof of NETLIST
+# against RTL_FILES in DIR, with the synthesis stages as hints
+define equiv_job
+rm -rf $(1) && mkdir -p $(1)/in && \
+gatesyn ref --top fulmar $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 && \
+$(if $(SPARES),mv $(1)/in/ref.v $(1)/ref_logic.v && \
+  python3 $(SPARES) insert $(1)/ref_logic.v $(1)/in/ref.v &&) \
+python3 tools/drop_port.py scan_out $(2) $(1)/in/net.v && \
+cp -r $(4) $(1)/in/stages && \
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'fulmar'" \
+  "verilog_design2_top: 'fulmar'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'clk_cfg']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL)" \
+  "report_json: report.json" \
+  > $(1)/job.yaml && \
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1
+endef
+
 $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top fulmar $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	$(if $(SPARES),mv $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/ref_logic.v && \
-	  python3 $(SPARES) insert $(EQUIV_DIR)/ref_logic.v $(EQUIV_DIR)/in/ref.v)
-	python3 tools/drop_port.py scan_out $(FLOW_DIR)/3_place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'fulmar'" \
-	  "verilog_design2_top: 'fulmar'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'clk_cfg']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: $(EQUIV_WALL)" \
-	  "report_json: report.json" \
-	  > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || \
-	  { tail -20 eqcheck.log; exit 1; }
+	($(call equiv_job,$(EQUIV_DIR),$(FLOW_DIR)/3_place.v,$(RTL_FILES),$(SYNTH_DIR)/stages)) || \
+	  { tail -20 $(EQUIV_DIR)/eqcheck.log; exit 1; }
 	touch $@
+
+# ------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ------------------------------------------------------------------
+
+# The routed netlist of each layout against its RTL: release 1.0 and the
+# layouts built from synthesis by default, the kit-update ECO with ECO=1,
+# revision 2's changed netlist with REVISION=2. The proof also settles
+# the MAC product bits that sign-off's rtl check leaves to random
+# cycles. Its test puts an inverter ahead of a register of the AXI4-Lite
+# read data and must end NOT-EQUIVALENT; a pass or an undecided end of
+# the test fails.
+ifeq ($(REVISION),2)
+ROUTED_NETLIST = $(R2_ECO)/7_eco.v
+ROUTED_RTL     = $(R2_RTL)
+else ifeq ($(ECO),1)
+ROUTED_NETLIST = $(ECO_DIR)/7_eco.v
+ROUTED_RTL     = $(RTL_FILES)
+else
+ROUTED_NETLIST = $(FLOW_DIR)/6_final.v
+ROUTED_RTL     = $(RTL_FILES)
+endif
+ROUTED_EQUIV = $(dir $(ROUTED_NETLIST))equiv_routed
+FAULT_REGISTER := u_control.u_axi_lite.cfg_rdata[3]
+
+equivalence-routed:
+	test -f $(ROUTED_NETLIST) || { echo "no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	($(call equiv_job,$(ROUTED_EQUIV),$(ROUTED_NETLIST),$(ROUTED_RTL),$(SYNTH_DIR)/stages)) || \
+	  { tail -20 $(ROUTED_EQUIV)/eqcheck.log; exit 1; }
+	grep -m1 'Verdict:' $(ROUTED_EQUIV)/eqcheck.log
+
+equivalence-routed-test:
+	test -f $(ROUTED_NETLIST) || { echo "no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	mkdir -p $(ROUTED_EQUIV)_test
+	python3 scripts/plant_netlist_fault.py $(ROUTED_NETLIST) $(ROUTED_EQUIV)_test/fault.v \
+	  --register '$(FAULT_REGISTER)'
+	if ($(call equiv_job,$(ROUTED_EQUIV)_test/run,$(ROUTED_EQUIV)_test/fault.v,$(ROUTED_RTL),$(SYNTH_DIR)/stages)); then \
+	  echo "equivalence-routed-test: the planted fault passed"; exit 1; fi
+	grep -m1 'Verdict: NOT-EQUIVALENT (exit 1)' $(ROUTED_EQUIV)_test/run/eqcheck.log || \
+	  { echo "equivalence-routed-test: the planted fault was not found"; tail -5 $(ROUTED_EQUIV)_test/run/eqcheck.log; exit 1; }
 
 space := $(subst ,, )
 comma := ,

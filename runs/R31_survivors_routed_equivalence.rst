@@ -1,0 +1,98 @@
+======================================================================
+R31 Surviving mutants and the routed netlists' equivalence
+======================================================================
+
+.. ------------------------------------------------------------------
+.. R31_survivors_routed_equivalence.rst : mutant tests, routed proofs
+.. ------------------------------------------------------------------
+
+Three questions left open by earlier runs were taken up at 1ddca16 on
+the layouts of the release run R30 (commit 83d149b, every routed DEF as
+in R30): the two mutants of the released RTL that survive sign-off's
+draw, the MAC product bits that sign-off's ``rtl`` check leaves to
+random cycles, and revision 3's function against revision 2's. Every
+tool ran with 4 threads.
+
+1 Mutants 3 and 91 of the released RTL
+======================================
+
+Mutant 3 makes the previous window's age saturate at 251 instead of
+255, and a window already at 255 then wraps to 0. The locked bench never
+lets a decision come more than 251 cycles after its window started, so
+it cannot see the change. A unit testbench of the performance counters
+(``tests/mutants/tb_perf_counters.sv``) drives decisions up to 600
+cycles late and windows stepped past after 255 to 400 cycles, 13
+directed and 60 random frames, and checks both registers on every cycle
+against the rules of the interface, section 3.1.
+
+Mutant 91 inverts ``read_row_end`` in the cell sum. A proof by abc pdr
+(``tests/mutants/cell_sum_equiv.sby``) of two copies of the cell sum,
+clean and changed, with equal inputs from reset, shows every output
+equal. Flops without a reset start at zero in both copies, and the
+changed copy's ``read_row_end`` starts free. The same proof finds a
+counterexample for a planted change (``read_row_end`` stuck at 0).
+
+``make release-mutants`` (218 s):
+
+.. code-block:: text
+
+   clean copy passes 1 testbench
+   proof rejects the planted change planted_read_row_end_stuck (counterexample in step 25)
+   caught    3_age_previous_saturation    tb_perf_counters: frame 4 (previous window decided at 252), cycle 941: WINDOW_INTERVAL 40 and DECISION_LATENCY 251, 40 and 252 expected
+   proved    91_read_row_end_inverted     equivalent abc pdr, invariant in frame 26, 96.89 s
+   wall time 218 s
+   MUTANTS PASS 2 of 2 caught or proved equivalent
+
+The script also failed as it should on a clean copy carrying mutant 3,
+on a missing ``sby``, on a planted change that is equivalent, and on a
+patch that does not apply. Sign-off's mutant check still counts both as
+survivors, since its draw and the locked bench are unchanged.
+
+2 Routed netlists against the RTL
+=================================
+
+``make equivalence-routed`` proves a layout's routed netlist against its
+RTL with the project's equivalence tool, in the job of the placed
+netlist's proof (scan compared with ``scan_en`` low, the SRAMs compared
+at their pins). ``equivalence-routed-test`` puts an inverter ahead of
+``u_control.u_axi_lite.cfg_rdata[3]`` in a copy of the netlist, and
+passes only if that copy is found not equivalent. The results on every
+layout of R30 were:
+
+======================  =================================  ==========  ================  ======  ===============
+Configuration           Netlist                            Registers   Verdict           Time    Planted fault
+======================  =================================  ==========  ================  ======  ===============
+fulmar                  ``flow/6_final.v``                 10,653      equivalent        81 s    not equivalent
+fulmar_eco              ``eco/7_eco.v``                    10,653      equivalent        80 s    not equivalent
+fulmar_130              ``grade_130/flow/6_final.v``       10,653      equivalent        81 s    not equivalent
+fulmar_compact          ``grade_compact/flow/6_final.v``   10,717      equivalent        79 s    not equivalent
+fulmar_compact_r2       ``compact_r2/eco/7_eco.v``         10,717      equivalent        84 s    not equivalent
+fulmar_compact_r3       ``compact_r3/flow/6_final.v``      10,814      equivalent        72 s    not equivalent
+======================  =================================  ==========  ================  ======  ===============
+
+Each pass is a checked certificate, and covers every register and
+output, so the MAC product bits that sign-off's ``rtl`` check rests on
+20,000 random cycles (72 to 76 compare points) are proved in all six.
+Revision 2's changed netlist, with its eight used spares, is proved
+against revision 2's RTL. The largest process took 1.6 GB.
+
+A first test put the inverter behind a product bit
+(``u_cascade.g_mac[0].u_mac.product_q[10]``) of revision 3. The tool
+named the inverted cell as the suspect but found no run that reaches the
+difference within 900 s, and ended INCONCLUSIVE (exit 2), which the
+test counts as a failure of the check. The test was moved to a register
+of the AXI4-Lite read data, where a difference shows at a port.
+
+3 Revision 3 against revision 2
+===============================
+
+Sign-off's ``equiv`` against revision 2's synthesized netlist (``make
+REVISION=3 r3-equiv-r2``, R29) left 8 of 10,714 registers undecided.
+The equivalence tool was tried on revision 3's routed netlist against
+revision 2's RTL, by hand in a scratch folder. Revision 3's array
+registers have other names, and 3,408 registers found no partner: the
+first try ended INCONCLUSIVE (no relation between the registers), and a
+second, from the reset of both designs, used up its 1,800 s. The 8
+registers stay undecided. Revision 3's function rests on its own
+``equiv`` and ``rtl`` checks, on the routed proof above and on the
+locked bench.

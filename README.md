@@ -200,6 +200,14 @@ Closed:
   power, the SRAM clock query, spare flops off gated leaves, the worst
   enable paths and the LEF comparison (R29);
 - the kit's extra DRC rules on revisions 2 and 3, with no marker (R29);
+- proofs of the routed netlists of all six layouts against their RTL
+  (`make equivalence-routed`, each seen to fail on a planted inverter),
+  which also prove the MAC product bits that sign-off's `rtl` check
+  leaves to 20,000 random cycles (R31);
+- tests of the two mutants of the released RTL that survive sign-off's
+  draw (`make release-mutants`): a unit bench of the performance
+  counters catches mutant 3, and a proof shows mutant 91 equivalent
+  (R31);
 - hand-off views of all six and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
@@ -214,9 +222,6 @@ Open:
   and found nothing;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
-- the `rtl` check leaves 72 MAC product bits (70 in the grade, 76 in the
-  compact derivative and in revision 2) to 20,000 random cycles rather
-  than a full proof;
 - the proof of revision 3's routed netlist against revision 2's
   synthesized netlist (`make REVISION=3 r3-equiv-r2`) left 8 of 10,714
   registers undecided, bit 28 of the eight entries of the channel sums'
@@ -299,12 +304,12 @@ array row gate, +4.237 ns); the worst enable hold is +0.266 ns. The
 its insertion 2.073 ns against 3.0 ns (R29).
 
 Known weaknesses:
-- mutant 3 (a saturation constant of a performance counter) survives; it
-  changes a value that no input leads the design to read (R08b);
-- control mutant 91 survives. It inverts the next state of a pipeline
-  register that is read only every fourth cycle and toggles in between,
-  so by reasoning it is equivalent; the sign-off command counts it as a
-  survivor, and no proof of it is kept (R08c);
+- sign-off's draw still counts mutant 3 (a saturation constant of a
+  performance counter, which no input of the whole design reaches) and
+  control mutant 91 (a pipeline register read only every fourth cycle)
+  as survivors, since its draw and the locked bench are unchanged. The
+  project's unit bench catches the first and its proof shows the second
+  equivalent (R08b, R08c, R31);
 - in a two-state simulation that starts with the reset synchronizers at
   0, flops behind a closed clock gate see no reset edge, so the bench
   holds `scan_en` high during its start-up reset; the hardware resets
@@ -362,7 +367,12 @@ those revisions (about 75 minutes each beside other runs), `make
 worst-paths` (with `GRADE=130` or `GRADE=compact` too) and `make eco-worst-paths` write the
 worst-path tables from views already built, `make synth-units` the
 cells by unit, and `make power-feeds` writes the power sources of the
-sign-off configurations. The test command is `make ci` (CI runs it
+sign-off configurations. `make equivalence-routed` and
+`equivalence-routed-test` prove a built layout's routed netlist against
+its RTL and check the proof on a planted fault (with `GRADE`, `ECO=1`
+or `REVISION`, about 3 minutes), and `make release-mutants`, `make
+REVISION=2 r2-mutants` and `make REVISION=3 r3-mutants` run the tests
+of the surviving mutants. The test command is `make ci` (CI runs it
 through `.ci/run`): model tests, unit benches, sign-off's function
 groups, the reset check, and the flow of release 1.0, of the grade and
 of the compact derivative through placement with the early sign-off
@@ -400,7 +410,8 @@ and pin order are release 1.0's, checked against release 1.0's routed
 layout. It prints SIGNOFF PASS in `make signoff` and with `--release`,
 and the pending list is empty. What stays open is listed under Status:
 metal density, which the chip checks after its fill, the SRAMs' insides, MAC product bits left to
-random cycles, and two surviving mutants.
+random cycles, and two surviving mutants; R31 has since proved the
+product bits and settled both mutants.
 
 ## Release 1.2
 
@@ -417,7 +428,8 @@ carries 64 spare cell groups (704 cells) for metal-only changes, whose
 use the integration notes describe. It prints SIGNOFF PASS in `make
 signoff` and with `--release`, and the pending list is empty. What
 stays open is listed under Status: metal density, the SRAMs' insides,
-MAC product bits left to random cycles, and two surviving mutants.
+MAC product bits left to random cycles, and two surviving mutants; R31
+has since proved the product bits and settled both mutants.
 
 ## Release 1.3
 
@@ -436,7 +448,8 @@ with the masks that change: Metal1 to Metal4 and Via1 to Via3. It
 prints SIGNOFF PASS in `make signoff` and with `--release`, and the
 pending list is empty. What stays open is listed under Status: metal
 density, the SRAMs' insides, MAC product bits left to random cycles,
-two surviving mutants, and the reset hazard that both revisions keep.
+two surviving mutants, and the reset hazard that both revisions keep;
+R31 has since proved the product bits and settled both mutants.
 
 ## Release 1.4
 

@@ -26,11 +26,25 @@ done
 # Mutants and their checks
 # ------------------------------------------------------------------
 
-# A mutant in proofs is judged by the window control proof, every
-# other one by the unit testbenches.
+# A mutant with proofs is judged by them, every other one by the unit
+# testbenches. Each proof must reject its planted change.
 mutants=(104_band_load_step_accept 110_descriptor_load_state 14_lane3_byte_bit4 15_fold_bit2)
-proofs=(104_band_load_step_accept)
-planted=planted_band_load_level_last
+declare -A proofs=(
+  [104_band_load_step_accept]="window_control_equiv"
+  [14_lane3_byte_bit4]="scaler_short_words word_fifo_order gradient_padding"
+)
+declare -A planted=(
+  [window_control_equiv]=planted_band_load_level_last
+  [scaler_short_words]=planted_word_end_lane2
+  [word_fifo_order]=planted_fifo_read_wrap
+  [gradient_padding]=planted_gradient_left_edge
+)
+declare -A proved=(
+  [window_control_equiv]="equivalent with scan_en low"
+  [scaler_short_words]="scaler words leave lane 3 only past the row end"
+  [word_fifo_order]="word FIFO keeps order"
+  [gradient_padding]="gradient results ignore row padding"
+)
 
 # Testbench, then the RTL files it needs
 benches=(
@@ -92,22 +106,41 @@ run_bench() {
   fi
 }
 
-# Verdict of the window control proof of a copy against the clean one:
-# equivalent, differs or error
+# Verdict of one proof on a copy: holds, fails or error
 run_proof() {
-  local dir=$1
-  local log=$dir/proof.log
+  local dir=$1 proof=$2
+  local log=$dir/$proof.log
 
-  cp "$test_dir/window_control_equiv.sby" "$test_dir/window_control_miter.sv" "$dir/"
-  (cd "$dir" && timeout "$proof_wall" sby -f window_control_equiv.sby) > "$log" 2>&1 || true
+  cp "$test_dir/$proof.sby" "$test_dir"/*_miter.sv "$test_dir"/*_harness.sv "$dir/"
+  (cd "$dir" && timeout "$proof_wall" sby -f "$proof.sby") > "$log" 2>&1 || true
 
-  if grep -q "DONE (PASS, rc=0)" "$log" && grep -q "engine_0 (abc pdr) returned PASS" "$log"; then
-    echo "equivalent"
+  # A pass counts only from a complete proof, by PDR or by k-induction
+  if grep -q "DONE (PASS, rc=0)" "$log" &&
+     grep -qE "engine_0 \(abc pdr\) returned PASS|successful proof by k-induction" "$log"; then
+    echo "holds"
   elif grep -q "DONE (FAIL, rc=2)" "$log"; then
-    echo "differs $(grep -m1 -o 'failed assertion .*' "$log" | sed 's/.* step /in step /')"
+    echo "fails $(grep -m1 -o 'failed assertion .*' "$log" |
+      sed -E 's/.* at ([^ :]+):([0-9]+)[^ ]* step ([0-9]+)$/in step \3 at \1:\2/')"
   else
-    echo "error proof undecided or broken, see $log"
+    echo "error $proof undecided or broken, see $log"
   fi
+}
+
+# Every proof of a mutant on its copy; the first one that does not hold
+# is the verdict
+proof_verdict() {
+  local dir=$1 proof verdict
+  local held=()
+  for proof in $2; do
+    verdict=$(run_proof "$dir" "$proof")
+    case $verdict in
+      holds)  held+=("${proved[$proof]}") ;;
+      fails*) echo "pass"; return 0 ;;
+      *)      echo "$verdict"; return 0 ;;
+    esac
+  done
+  local IFS=,
+  echo "proved ${held[*]}" | sed 's/,/, /g'
 }
 
 # Every testbench on a copy; the first failure or error is the verdict
@@ -136,15 +169,18 @@ verdict=$(bench_verdict "$work_dir/clean")
 echo "clean copy passes ${#benches[@]} testbenches"
 
 # ------------------------------------------------------------------
-# Planted change, which the proof has to reject
+# Planted changes, which the proofs have to reject
 # ------------------------------------------------------------------
 
-problem=$(make_copy "$planted" "$test_dir/$planted.patch") || fail "$planted: $problem"
-verdict=$(run_proof "$work_dir/$planted")
-case $verdict in
-  differs*) echo "proof rejects the planted change $planted (counterexample ${verdict#differs })" ;;
-  *)        fail "proof does not reject the planted change $planted: $verdict" ;;
-esac
+for proof in window_control_equiv scaler_short_words word_fifo_order gradient_padding; do
+  change=${planted[$proof]}
+  problem=$(make_copy "$change" "$test_dir/$change.patch") || fail "$change: $problem"
+  verdict=$(run_proof "$work_dir/$change" "$proof")
+  case $verdict in
+    fails*) echo "$proof rejects the planted change $change (counterexample ${verdict#fails })" ;;
+    *)        fail "$proof does not reject the planted change $change: $verdict" ;;
+  esac
+done
 
 # ------------------------------------------------------------------
 # Mutants
@@ -157,12 +193,8 @@ for name in "${mutants[@]}"; do
   dir=$work_dir/$name
   if ! problem=$(make_copy "$name" "$test_dir/$name.patch"); then
     verdict="error $problem"
-  elif [[ " ${proofs[*]} " == *" $name "* ]]; then
-    verdict=$(run_proof "$dir")
-    case $verdict in
-      equivalent) verdict="proved equivalent with scan_en low" ;;
-      differs*)   verdict="pass" ;;
-    esac
+  elif [ -n "${proofs[$name]:-}" ]; then
+    verdict=$(proof_verdict "$dir" "${proofs[$name]}")
   else
     verdict=$(bench_verdict "$dir")
   fi

@@ -6,11 +6,12 @@ R31 Surviving mutants and the routed netlists' equivalence
 .. R31_survivors_routed_equivalence.rst : mutant tests, routed proofs
 .. ------------------------------------------------------------------
 
-Three questions left open by earlier runs were taken up at 1ddca16 on
+Four questions left open by earlier runs were taken up at 1ddca16 on
 the layouts of the release run R30 (commit 83d149b, every routed DEF as
 in R30): the two mutants of the released RTL that survive sign-off's
 draw, the MAC product bits that sign-off's ``rtl`` check leaves to
-random cycles, and revision 3's function against revision 2's. Every
+random cycles, revision 3's function against revision 2's, and
+revision 3's mutant 14. The mutant tests of section 4 ran at 7682196. Every
 tool ran with 4 threads.
 
 1 Mutants 3 and 91 of the released RTL
@@ -96,3 +97,50 @@ second, from the reset of both designs, used up its 1,800 s. The 8
 registers stay undecided. Revision 3's function rests on its own
 ``equiv`` and ``rtl`` checks, on the routed proof above and on the
 locked bench.
+
+4 Mutant 14 of revision 3
+=========================
+
+Mutant 14 clears bit 4 of lane 3's byte where the horizontal scaler
+assembles its words. In revision 3 that byte loads only from the
+interpolator, and lane 3 always belongs to the word that a batch
+completes, so the mutant changes a pushed word only when the completing
+batch does not write lane 3. Three proofs in ``tests/mutants_r3`` show
+that such a word is padding:
+
+=========================  ==========================================================  ================  ======================
+Proof                      Claim                                                        Engine            Planted change
+=========================  ==========================================================  ================  ======================
+``scaler_short_words``     a push without lane 3 is a row's last word, with the         k-induction, 24   ``planted_word_end_lane2``,
+                           width not a multiple of four                                                   step 9
+``word_fifo_order``        the word FIFO returns its words in the order pushed          k-induction, 20   ``planted_fifo_read_wrap``,
+                                                                                                          step 13
+``gradient_padding``       lanes 1 to 3 of a row's last word never change the           abc pdr           ``planted_gradient_left_edge``,
+                           gradient's outputs                                                             step 11
+=========================  ==========================================================  ================  ======================
+
+The scaler proof holds on one copy of the scaler, its internal state
+made visible to the harness, with supporting invariants that are
+themselves asserted. It assumes that a level starts on an idle scaler
+and that the width holds through a level, as the pixel input and the
+level geometry arrange; registers without a reset start free. A first
+proof that compared a clean and a changed scaler word by word after the
+FIFO stayed undecided after 900 s, and abc pdr did not decide the
+single-copy claim either, so the script takes a k-induction pass as
+well as a pdr pass. What joins the proofs rests on reading the RTL: the
+line store and the vertical scaler carry words lane by lane, and the
+gradient's last-word tag marks the scaler's last word of a row.
+
+``make REVISION=3 r3-mutants`` (64 s):
+
+.. code-block:: text
+
+   window_control_equiv rejects the planted change planted_band_load_level_last (counterexample in step 25 at window_control_miter.sv:129)
+   scaler_short_words rejects the planted change planted_word_end_lane2 (counterexample in step 9 at scaler_short_words_harness.sv:198)
+   word_fifo_order rejects the planted change planted_fifo_read_wrap (counterexample in step 13 at word_fifo_order_harness.sv:129)
+   gradient_padding rejects the planted change planted_gradient_left_edge (counterexample in step 11 at gradient_padding_miter.sv:168)
+   proved    104_band_load_step_accept    equivalent with scan_en low
+   caught    110_descriptor_load_state    tb_pass_sequencer: level 2 before its setup: descriptor 0001ff, held 080a07
+   proved    14_lane3_byte_bit4           scaler words leave lane 3 only past the row end, word FIFO keeps order, gradient results ignore row padding
+   caught    15_fold_bit2                 tb_cell_sum: cell row 127: written to bank 1 address 17c, ring slot 1 expected
+   MUTANTS R3 PASS 4 of 4 caught or proved equivalent

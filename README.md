@@ -227,16 +227,19 @@ Open:
   registers undecided, bit 28 of the eight entries of the channel sums'
   queue; revision 3's function rests there on its own `equiv` and `rtl`
   checks and on the locked bench (R29);
-- four mutants of sign-off's draw on revision 3 survive: 3 (as in every
-  release), 14 (a lane byte of the scaler's word assembly), 15 (the
-  cell sum's row fold) and, in control, 104 and 110, which widen the
-  enables of the band position's and the sequencer's new gates.
-  `make REVISION=3 r3-mutants` (run by hand) catches 110 and 15 with unit
-  benches of the pass sequencer and the cell sum, and proves 104
-  equivalent with `scan_en` low (the proof fails on a planted change);
-  it still fails, on 14, which is read only as a padding byte of a
-  row's last word, for which no rule is written and no proof was made
-  (R29);
+- sign-off's draw on revision 3 counts mutants 3, 14, 15 and, in
+  control, 104 and 110 as survivors. `make REVISION=3 r3-mutants` (run
+  by hand) catches 110 and 15 with unit benches of the pass sequencer
+  and the cell sum, proves 104 equivalent with `scan_en` low, and
+  settles 14, a padding byte of a row's last word, by three proofs: the
+  scaler pushes a word whose lane 3 it has not written only as a row's
+  last word with the width not a multiple of four, the word FIFO keeps
+  order, and the gradient's results ignore those padding lanes. Each
+  proof rejects a planted change (R29, R31). The steps between the
+  proofs (the line store and the vertical scaler carry words lane by
+  lane, and the gradient's last-word tag marks the scaler's last word)
+  and two assumptions of the scaler proof (a level starts on an idle
+  scaler, and the width holds through a level) rest on reading the RTL;
 - revision 3's LEF differs from release 1.2's in the antenna figures of
   219 of 268 pins, which follow the new wiring behind each pin; its
   geometry is release 1.2's (R29);

@@ -984,6 +984,13 @@ r3-equiv-r2: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory REVISION=2 r2-synth
 	signoff run $(SIGNOFF_CONFIG) --only equiv -D synth=$(R2_SYNTH)/fulmar.v --out $(R3_DIR)/signoff/equiv_r2
 
+# Revision 3's word FIFO against revision 2's at every size the design
+# uses, which settles the channel sums' queue registers that r3-equiv-r2
+# leaves undecided; run by hand (about 2 minutes)
+r3-equiv-fifo: $(R3_SRC)/patched
+	$(MAKE) --no-print-directory REVISION=2 r2-sources
+	bash tests/equiv_r3/run.sh
+
 # Power by part and by unit, from sign-off's table by instance, for
 # release 1.2 and revision 3 (after both sign-off runs)
 r3-power-table:

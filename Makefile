@@ -110,11 +110,13 @@ all: gds
 # ------------------------------------------------------------------
 
 # A stage's stamp holds the sums of its inputs and changes only when
-# one of them does, so a stage is redone only for a real change.
+# one of them does, so a stage is redone only for a real change. The new
+# sums go to a file of each shell's own, since CI stamps release 1.0's
+# stages from two makes at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FORCE:

@@ -7,63 +7,78 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
+rm -f "$results"
 
-# Runs one named step, logs it and counts its result
+# Runs one named step, logs it and records its result
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name passed" >> "$results"
     echo "ci: $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAILED" >> "$results"
     echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
     tail -25 "$log" | sed 's/^/    /'
   fi
 }
 
-# Reference model
-step model python3 -m pytest -q model/test_model.py
+# ------------------------------------------------------------------
+# Checks of the sources
+# ------------------------------------------------------------------
 
-# Unit benches
-for bench in tests/unit/*/run.sh; do
-  step "unit_$(basename "$(dirname "$bench")")" bash "$bench"
-done
+source_checks() {
+  # Reference model
+  step model python3 -m pytest -q model/test_model.py
 
-# Sign-off groups that need only the sources
-step signoff_function make signoff-function
+  # Unit benches
+  for bench in tests/unit/*/run.sh; do
+    step "unit_$(basename "$(dirname "$bench")")" bash "$bench"
+  done
 
-# Four-state reset check of the control outputs, and its planted fault
-step xcheck make xcheck
-step xcheck_test make xcheck-test
+  # Sign-off groups that need only the sources
+  step signoff_function make signoff-function
 
-# Flow through placement, early constraints, floorplan rules, equivalence
-step flow make ci-flow
+  # Four-state reset check of the control outputs, and its planted fault
+  step xcheck make xcheck
+  step xcheck_test make xcheck-test
 
-# The 130 MHz grade through placement, with the same checks and its
-# read registers at their pins
-step flow_grade make ci-flow GRADE=130
-step read_registers make read-registers GRADE=130
+  # Revisions 2 and 3 of the compact derivative: their patches applied
+  # to copies, then their design and bench checks
+  step bench_r2 make REVISION=2 r2-bench
+  step bench_r3 make REVISION=3 r3-bench
+}
 
-# The compact derivative through placement, with the same checks, its
-# spare cells in the netlist and the proof, and its read registers
-step flow_compact make ci-flow GRADE=compact
-step read_registers_compact make read-registers GRADE=compact
+# ------------------------------------------------------------------
+# Layouts through placement
+# ------------------------------------------------------------------
 
-# Revision 2 of the compact derivative: the patches applied to copies,
-# then its design and bench checks
-step bench_r2 make REVISION=2 r2-bench
+# Release 1.0's routed layout gives both derivatives their pins, so it is
+# built before they start side by side
+layout_checks() {
+  # Flow through placement, early constraints, floorplan rules, equivalence
+  step flow make ci-flow
+  step release_layout make final
 
-# Revision 3: the clock-gating patch applied after revision 2's, then its
-# design and bench checks
-step bench_r3 make REVISION=3 r3-bench
+  # The 130 MHz grade and the compact derivative through placement, with
+  # the same checks, the derivative's spare cells in the netlist and the
+  # proof, and both read-register checks
+  step flow_grade make ci-flow GRADE=130 &
+  step flow_compact make ci-flow GRADE=compact &
+  wait
+  step read_registers make read-registers GRADE=130
+  step read_registers_compact make read-registers GRADE=compact
+}
 
-echo "ci: failed steps: ${failures[*]:-none}"
+source_checks &
+layout_checks &
+wait
+
+passed=$(grep -c " passed$" "$results")
+failed=$(grep -c " FAILED$" "$results")
+echo "ci: failed steps: $(grep " FAILED$" "$results" | cut -d' ' -f1 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -11,7 +11,8 @@ the layouts of the release run R30 (commit 83d149b, every routed DEF as
 in R30): the two mutants of the released RTL that survive sign-off's
 draw, the MAC product bits that sign-off's ``rtl`` check leaves to
 random cycles, revision 3's function against revision 2's, and
-revision 3's mutant 14. The mutant tests of section 4 ran at 7682196. Every
+revision 3's mutant 14. The FIFO proofs of section 3 ran at 95e21c4
+and the mutant tests of section 4 at 7682196. Every
 tool ran with 4 threads.
 
 1 Mutants 3 and 91 of the released RTL
@@ -88,15 +89,37 @@ of the AXI4-Lite read data, where a difference shows at a port.
 ===============================
 
 Sign-off's ``equiv`` against revision 2's synthesized netlist (``make
-REVISION=3 r3-equiv-r2``, R29) left 8 of 10,714 registers undecided.
-The equivalence tool was tried on revision 3's routed netlist against
-revision 2's RTL, by hand in a scratch folder. Revision 3's array
-registers have other names, and 3,408 registers found no partner: the
-first try ended INCONCLUSIVE (no relation between the registers), and a
-second, from the reset of both designs, used up its 1,800 s. The 8
-registers stay undecided. Revision 3's function rests on its own
-``equiv`` and ``rtl`` checks, on the routed proof above and on the
-locked bench.
+REVISION=3 r3-equiv-r2``, R29) left 8 of 10,714 registers undecided,
+bit 28 of the eight entries of the channel sums' queue. Revision 3
+changes the channel sums only by passing ``scan_en`` to that queue, a
+word FIFO whose entries revision 3 clocks through a gate each. ``make
+REVISION=3 r3-equiv-fifo`` (``tests/equiv_r3``, 84 s) proves revision
+3's FIFO with ``scan_en`` low equal to revision 2's, head and count on
+every cycle from reset, with free push and pop and the entries equal
+but free at the start, at all four sizes the design uses. Each proof is
+a k-induction at depth 4 with the pointers, counts and entries asserted
+equal, and each rejects a planted change (an entry loaded at the next
+write index):
+
+.. code-block:: text
+
+   holds   queue_106x8  channel sums queue   in 70 s
+   holds   word_32x4    scaler word FIFO     in 1 s
+   holds   line_32x5    line store FIFO      in 1 s
+   holds   line_32x6    line store FIFO      in 2 s
+   queue_106x8 rejects planted_entry_load_next (counterexample entries_equal, head_equal in step 1, ...)
+   FIFO EQUIV PASS 4 of 4 sizes equal with scan_en low, planted_entry_load_next rejected at every size
+
+The proof also shows that the pointers of the five- and six-entry FIFOs
+never pass their last entry. With it, the 8 registers are settled at the
+RTL level; the netlists themselves were not compared again.
+
+The equivalence tool was also tried on revision 3's routed netlist
+against revision 2's RTL, by hand in a scratch folder. Revision 3's
+array registers have other names, and 3,408 registers found no
+partner: the first try ended undecided (no relation between the
+registers), and a second, from the reset of both designs, used up its
+1,800 s.
 
 4 Mutant 14 of revision 3
 =========================

@@ -108,6 +108,7 @@ R30    83d149b     release 1.4: clean    +0.710    0        +0.114  0         0 
                                          +0.827             +0.116  0                1,197,137
 R31    1ddca16     mutant tests, routed  --        --       --      --        --     --             mutant 3 caught, 91 proved
                    netlists against                                                                 equivalent; six routed netlists
-                   RTL, r3 against r2                                                               proved; r3 against r2 undecided;
-                                                                                                    r3 mutant 14 proved at 7682196
+                   RTL, r3 against r2                                                               proved; r3's FIFO proved equal to
+                                                                                                    r2's at 95e21c4; r3 mutant 14
+                                                                                                    proved at 7682196
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -223,10 +223,12 @@ Open:
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the proof of revision 3's routed netlist against revision 2's
-  synthesized netlist (`make REVISION=3 r3-equiv-r2`) left 8 of 10,714
+  synthesized netlist (`make REVISION=3 r3-equiv-r2`) leaves 8 of 10,714
   registers undecided, bit 28 of the eight entries of the channel sums'
-  queue; revision 3's function rests there on its own `equiv` and `rtl`
-  checks and on the locked bench (R29);
+  queue (R29). The queue is a word FIFO, and `make REVISION=3
+  r3-equiv-fifo` proves revision 3's FIFO equal to revision 2's at every
+  size the design uses (R31), which settles them at the RTL level but
+  not in the netlists;
 - sign-off's draw on revision 3 counts mutants 3, 14, 15 and, in
   control, 104 and 110 as survivors. `make REVISION=3 r3-mutants` (run
   by hand) catches 110 and 15 with unit benches of the pass sequencer
@@ -375,7 +377,8 @@ sign-off configurations. `make equivalence-routed` and
 its RTL and check the proof on a planted fault (with `GRADE`, `ECO=1`
 or `REVISION`, about 3 minutes), and `make release-mutants`, `make
 REVISION=2 r2-mutants` and `make REVISION=3 r3-mutants` run the tests
-of the surviving mutants. The test command is `make ci` (CI runs it
+of the surviving mutants, and `make REVISION=3 r3-equiv-fifo` the proof
+of revision 3's word FIFO against revision 2's. The test command is `make ci` (CI runs it
 through `.ci/run`): model tests, unit benches, sign-off's function
 groups, the reset check, and the flow of release 1.0, of the grade and
 of the compact derivative through placement with the early sign-off

@@ -739,7 +739,7 @@ $(R2_SRC)/patched: $(R2_DIR)/sources.sha
 	touch $@
 
 # Revision 2's bench and design checks, as every landing runs them
-r2-bench: $(R2_SRC)/patched
+r2-bench: $(R2_SRC)/patched $(KIT_DIR)/banned_cells.txt
 	signoff run signoff/fulmar_compact_r2.toml --only design,bench --out $(R2_DIR)/signoff/bench
 
 # Mutants of the lines that revision 2 changes, each of which the

@@ -73,6 +73,10 @@ layout_checks() {
   step read_registers_compact make read-registers GRADE=compact
 }
 
+# The compact derivative's kit update serves its layout and revision
+# 2's bench alike, so it is derived once before they start
+step kit_compact make GRADE=compact eco-kit
+
 source_checks &
 layout_checks &
 wait

@@ -380,11 +380,14 @@ REVISION=2 r2-mutants` and `make REVISION=3 r3-mutants` run the tests
 of the surviving mutants, and `make REVISION=3 r3-equiv-fifo` the proof
 of revision 3's word FIFO against revision 2's. The test command is `make ci` (CI runs it
 through `.ci/run`): model tests, unit benches, sign-off's function
-groups, the reset check, and the flow of release 1.0, of the grade and
-of the compact derivative through placement with the early sign-off
-run, the floorplan check and the equivalence proof, the derivatives'
-read-register checks, and revisions 2's and 3's patched sources with
-their design and bench checks: 15 steps, which passed in a clean clone at 4c56f42 with an empty HOME in 34 minutes, with a release run on the same machine (the 14 steps of 623fd7e took 14 min 40 s alone). `tests/pyramid/run.sh` runs the full-pyramid simulation.
+groups, the reset check, and revisions 2's and 3's patched sources with
+their design and bench checks, beside the flow of release 1.0, of the
+grade and of the compact derivative through placement with the early
+sign-off run, the floorplan check and the equivalence proof, and the
+derivatives' read-register checks; the grade and the derivative run
+side by side once release 1.0's routed layout is built, since it gives
+them their pins. Its 17 steps passed in a clean clone of cf9bc08 with an
+empty HOME in 14 min 5 s. `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,

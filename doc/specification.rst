@@ -1357,3 +1357,170 @@ fast       1.011 before to 0.140 after    1.151 ns
 The window now ends after the ``clk_cfg`` edge at the pin, since the
 deeper tree brings the edge to the four registers about 0.2 ns later
 than in release 1.2 (run R29).
+
+13 Revision 4 of the compact derivative
+=======================================
+
+Revision 4 (release 1.5, ``ID`` reads ``0x464D0003``) removes the reset
+hazard of sections 11.5 and 12.7. Both reset synchronizers take their
+pin as data, with no clear, so each domain enters and leaves reset just
+after an edge of its own clock. The two reset views are removed, and
+each domain reads the other domain's synchronized reset net as a timed
+path. No register then takes as data a signal that another reset can
+change between clock edges, but for the first stage of each
+synchronizer. Everything else is revision 3's, and the change is made
+as an ECO on release 1.4's routed layout.
+
+13.1 Crossing schemes
+---------------------
+
+Every signal that one reset clears and the other domain reads now
+changes just after a clock edge, so it crosses as a timed path like any
+other signal between the domains. The table gives the scheme of each
+crossing of a reset into a register, gate enable, macro input or output
+port.
+
+========================================  ===============  ============================================
+Crossing                                  Reset            Scheme
+========================================  ===============  ============================================
+``u_core_reset_sync.stage1`` data         ``rst_n``        synchronizer first stage, in ``clk``, with
+                                                           no clear
+``u_cfg_reset_sync.stage1`` data          ``rst_cfg_n``    synchronizer first stage, in ``clk_cfg``,
+                                                           with no clear
+``core_released`` (control domain)        ``rst_n``        synchronous assertion: the core's reset
+                                                           net, timed from ``clk`` to ``clk_cfg``
+``control_released`` (core domain)        ``rst_cfg_n``    synchronous assertion: the control reset
+                                                           net, timed from ``clk_cfg`` to ``clk``
+registers, gate enables, macro inputs     either           synchronous assertion: timed through the
+and ports behind either reset tree                         reset tree and the clear arc
+========================================  ===============  ============================================
+
+A reset's assertion travels from the second stage's clock edge through
+the reset tree and a register's clear-to-output arc. An endpoint that
+the same reset clears is held by its own clear. Every other endpoint
+(registers of the other domain, registers without a clear, clock-gate
+enables, macro inputs and output ports) is timed for setup and hold at
+every corner by the project's reset-assertion timing run, which enables
+the clear arcs that sign-off's constraints leave out.
+
+Registers without a clear and clock-gate enables in the reset's own
+domain are given two cycles for setup. Their contents are unused until
+the domain leaves reset, at least six cycles after it enters, and the
+four-state reset check shows that no control output depends on them
+after a reset of the minimum length. A gate whose clock reaches an SRAM
+or a latch keeps one cycle, since a runt pulse there could change a
+stored word. The core's tree reaches its clear pins about 2.7 ns after
+the second stage's output, so one cycle would be missed by up to
+1.823 ns at the slow corner on these endpoints alone. The recovery and
+removal checks of the reset trees are unchanged. ``scan_mode`` still
+drives both trees from the pins, asynchronously, for test only.
+
+13.2 Reset entry and exit
+-------------------------
+
+Edges are counted from the pin's change. Edge 1 of a domain is the
+first rising edge of its clock at which the first stage takes the new
+level; a change inside that stage's setup and hold window is taken at
+that edge or the next one. ``clk_cfg`` edge ``n`` is ``clk`` edge
+``2n - 1`` or ``2n``, by the phase of the change.
+
+=============================  ============================================  ============================================
+Event                          Core domain (``rst_n``, ``clk`` edges)        Control domain (``rst_cfg_n``, ``clk_cfg`` edges)
+=============================  ============================================  ============================================
+enters reset                   just after edge 2; what edge 2 loaded is       just after edge 2; what edge 2 loaded is
+                               cleared before edge 3                          cleared before edge 3
+other domain sees it           at the first ``clk_cfg`` edge after ``clk``    at the first ``clk`` edge after ``clk_cfg``
+                               edge 2 (``clk`` edge 3 or 4)                   edge 2
+leaves reset                   just after edge 2 of the rise; edge 3 is the   just after edge 2 of the rise; edge 3 is
+                               first that changes state                       the first that changes state
+other domain sees it leave     at the first ``clk_cfg`` edge after edge 2     at the first ``clk`` edge after edge 2
+=============================  ============================================  ============================================
+
+Each reset must be held low for at least four ``clk_cfg`` cycles
+(69.6 ns), with both clocks running, so that at least eight rising
+edges of ``clk`` and four of ``clk_cfg`` occur while it is low. The
+reset is not seen unless its clock runs. At power-up the synchronizers
+and every register hold unknown values until their domain has entered
+reset: the ports of a domain are undefined until its edge 2, and both
+clocks must run while both resets are held for those four cycles.
+
+13.3 Ports and status while in reset
+------------------------------------
+
+A port's valid and ready are those of its internal handshake, and none
+is gated from a pin. The table gives each port from its domain's entry
+into reset (just after edge 2 of the fall) to its exit. A port that
+falls at entry does so within the cycle after edge 2, on the path from
+the second stage through the reset tree, which the reset-assertion
+timing run budgets against the port's output delay.
+
+=====================================  ==============================================================
+Port                                   In reset
+=====================================  ==============================================================
+``pix_tready``                         low from the core's entry; a beat taken at edge 2 is lost with
+                                       the frame
+``det_tvalid``                         low from the core's entry; a record taken at edge 2 has left
+``cfg_awready``, ``cfg_wready``,       low from the control domain's entry until the first
+``cfg_arready``                        ``clk_cfg`` edge after its exit
+``cfg_bvalid``, ``cfg_rvalid``         low from the control domain's entry; an access in flight gets
+                                       no response
+``irq``                                low from the control domain's entry; with the core alone in
+                                       reset it follows ``ABORTED`` and the other status bits
+=====================================  ==============================================================
+
+With ``rst_n`` alone, the control domain sees the core's reset at the
+first ``clk_cfg`` edge after ``clk`` edge 2. A read whose data is taken
+at that edge or later returns ``CORE_IN_RESET`` = 1 and ``BUSY`` = 0.
+At that edge ``BUSY`` clears and ``ABORTED`` is set if ``BUSY`` was
+set, and ``irq`` rises one ``clk_cfg`` cycle later if ``IRQ_ENABLE`` is
+set. ``DONE`` is set only by a frame-done toggle that the control domain
+saw while the core was out of reset, so ``DONE`` is never set for a
+frame whose last record did not leave ``det_tvalid``. With
+``rst_cfg_n`` alone, every register returns to its reset value at the
+control domain's entry, ``CORE_IN_RESET`` reads the core's state again
+after the exit, and the core completes its frame as section 4.2 gives.
+
+13.4 Transfers that meet a reset
+--------------------------------
+
+Each transfer between the domains has the cycles below. ``C0`` is the
+``clk`` edge at which the core takes an armed set (``capture``), ``C1``
+and ``C2`` are the two confirmation edges, and the control domain sees
+the set-taken toggle at its first ``clk_cfg`` edge after ``C2``. ``D0``
+is the ``clk`` edge at which the frame-done toggle flips, the edge after
+the one at which the last record of a frame leaves ``det_tvalid``, and
+the control domain sees it at its first ``clk_cfg`` edge after ``D0``.
+``W0`` is the ``clk_cfg`` edge at which a weight access starts, ``W1``
+the ``clk`` edge at which the core takes it, ``W2`` the ``clk`` edge of the core's
+acknowledge toggle and ``W3`` the ``clk_cfg`` edge at which the control
+domain sees it and the access completes.
+
+===================  =========================================  =========================================
+Transfer             ``rst_n`` (core enters at edge ``E``)      ``rst_cfg_n`` (core sees it at ``clk``
+                                                                edge ``F``)
+===================  =========================================  =========================================
+capture              ``E`` at or after ``C0`` and before the    ``F`` at or before ``C0``: no capture;
+                     control domain sees the toggle: the set    ``F`` at ``C1`` or ``C2``: the set is
+                     stays armed and no frame runs; later: the  discarded and no frame runs; later: the
+                     frame is aborted (``BUSY`` clears,         frame runs from the core's copy and its
+                     ``ABORTED`` is set)                        frame-done event is not recorded
+frame end            ``E`` before ``D0 - 1``: the last record   ``F`` at or before ``D0``: the frame-done
+                     does not leave, ``ABORTED`` is set;        toggle does not flip and ``DONE`` stays
+                     ``E`` from ``D0 - 1`` until the control    clear
+                     domain sees the toggle: the record has
+                     left, ``ABORTED`` is set and ``DONE``
+                     stays clear; later: ``DONE`` is set
+weight access        ``E`` before the control domain sees the   ``F`` at or before ``W1``: the core does
+                     acknowledge: the access completes with     not take the access; ``F`` after ``W1``:
+                     SLVERR (read data 0) at the first          the core completes it but sends no
+                     ``clk_cfg`` edge that sees the core in     acknowledge; the response is lost with
+                     reset; a write may or may not have         the control domain's reset
+                     reached the store
+===================  =========================================  =========================================
+
+A register or weight access that arrives in the first ``clk_cfg``
+cycle after the control domain's exit is accepted as usual. A weight
+access that arrives while ``CORE_IN_RESET`` reads 1, or in the cycle in
+which the control domain first sees the core leave reset, completes as
+section 4.2 gives: with SLVERR while the core is seen in reset, and
+normally after that.

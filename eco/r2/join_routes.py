@@ -47,11 +47,13 @@ def main():
     parser.add_argument("changes", help="change list")
     parser.add_argument("output", help="joined DEF")
     parser.add_argument("--moved", help="other nets that the route released and routed anew, one a line")
+    parser.add_argument("--touched", help="the nets that the change touched, one a line, in place of those "
+                                          "that the change list names")
     args = parser.parse_args()
 
     edited = open(args.edited).read()
     routed = open(args.routed).read()
-    touched = touched_nets(args.changes)
+    touched = set(open(args.touched).read().split()) if args.touched else touched_nets(args.changes)
     if args.moved:
         touched |= set(open(args.moved).read().split())
     edited_match, edited_nets = net_entries(edited, args.edited)

@@ -1,0 +1,60 @@
+--- a/rtl/fulmar_control.sv
++++ b/rtl/fulmar_control.sv
+@@ -87,20 +87,9 @@
+     .rst_sync_n (core_rst_n)
+   );
+ 
+-  // Each domain's view of the other domain's reset
+-  fulmar_reset_sync u_core_reset_view (
+-    .clk        (clk_cfg),
+-    .rst_n      (rst_n),
+-    .scan_mode  (scan_mode),
+-    .rst_sync_n (core_released)
+-  );
+-
+-  fulmar_reset_sync u_control_reset_view (
+-    .clk        (clk),
+-    .rst_n      (rst_cfg_n),
+-    .scan_mode  (scan_mode),
+-    .rst_sync_n (control_released)
+-  );
++  // Each domain sees the other's synchronized reset as a timed path
++  assign core_released    = core_rst_n;
++  assign control_released = cfg_rst_n;
+ 
+   // ----------------------------------------------------------------
+   // Control domain (clk_cfg)
+--- a/rtl/fulmar_registers.sv
++++ b/rtl/fulmar_registers.sv
+@@ -68,7 +68,7 @@
+   localparam logic [7:0]  PAGE_LATE_THRESHOLD    = 8'h03;
+   localparam logic [6:0]  PAGE_LEVEL_RATIO       = 7'h02;
+ 
+-  localparam logic [31:0] ID_VALUE               = 32'h464D_0002;
++  localparam logic [31:0] ID_VALUE               = 32'h464D_0003;
+   localparam logic [15:0] RATIO_UNITY            = 16'(RATIO_ONE);
+ 
+   // ----------------------------------------------------------------
+--- a/rtl/fulmar_reset_sync.sv
++++ b/rtl/fulmar_reset_sync.sv
+@@ -12,14 +12,12 @@
+   logic stage1;
+   logic stage2;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      stage1 <= 1'b0;
+-      stage2 <= 1'b0;
+-    end else begin
+-      stage1 <= 1'b1;
+-      stage2 <= stage1;
+-    end
++  // The pin is data to both stages, so that the domain enters and leaves
++  // reset just after a clock edge and every register that the reset
++  // clears changes at a timed instant
++  always_ff @(posedge clk) begin
++    stage1 <= rst_n;
++    stage2 <= stage1;
+   end
+ 
+   // Test mode drives the reset straight from the pin

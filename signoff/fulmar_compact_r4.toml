@@ -1,0 +1,151 @@
+# ------------------------------------------------------------------
+# fulmar_compact_r4.toml : sign-off configuration of revision 4
+# ------------------------------------------------------------------
+
+# Revision 4 of the compact derivative: revision 3 with reset
+# synchronizers that assert at a clock edge and without the reset views,
+# made as an all-layer ECO on release 1.4's routed layout (make
+# REVISION=4). The design file names the patched copies.
+include = ["signoff/fulmar_compact_r4.limits.toml", "signoff/drc_$drc_rules.toml",
+           "signoff/power_feeds_compact.toml"]
+design  = "eco/r4/design.json"
+
+# clk_cfg is clk divided by two outside the block, rising together
+related_clocks = [["clk", "clk_cfg"]]
+
+# Sign-off tools run long at this size
+patience = 2
+
+# The DRC rule set: "release" (main rules) or "extra", the layout judged
+# and the netlist that equiv compares it with
+[vars]
+drc_rules = "release"
+layout    = "build/compact_r4/change/7_eco"
+synth     = "build/compact_r4/synth/fulmar.v"
+
+[files]
+synth = "$synth"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Extraction rules with the kit update's wire capacitance, under the
+# kit's file name, as the kit-update ECO has them
+[[corner]]
+name = "slow_1p08V_125C"
+rcx  = "build/compact_r4/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx  = "build/compact_r4/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx  = "build/compact_r4/kit/IHP_rcx_patterns.rules"
+
+# ------------------------------------------------------------------
+# Frozen
+# ------------------------------------------------------------------
+
+# Release 1.4's ports, pin shapes, pin order, outline and placement. The
+# ECO removes the two reset views' four flops and the hold buffers that
+# fed their scan inputs; every other cell of release 1.4 keeps its place.
+[frozen]
+start  = "build/compact_r3/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
+reason = "revision 4 is a functional ECO on release 1.4's routed layout; the reset views are removed because each domain now reads the other's synchronized reset net"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# One SDC serves both; it reads the mode's name from sign-off, and the
+# derivative's periods (release 1.0's) from the mode's variables
+[[mode]]
+name = "func"
+sdc  = ["constraints/fulmar.sdc"]
+vars = { FULMAR_GRADE = "compact" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fulmar.sdc"]
+vars = { FULMAR_GRADE = "compact" }
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Views from the kit's SRAM folder, as in the flow. The flow platform's
+# Liberty of the 512x64 and 256x64 macros gives A_DOUT a capacitance
+# limit of 6.4e-14 pF, which no load meets.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["*.g_latch*.u_latch"]
+reason = "each SRAM wrapper holds the macro's inputs in latches that open while clk is low, to move input changes to the falling edge for the macro's hold time"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL leaves scan_in unread and ties scan_out low"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_cfg_n"]
+to     = ["u_control.u_core_reset_sync.*", "u_control.u_cfg_reset_sync.*"]
+modes  = ["func"]
+reason = "each reset pin is data to a two-stage synchronizer in its own domain, which asserts and releases the domain's reset just after a clock edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in test the reset pins drive the registers' clears directly"

@@ -1,24 +1,39 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# run.sh : mutant test of revision 2's register changes
+# revision_mutants.sh : mutants of a compact revision's RTL changes
 # ------------------------------------------------------------------
+
+# Usage: revision_mutants.sh [REVISION] [PATCH ...]; REVISION defaults to 4, and its
+# mutants are tests/mutants_rREVISION/*.patch
 
 set -euo pipefail
 
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
-source_dir=build/compact_r2/src
-work_dir=build/compact_r2/mutants_r2
-patch_dir=tests/mutants_r2
+revision=4
+if [ $# -gt 0 ] && [[ $1 =~ ^[0-9]+$ ]]; then
+  revision=$1
+  shift
+fi
+
+source_dir=build/compact_r$revision/src
+work_dir=build/compact_r$revision/mutants_r$revision
+patch_dir=tests/mutants_r$revision
+design_file=eco/r$revision/design.json
+config_file=signoff/fulmar_compact_r$revision.toml
 jobs_at_once=4
 
 fail() {
-  echo "MUTANTS R2 FAIL $*"
+  echo "MUTANTS R$revision FAIL $*"
   exit 1
 }
 
-[ -f "$source_dir/patched" ] || fail "no patched sources in $source_dir (make REVISION=2 r2-sources)"
+[ -f "$source_dir/patched" ] || fail "no patched sources in $source_dir (make REVISION=$revision r$revision-sources)"
+[ -f "$design_file" ] || fail "no design file $design_file"
+[ -f "$config_file" ] || fail "no sign-off configuration $config_file"
 command -v signoff > /dev/null || fail "signoff is not on PATH"
+
+run_count=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
 
 # Every mutant, or those named on the command line
 if [ $# -gt 0 ]; then
@@ -30,9 +45,10 @@ fi
 
 # Verdict of one copy from its report: pass, caught or error
 judge() {
-  python3 - "$1/signoff/report.json" <<'EOF'
+  python3 - "$1/signoff/report.json" "$run_count" <<'PYTHON'
 import json, re, sys
 
+expected = int(sys.argv[2])
 try:
     checks = json.load(open(sys.argv[1]))["checks"]
     design, bench = checks["design"], checks["bench"]
@@ -51,8 +67,8 @@ if broken:
 
 runs = [item for item in bench["items"] if item["name"].startswith("run/")]
 failed = [item for item in runs if item["status"] == "fail"]
-if len(runs) != 12:
-    print(f"error {len(runs)} runs in the report, 12 expected")
+if len(runs) != expected:
+    print(f"error {len(runs)} runs in the report, {expected} expected")
 elif not failed:
     print("pass" if bench["status"] == "pass" else f"error bench check {bench['status']} with every run passing")
 else:
@@ -64,7 +80,7 @@ else:
         sys.exit()
     text = re.sub(r"^%Error: \S+ Assertion failed in \w+(\.|: )", "", text)
     print(f"caught {first['name'][4:]} ({len(failed)} of {len(runs)} runs fail): {text}")
-EOF
+PYTHON
 }
 
 # Copy, mutate, run the bench and judge; a blank patch runs the clean copy
@@ -85,16 +101,16 @@ run_copy() {
       echo "error patch does not apply, see $dir/patch.log" > "$dir/verdict"
       return 0
     fi
-    if cmp -s "$source_dir/rtl/fulmar_registers.sv" "$dir/rtl/fulmar_registers.sv"; then
-      echo "error patch leaves fulmar_registers.sv unchanged" > "$dir/verdict"
+    if diff -rq "$source_dir/rtl" "$dir/rtl" > /dev/null; then
+      echo "error patch leaves the RTL unchanged" > "$dir/verdict"
       return 0
     fi
   fi
 
   # Design file and configuration that name this copy
-  sed "s|build/compact_r2/src/|$dir/|g" eco/r2/design.json > "$dir/design.json"
-  sed "s|^design *=.*|design  = \"$dir/design.json\"|" signoff/fulmar_compact_r2.toml > "$dir/mutant.toml"
-  if grep -q 'compact_r2/src/' "$dir/design.json" || ! grep -q "^design  = \"$dir/" "$dir/mutant.toml"; then
+  sed "s|$source_dir/|$dir/|g" "$design_file" > "$dir/design.json"
+  sed "s|^design *=.*|design  = \"$dir/design.json\"|" "$config_file" > "$dir/mutant.toml"
+  if grep -q "$source_dir/" "$dir/design.json" || ! grep -q "^design  = \"$dir/" "$dir/mutant.toml"; then
     echo "error scratch design file or configuration does not name the copy" > "$dir/verdict"
     return 0
   fi
@@ -112,7 +128,7 @@ if [ "$verdict" != pass ]; then
   echo "clean copy: $verdict"
   fail "clean copy does not pass, see $work_dir/clean/signoff.log"
 fi
-echo "clean copy passes all 12 runs"
+echo "clean copy passes all $run_count runs"
 
 # Mutants, one core each
 for patch in "${patches[@]}"; do
@@ -146,7 +162,7 @@ done
 total=${#patches[@]}
 echo "wall time $((SECONDS - start_time)) s"
 if [ "$caught" -eq "$total" ]; then
-  echo "MUTANTS R2 PASS $caught of $total caught"
+  echo "MUTANTS R$revision PASS $caught of $total caught"
 else
   fail "$caught of $total caught, $survived survived, $errors could not run"
 fi

@@ -27,10 +27,20 @@ ifeq ($(REVISION),3)
 override GRADE := compact
 endif
 
-# Revision 2's folders, which the sign-off target below names
+# Revision 4 (REVISION=4) is revision 3 with a functional change of its
+# reset synchronizers, made as an all-layer ECO on revision 3's routed
+# layout in a folder of its own; it synthesizes as revision 3 does
+ifeq ($(REVISION),4)
+override GRADE := compact
+endif
+
+# Revision 2's and revision 4's folders, which the sign-off target below
+# names
 R2_DIR   := build/compact_r2
 R2_SYNTH := $(R2_DIR)/synth
 R2_ECO   := $(R2_DIR)/eco
+R4_DIR   := build/compact_r4
+R4_ECO   := $(R4_DIR)/change
 ifeq ($(GRADE),)
 BUILD := build
 export FULMAR_GRADE :=
@@ -47,6 +57,12 @@ export FULMAR_REVISION := 3
 GRADE_SETTINGS += flow/revision_3.tcl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r3/design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/fulmar_compact_r3.toml
+else ifeq ($(REVISION),4)
+BUILD := build/compact_r4
+export FULMAR_REVISION := 4
+GRADE_SETTINGS += flow/revision_3.tcl flow/revision_4.tcl
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r4/design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/fulmar_compact_r4.toml
 else
 export FULMAR_REVISION :=
 endif
@@ -92,6 +108,10 @@ include tools/tools.mk
 export FLOW_RESULTS  := $(FLOW_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 
+.PHONY: $(LANES) compact-views r3-layout signoff-release r4-sources r4-bench r4-mutants r4-synth r4-difference \
+        r4-changes r4-eco r4-gds r4-views r4-check-views r4-worst-paths r4-check-spares r4-check-banned \
+        r4-read-registers r4-check-sram-clocks r4-reset-crossings r4-reset-crossings-synth r4-reset-crossings-r3 \
+        r4-reset-assertion r4-reset-window r4-xcheck r4-checks
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
@@ -470,7 +490,8 @@ SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_DIR     ?= $(BUILD)/scan_sim
 
 # $(call scan_files,DIR[,FAULT]): expected lengths and file list
-scan_files = python3 tests/scan/chains.py $(FLOW_DIR)/reports/scan_chains.txt $(SCAN_NETLIST) $(1) $(2)
+SCAN_REPORT  ?= $(FLOW_DIR)/reports/scan_chains.txt
+scan_files = python3 tests/scan/chains.py $(SCAN_REPORT) $(SCAN_NETLIST) $(1) $(2)
 
 scan-sim: $(SCAN_NETLIST)
 	$(call scan_files,$(SCAN_DIR))
@@ -500,11 +521,52 @@ scan-sim-test: $(SCAN_NETLIST)
 # Sign-off: GDS, own checks, then the sign-off command
 # ------------------------------------------------------------------
 
-# Release 1.0's own checks, each with its planted faults, then the
-# sign-off command on it, then the same for the kit update and for the
-# 130 MHz grade
+# Every level from release 1.0's routed layout, which the derivatives'
+# pins follow, in four lanes side by side: release 1.0 and its kit
+# update, the 130 MHz grade, the compact derivative and revision 2, and
+# revisions 3 and 4. Each lane logs to build/signoff_lanes.
+LANE_DIR := build/signoff_lanes
+LANES    := lane-release lane-130 lane-compact lane-revisions
+
 ifeq ($(GRADE),)
 signoff: $(FLOW_DIR)/6_final.gds
+	rm -rf $(LANE_DIR) && mkdir -p $(LANE_DIR)
+	$(MAKE) --no-print-directory -j4 $(LANES) || { grep -h '^lane' $(LANE_DIR)/*.status; exit 1; }
+	@grep -h '^lane' $(LANE_DIR)/*.status
+
+# $(call lane,NAME,COMMANDS): a lane's commands, logged, with its verdict
+define lane
+	@echo "$(1) started $$(date -u +%T)"
+	@{ $(2); } > $(LANE_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "lane $(1) exit $$status at $$(date -u +%T): $$(grep -h 'SIGNOFF [A-Z]*' $(LANE_DIR)/$(1).log | tr '\n' ' ')" \
+	    > $(LANE_DIR)/$(1).status; \
+	  cat $(LANE_DIR)/$(1).status; \
+	  test $$status -eq 0 || { tail -20 $(LANE_DIR)/$(1).log; exit 1; }
+endef
+
+lane-release:
+	$(call lane,release,$(MAKE) --no-print-directory signoff-release && $(MAKE) --no-print-directory signoff-eco)
+
+lane-130:
+	$(call lane,130,$(MAKE) --no-print-directory GRADE=130 signoff)
+
+lane-compact: compact-views
+	$(call lane,compact,$(MAKE) --no-print-directory GRADE=compact signoff && $(MAKE) --no-print-directory REVISION=2 signoff)
+
+lane-revisions: compact-views r3-layout
+	$(call lane,revisions,$(MAKE) --no-print-directory REVISION=3 signoff && $(MAKE) --no-print-directory REVISION=4 signoff)
+
+# Release 1.2's views, which revision 3 compares its abstract with, and
+# revision 3's layout, each built once for the lanes
+compact-views:
+	$(call lane,compact_views,$(MAKE) --no-print-directory GRADE=compact views)
+
+r3-layout:
+	$(call lane,r3_layout,$(MAKE) --no-print-directory REVISION=3 build/compact_r3/flow/6_final.gds)
+
+# Release 1.0's own checks, each with its planted faults, then the
+# sign-off command on it
+signoff-release: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory clock-report-test
@@ -519,16 +581,16 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory worst-paths
 	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory GRADE=130 signoff
-	$(MAKE) --no-print-directory GRADE=compact signoff
-	$(MAKE) --no-print-directory REVISION=2 signoff
-	$(MAKE) --no-print-directory REVISION=3 signoff
 else ifeq ($(REVISION),2)
 signoff: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory r2-checks
 	signoff run signoff/fulmar_compact_r2.toml $(SIGNOFF_FLAGS)
+else ifeq ($(REVISION),4)
+signoff: $(R4_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory rc-rules-test
+	$(MAKE) --no-print-directory r4-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 else ifeq ($(REVISION),3)
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory r3-release-views
@@ -633,6 +695,9 @@ drc-extra: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/7_eco.gds
 else ifeq ($(REVISION),2)
 drc-extra: $(R2_ECO)/7_eco.gds
 	signoff run signoff/fulmar_compact_r2.toml -D drc_rules=extra --only drc --out build/signoff/drc_extra_compact_r2
+else ifeq ($(REVISION),4)
+drc-extra: $(R4_ECO)/7_eco.gds
+	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_compact_r4
 else ifeq ($(REVISION),3)
 drc-extra: $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_compact_r3
@@ -745,7 +810,7 @@ r2-bench: $(R2_SRC)/patched $(KIT_DIR)/banned_cells.txt
 # Mutants of the lines that revision 2 changes, each of which the
 # patched bench must catch; run by hand (about 6 minutes)
 r2-mutants: $(R2_SRC)/patched
-	bash tests/mutants_r2/run.sh
+	bash tests/revision_mutants.sh 2
 
 # ------------------------------------------------------------------
 # Revision 2: synthesis
@@ -792,7 +857,7 @@ $(R2_ECO)/changes.txt: $(R2_ECO)/patch.sha
 # Pin changes, the new paths' timing on estimated wires, and the route
 # of the touched nets with every other wire held; then the routes are
 # joined to the held wiring, and the result is written and timed
-R2_SCRIPTS := eco/r2/eco.tcl eco/r2/paths.tcl eco/r2/join_routes.py eco/r2/finish.tcl tools/eco_route.tcl
+R2_SCRIPTS := eco/r2/eco.tcl eco/r2/paths.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl tools/eco_route.tcl
 
 r2-eco: $(R2_ECO)/7_eco.odb
 
@@ -928,6 +993,296 @@ $(R3_SRC)/patched: $(R3_DIR)/sources.sha
 ifeq ($(REVISION),3)
 $(SYNTH_DIR)/inputs.sha: $(R3_SRC)/patched
 endif
+
+# ------------------------------------------------------------------
+# Revision 4: sources
+# ------------------------------------------------------------------
+
+# Revision 3's sources with revision 4's patches on top; eco/r4/design.json
+# names the copies
+R4_SRC     := $(R4_DIR)/src
+R4_PATCHES := $(R3_PATCHES) $(wildcard eco/r4/rtl.patch eco/r4/bench.patch)
+
+r4-sources: $(R4_SRC)/patched
+
+$(R4_DIR)/sources.sha: FORCE
+	$(call stamp,$(wildcard rtl/*.sv) tb/fulmar_tb.sv $(R4_PATCHES))
+
+$(R4_SRC)/patched: $(R4_DIR)/sources.sha
+	rm -rf $(R4_SRC) && mkdir -p $(R4_SRC)
+	cp -r rtl tb $(R4_SRC)/
+	for patch in $(R4_PATCHES); do \
+	  (cd $(R4_SRC) && patch -s -p1 --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	touch $@
+
+ifeq ($(REVISION),4)
+$(SYNTH_DIR)/inputs.sha: $(R4_SRC)/patched
+endif
+
+# Revision 4's bench and design checks, as every landing runs them
+r4-bench: $(R4_SRC)/patched $(KIT_DIR)/banned_cells.txt
+	signoff run signoff/fulmar_compact_r4.toml --only design,bench --out $(R4_DIR)/signoff/bench
+
+# Mutants of the lines that revision 4 changes, each of which the
+# patched bench must catch; run by hand (about 6 minutes)
+r4-mutants: $(R4_SRC)/patched
+	bash tests/revision_mutants.sh 4
+
+# ------------------------------------------------------------------
+# Revision 4: the ECO stage on release 1.4's routed layout
+# ------------------------------------------------------------------
+
+# Release 1.4's layout, revision 4's synthesized netlist and folders
+R3_FLOW   := $(R3_DIR)/flow
+R4_SYNTH  := $(R4_DIR)/synth
+R4_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+r4-synth:
+	$(MAKE) --no-print-directory REVISION=4 synth
+
+ifeq ($(REVISION),4)
+$(R3_FLOW)/6_final.odb $(R3_FLOW)/6_final.v $(R3_FLOW)/6_final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=3 $(R3_FLOW)/6_final.gds
+endif
+
+# The register-level difference between the revisions' synthesized
+# netlists (registers, clocks, clears, sets and next states), held to
+# the expected list and proved, with its planted faults
+R4_DIFF := $(R4_DIR)/difference
+R4_SAME := u_control.u_core_reset_view.stage2=u_control.u_core_reset_sync.stage2 \
+           u_control.u_control_reset_view.stage2=u_control.u_cfg_reset_sync.stage2
+
+r4-difference: $(R4_DIFF)/passed
+
+$(R4_DIFF)/difference.sha: FORCE
+	$(MAKE) --no-print-directory REVISION=4 synth
+	$(call stamp,eco/r4/difference.py eco/r4/expected.txt eco/r2/patch.py $(R3_DIR)/synth/fulmar.v $(R4_SYNTH)/fulmar.v)
+
+$(R4_DIFF)/passed: $(R4_DIFF)/difference.sha
+	rm -f $@
+	python3 eco/r4/difference.py --liberty $(R4_LIB) --old $(R3_DIR)/synth/fulmar.v \
+	  --new $(R4_SYNTH)/fulmar.v --expected eco/r4/expected.txt $(addprefix --same ,$(R4_SAME)) \
+	  --out $(R4_DIFF) --self-test $(R4_DIFF)/self_test > $(R4_DIFF)/run.log 2>&1 || { tail -20 $(R4_DIFF)/run.log; exit 1; }
+	@grep -E '^difference: (PASS|FAIL)|^proof:|^self-test: (PASS|FAIL)' $(R4_DIFF)/run.log
+	touch $@
+
+# The ID's next state on spare cells, from the two revisions'
+# synthesized netlists, as revision 2's was made; the synchronizers and
+# the views' readers are changed by eco/r4/changes.py
+R4_PATCH_INPUTS := eco/r2/patch.py $(R3_DIR)/synth/fulmar.v $(R4_SYNTH)/fulmar.v $(R3_FLOW)/6_final.v $(R3_FLOW)/6_final.def
+
+$(R4_ECO)/patch.sha: $(R3_FLOW)/6_final.odb FORCE
+	$(MAKE) --no-print-directory REVISION=4 synth
+	$(call stamp,$(R4_PATCH_INPUTS))
+
+$(R4_ECO)/patch/changes.txt: $(R4_ECO)/patch.sha
+	@mkdir -p $(R4_ECO)
+	python3 eco/r2/patch.py --self-test --liberty $(R4_LIB) --old $(R3_DIR)/synth/fulmar.v \
+	  --new $(R4_SYNTH)/fulmar.v --routed $(R3_FLOW)/6_final.v --def $(R3_FLOW)/6_final.def \
+	  --out $(R4_ECO)/patch --gated --low scan_mode --low scan_en \
+	  --expected 'u_control.u_axi_lite.cfg_rdata[0]' --label 'u_control.u_axi_lite.cfg_rdata[0]=rdata0' \
+	  --prefix eco_r4_ $(addprefix --same ,$(R4_SAME)) \
+	  --removed u_control.u_core_reset_view.stage1 --removed u_control.u_control_reset_view.stage1 \
+	  --by-hand u_control.u_core_reset_sync.stage1 --by-hand u_control.u_cfg_reset_sync.stage1 \
+	  --names 'revision 3' 'revision 4' \
+	  --header "# Revision 4's pin changes on revision 3's routed layout, generated by eco/r2/patch.py" \
+	  > $(R4_ECO)/patch.log 2>&1 || { tail -20 $(R4_ECO)/patch.log; exit 1; }
+	@grep -E '^difference: u_|^patch: u_|^patch: [0-9]' $(R4_ECO)/patch.log
+
+# The whole change list: synchronizers, views, chains and the ID;
+# eco/r4/changes.txt is the committed copy
+r4-changes: $(R4_ECO)/changes.txt
+
+$(R4_ECO)/changes.txt: $(R4_ECO)/patch/changes.txt eco/r4/changes.py
+	python3 eco/r4/changes.py --liberty $(R4_LIB) --routed $(R3_FLOW)/6_final.v --def $(R3_FLOW)/6_final.def \
+	  --chains $(R3_FLOW)/reports/scan_chains.txt --patch $(R4_ECO)/patch/changes.txt --out $(R4_ECO)/list \
+	  > $(R4_ECO)/changes.log 2>&1 || { tail -20 $(R4_ECO)/changes.log; exit 1; }
+	cp $(R4_ECO)/list/changes.txt $@
+
+# Pin changes, removals and fill, the route of the touched nets with
+# every other wire held, the join, and the timed result
+R4_SCRIPTS := eco/r4/eco.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
+
+r4-eco: $(R4_ECO)/7_eco.odb
+
+$(R4_ECO)/eco.sha: $(R4_ECO)/changes.txt $(R3_FLOW)/6_final.odb FORCE
+	$(call stamp,$(R4_ECO)/changes.txt $(R4_SCRIPTS) $(R3_FLOW)/6_final.odb $(SDC) $(SETTINGS))
+
+$(R4_ECO)/7_eco.odb: $(R4_ECO)/eco.sha $(RC_DIR)/slow.rules
+	FLOW_RESULTS=$(R4_ECO) ECO_START=$(R3_FLOW)/6_final.odb ECO_CHANGES=$(R4_ECO)/changes.txt \
+	  $(call layout,eco/r4/eco.tcl,$(R4_ECO)/eco.log) || { tail -20 $(R4_ECO)/eco.log; exit 1; }
+	python3 eco/r2/join_routes.py $(R4_ECO)/7_edited.def $(R4_ECO)/7_routed.def $(R4_ECO)/changes.txt \
+	  $(R4_ECO)/7_joined.def --moved $(R4_ECO)/moved_nets.txt --touched $(R4_ECO)/touched_nets.txt
+	FLOW_RESULTS=$(R4_ECO) ECO_JOINED=$(R4_ECO)/7_joined.def ECO_CHANGES=$(R4_ECO)/changes.txt \
+	  $(call layout,eco/r2/finish.tcl,$(R4_ECO)/finish.log) || { tail -20 $(R4_ECO)/finish.log; exit 1; }
+	cp $(R4_ECO)/list/scan_chains.txt $(R4_ECO)/reports/scan_chains.txt
+	@grep -hE '^eco' $(R4_ECO)/eco.log $(R4_ECO)/finish.log
+
+$(R4_ECO)/7_eco.def $(R4_ECO)/7_eco.v: $(R4_ECO)/7_eco.odb
+
+r4-gds: $(R4_ECO)/7_eco.gds
+
+$(R4_ECO)/7_eco.gds: $(R4_ECO)/7_eco.odb flow/gds.py
+	klayout -b -r flow/gds.py \
+	  -rd def_file=$(R4_ECO)/7_eco.def -rd gds_file=$@ -rd top=fulmar \
+	  -rd tech=$(call settings,$$layout_tech) -rd layer_map=$(call settings,$$layer_map) \
+	  -rd lefs="$(call settings,$$tech_lef $$cell_lef $$sram_lefs)" \
+	  -rd layouts="$(call settings,$$cell_gds $$sram_gds)" > $(R4_ECO)/gds.log 2>&1 || \
+	  { tail -20 $(R4_ECO)/gds.log; exit 1; }
+	@tail -1 $(R4_ECO)/gds.log
+
+# ------------------------------------------------------------------
+# Revision 4: the derivative's own checks on the changed layout
+# ------------------------------------------------------------------
+
+R4_VIEWS := $(R4_ECO)/views
+R4_CLOCK := CLOCK_DEF=$(R4_ECO)/7_eco.def CLOCK_DIR=$(R4_ECO)/clock
+R4_SCAN  := SCAN_NETLIST=$(R4_ECO)/7_eco.v SCAN_DIR=$(R4_ECO)/scan_sim SCAN_REPORT=$(R4_ECO)/reports/scan_chains.txt
+R4_PLAN  := FLOORPLAN_DEF=$(R4_ECO)/7_eco.def FLOORPLAN_TEST_DIR=$(R4_ECO)/floorplan_test
+
+r4-views: $(R4_VIEWS)/fulmar.gds
+
+$(R4_VIEWS)/fulmar.gds: $(R4_ECO)/7_eco.gds $(RC_DIR)/slow.rules flow/views.tcl $(SDC)
+	$(call make_views,$(R4_ECO)/7_eco.odb,$(R4_ECO)/7_eco.gds,$(R4_VIEWS),$(RC_DIR))
+
+# The abstract equals release 1.4's up to the order of its pins
+r4-check-views: $(R4_VIEWS)/fulmar.gds
+	$(call check_views,$(R4_VIEWS),$(R4_ECO)/7_eco.def) --summary $(R4_VIEWS)/summary.txt
+	$(call check_views,$(R4_VIEWS),$(R4_ECO)/7_eco.def) --self-test $(R4_ECO)/views_test
+	python3 scripts/compare_lef.py $(R4_VIEWS)/fulmar.lef $(R3_FLOW)/views/fulmar.lef --geometry
+	python3 scripts/compare_lef.py $(R4_VIEWS)/fulmar.lef $(R3_FLOW)/views/fulmar.lef --geometry --self-test $(R4_ECO)/lef_test
+
+r4-worst-paths: $(call WORST_VIEWS,$(R4_VIEWS))
+	$(call worst_paths,$(R4_VIEWS),$(R4_ECO)/worst_paths,compact_r4)
+
+r4-check-spares: $(R4_ECO)/7_eco.def $(KIT_DIR)/banned_cells.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R4_ECO)/changes.txt \
+	  --leaves $(R3_FLOW)/reports/spare_leaves.txt
+	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R4_ECO)/changes.txt \
+	  --self-test $(R4_ECO)/spares_test
+
+r4-check-banned: $(R4_ECO)/7_eco.def $(KIT_DIR)/banned_cells.txt
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only \
+	  --self-test $(R4_ECO)/banned_test
+
+r4-read-registers: $(R4_ECO)/7_eco.def
+	python3 scripts/check_read_registers.py $< --banks 0,1,2,3
+	python3 scripts/check_read_registers.py $< --self-test $(R4_ECO)/read_registers_test
+
+r4-check-sram-clocks: $(R4_ECO)/7_eco.v
+	python3 scripts/check_sram_clocks.py $(SYNTH_DIR)/fulmar.v $(R4_ECO)/7_eco.v
+	python3 scripts/check_sram_clocks.py $(SYNTH_DIR)/fulmar.v $(R4_ECO)/7_eco.v --self-test $(R4_ECO)/sram_clocks_test
+
+# Reset-domain crossings of the synthesized and routed netlists against
+# the listed schemes, and the query's planted faults; revision 3's
+# netlists must fail it
+R4_CROSSINGS := $(R4_DIR)/crossings
+reset_crossings = python3 scripts/reset_crossings.py --liberty $(R4_LIB)
+
+r4-reset-crossings: $(R4_ECO)/7_eco.v
+	@mkdir -p $(R4_CROSSINGS)
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list signoff/reset_crossings_compact_r4.toml \
+	  --report $(R4_CROSSINGS)/r4_synth.txt
+	$(reset_crossings) --netlist $(R4_ECO)/7_eco.v --list signoff/reset_crossings_compact_r4.toml \
+	  --report $(R4_CROSSINGS)/r4_routed.txt
+	$(reset_crossings) --netlist $(R4_ECO)/7_eco.v --list signoff/reset_crossings_compact_r4.toml \
+	  --self-test $(R4_CROSSINGS)/self_test
+	$(MAKE) --no-print-directory REVISION=4 r4-reset-crossings-r3 R3_NETLISTS="$(R3_DIR)/synth/fulmar.v $(R3_FLOW)/6_final.v"
+
+# The synthesized netlists alone, as every landing runs them
+r4-reset-crossings-synth:
+	$(MAKE) --no-print-directory REVISION=4 synth
+	$(MAKE) --no-print-directory REVISION=3 synth
+	@mkdir -p $(R4_CROSSINGS)
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list signoff/reset_crossings_compact_r4.toml \
+	  --report $(R4_CROSSINGS)/r4_synth.txt
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list signoff/reset_crossings_compact_r4.toml \
+	  --self-test $(R4_CROSSINGS)/self_test_synth
+	$(MAKE) --no-print-directory REVISION=4 r4-reset-crossings-r3 R3_NETLISTS="$(R3_DIR)/synth/fulmar.v"
+
+# Revision 3's netlists must fail the query and name busy among others
+r4-reset-crossings-r3:
+	@mkdir -p $(R4_CROSSINGS)
+	@for netlist in $(R3_NETLISTS); do \
+	  name=r3_$$(basename $$(dirname $$netlist)); \
+	  status=0; \
+	  $(reset_crossings) --netlist $$netlist --list signoff/reset_crossings_compact_r4.toml \
+	    --report $(R4_CROSSINGS)/$$name.txt > $(R4_CROSSINGS)/$$name.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "reset crossings: revision 3's $$netlist gave exit $$status, not 1"; exit 1; }; \
+	  grep -q 'busy' $(R4_CROSSINGS)/$$name.txt || { echo "reset crossings: busy not named on $$netlist"; exit 1; }; \
+	  echo "reset crossings: revision 3's $$netlist fails as it must: $$(tail -1 $(R4_CROSSINGS)/$$name.log)"; \
+	done
+
+# Reset assertion through the trees into the endpoints that the same
+# reset does not clear, with clear arcs; $(call reset_assertion,VIEWS,OUT,CHECK)
+define reset_assertion
+	rm -rf $(2) && mkdir -p $(2)
+	@for corner in $(CORNERS); do \
+	  ASSERTION_NETLIST=$(1)/fulmar.v ASSERTION_SPEF=$(1)/fulmar_$$corner.spef ASSERTION_CORNER=$$corner \
+	    ASSERTION_REPORT=$(2)/$$corner.rpt ASSERTION_CHECK=$(3) THREADS=4 \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/reset_assertion.tcl \
+	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	  grep -h '^assertion' $(2)/$$corner.log; \
+	done
+endef
+
+r4-reset-assertion: $(R4_VIEWS)/fulmar.gds
+	$(call reset_assertion,$(R3_FLOW)/views,$(R4_DIR)/reset_assertion_r3,0)
+	$(call reset_assertion,$(R4_VIEWS),$(R4_DIR)/reset_assertion,1)
+
+# The window of each reset pin's fall at every endpoint that the same
+# reset does not clear; only first stages may have one, which counts
+# only after revision 3's views have shown theirs
+r4-reset-window: $(R4_VIEWS)/fulmar.gds
+	rm -rf $(R4_DIR)/reset_window $(R4_DIR)/reset_window_r3 && mkdir -p $(R4_DIR)/reset_window $(R4_DIR)/reset_window_r3
+	@for corner in $(CORNERS); do \
+	  WINDOW_NETLIST=$(R3_FLOW)/views/fulmar.v WINDOW_SPEF=$(R3_FLOW)/views/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	    WINDOW_REPORT=$(R4_DIR)/reset_window_r3/$$corner.rpt THREADS=4 \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	    > $(R4_DIR)/reset_window_r3/$$corner.log 2>&1 || { tail -20 $(R4_DIR)/reset_window_r3/$$corner.log; exit 1; }; \
+	  grep -h 'all registers' $(R4_DIR)/reset_window_r3/$$corner.rpt | sed 's/^/revision 3: /'; \
+	  WINDOW_NETLIST=$(R4_VIEWS)/fulmar.v WINDOW_SPEF=$(R4_VIEWS)/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	    WINDOW_REPORT=$(R4_DIR)/reset_window/$$corner.rpt WINDOW_CHECK=1 \
+	    WINDOW_REFERENCE=$(R4_DIR)/reset_window_r3/$$corner.rpt THREADS=4 \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	    > $(R4_DIR)/reset_window/$$corner.log 2>&1 || { tail -20 $(R4_DIR)/reset_window/$$corner.log; exit 1; }; \
+	  grep -h 'all registers\|^verdict' $(R4_DIR)/reset_window/$$corner.rpt | sed 's/^/revision 4: /'; \
+	done
+	@status=0; \
+	WINDOW_NETLIST=$(R3_FLOW)/views/fulmar.v WINDOW_SPEF=$(R3_FLOW)/views/fulmar_slow.spef WINDOW_CORNER=slow \
+	  WINDOW_REPORT=$(R4_DIR)/reset_window_r3/verdict_slow.rpt WINDOW_CHECK=1 \
+	  WINDOW_REFERENCE=$(R4_DIR)/reset_window_r3/slow.rpt THREADS=4 \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	  > $(R4_DIR)/reset_window_r3/verdict_slow.log 2>&1 || status=$$?; \
+	test $$status -ne 0 && grep -q '^verdict slow: fail' $(R4_DIR)/reset_window_r3/verdict_slow.rpt \
+	  || { echo "reset window: the check passed revision 3's views"; exit 1; }; \
+	echo "reset window: revision 3's views fail the check as they must"
+
+# The four-state reset check on revision 4's RTL
+r4-xcheck: $(R4_SRC)/patched
+	$(MAKE) --no-print-directory REVISION=4 xcheck xcheck-test
+
+r4-checks: $(R4_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory REVISION=4 r4-difference
+	$(MAKE) --no-print-directory REVISION=4 r4-read-registers
+	$(MAKE) --no-print-directory REVISION=4 clock-report $(R4_CLOCK)
+	$(MAKE) --no-print-directory REVISION=4 clock-report-test $(R4_CLOCK)
+	$(MAKE) --no-print-directory REVISION=4 check-floorplan $(R4_PLAN)
+	$(MAKE) --no-print-directory REVISION=4 check-floorplan-test $(R4_PLAN)
+	$(MAKE) --no-print-directory REVISION=4 scan-sim $(R4_SCAN)
+	$(MAKE) --no-print-directory REVISION=4 scan-sim-test $(R4_SCAN)
+	$(MAKE) --no-print-directory REVISION=4 r4-xcheck
+	$(MAKE) --no-print-directory REVISION=4 r4-check-banned
+	$(MAKE) --no-print-directory REVISION=4 r4-check-spares
+	$(MAKE) --no-print-directory REVISION=4 r4-check-sram-clocks
+	$(MAKE) --no-print-directory REVISION=4 r4-check-views
+	$(MAKE) --no-print-directory REVISION=4 r4-worst-paths
+	$(MAKE) --no-print-directory REVISION=4 r4-reset-crossings
+	$(MAKE) --no-print-directory REVISION=4 r4-reset-assertion
+	$(MAKE) --no-print-directory REVISION=4 r4-reset-window
+	$(call power_feeds) --def $(R4_ECO)/7_eco.def $(POWER_DIE)
 
 # Revision 3's bench and design checks, as every landing runs them
 r3-bench: $(R3_SRC)/patched $(KIT_DIR)/banned_cells.txt

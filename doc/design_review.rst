@@ -468,7 +468,7 @@ section 12) was reviewed with the findings below.
        the project's equivalence checks, and some 4,000 registers would
        then fail.
      - serious
-     - One unit's inferred gates were proved with eqcheck and the
+     - One unit's inferred gates were proved with the equivalence tool and the
        synthesis hints. On the flat design the inference gated almost
        nothing, so the banks are written into the RTL with the gate
        wrapper, as the plan gave for that case (specification, section
@@ -515,3 +515,82 @@ section 12) was reviewed with the findings below.
      - ``make REVISION=3 r3-check-spares`` with its planted spare on a
        gate's output (runs R29 and R30); the leaf list in the
        integration notes (section 12.5)
+
+7 Revision 4 review
+===================
+
+The plan of revision 4 of the compact derivative (specification,
+section 13) was reviewed with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Timing every reset-assertion path fails thousands of paths that
+       need no check, such as the scaler's ``position_q`` to
+       ``produced_q`` through the reset tree and every ``shift`` path
+       from the reset pins, while the paths that matter have no budget.
+     - serious
+     - The project's reset-assertion run enables clear arcs and times
+       only endpoints that the same reset does not clear. It was run on
+       release 1.4's views before the scheme was chosen. Endpoints of the
+       other domain, output ports and gates that reach a memory meet one
+       cycle. Registers without a clear and gate enables of the reset's
+       own domain miss one cycle by up to 1.823 ns at the slow corner and
+       are given two, since they are unused until the domain leaves
+       reset (specification, section 13.1).
+     - ``make REVISION=4 r4-reset-assertion`` on revision 3's and
+       revision 4's views at every corner, with one path shown (run R32)
+   * - Q2
+     - A port gated from the pin can drop while its internal pop goes
+       ahead, so ``DONE`` and ``irq`` report a record that never left
+       and ``ABORTED`` stays clear.
+     - serious
+     - No port is gated from a pin. ``pix_tready`` and ``det_tvalid``
+       are the registers of their handshakes, cleared with the core's
+       reset at a clock edge, and ``DONE`` is set only by a toggle seen
+       while the core is out of reset.
+     - the bench's check that ``DONE`` never follows a record that did
+       not leave the port, over reset entry at every cycle around the
+       frame end (``make REVISION=4 r4-bench``, run R32); the output
+       ports' rows of the reset-assertion run
+   * - Q3
+     - The asked-for tests could not fail on the hazard. Zero-delay RTL
+       clears the view and ``core_busy`` in one step, the window script
+       covered four registers from ``rst_n`` only, the query missed gate
+       enables, and random-start resets were missing.
+     - serious
+     - The crossing query covers register data, gate enables, macro
+       inputs and output ports from both resets, and the window run the
+       same endpoints from both pins. Each must fail on revision 3 before
+       its pass on revision 4 counts. The bench adds resets from a random
+       traffic state.
+     - ``make REVISION=4 r4-reset-crossings`` and
+       ``r4-reset-window`` with their planted faults and revision 3's
+       failures (run R32); the bench's ``reset_both`` run
+   * - Q4
+     - Revision 2's difference finder compares next states over one
+       register set, so it sees neither removed registers nor changed
+       clears, and removing the view flops unbalances a chain.
+     - serious
+     - The difference covers registers added and removed, clocks,
+       clears, sets and next states, is held to an expected list written
+       first, and is proved. The chains are restitched to within one flop
+       of each other.
+     - ``make REVISION=4 r4-difference`` with its planted faults; the
+       floorplan check's chain lengths and the scan flush (run R32)
+   * - Q5
+     - Holding every other wire repeats revision 2's first failed route,
+       a Metal2 spacing fault and a short under held wires.
+     - serious
+     - Held nets within 0.5 um of a violation of the change's route may
+       be released and routed anew on Metal1 to Metal4, listed, counted,
+       timed and named in the frozen check's exceptions.
+     - the ECO stage's route and its list of released nets (run R32);
+       sign-off's ``frozen`` check on fulmar_compact_r4

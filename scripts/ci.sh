@@ -46,10 +46,13 @@ source_checks() {
   step xcheck make xcheck
   step xcheck_test make xcheck-test
 
-  # Revisions 2 and 3 of the compact derivative: their patches applied
-  # to copies, then their design and bench checks
+  # Revisions 2 to 4 of the compact derivative: their patches applied
+  # to copies, then their design and bench checks, and revision 4's
+  # reset-domain crossings in its synthesized netlist
   step bench_r2 make REVISION=2 r2-bench
   step bench_r3 make REVISION=3 r3-bench
+  step bench_r4 make REVISION=4 r4-bench
+  step crossings_r4 make REVISION=4 r4-reset-crossings-synth
 }
 
 # ------------------------------------------------------------------

@@ -80,7 +80,8 @@ $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
 
 # The routed netlist of each layout against its RTL: release 1.0 and the
 # layouts built from synthesis by default, the kit-update ECO with ECO=1,
-# revision 2's changed netlist with REVISION=2. The proof also settles
+# revision 2's changed netlist with REVISION=2, and revision 4's with
+# REVISION=4, whose cells come from revision 3's synthesis. The proof also settles
 # the MAC product bits that sign-off's rtl check leaves to random
 # cycles. Its test puts an inverter ahead of a register of the AXI4-Lite
 # read data and must end NOT-EQUIVALENT; a pass or an undecided end of
@@ -88,6 +89,10 @@ $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
 ifeq ($(REVISION),2)
 ROUTED_NETLIST = $(R2_ECO)/7_eco.v
 ROUTED_RTL     = $(R2_RTL)
+else ifeq ($(REVISION),4)
+ROUTED_NETLIST = $(R4_ECO)/7_eco.v
+ROUTED_RTL     = $(RTL_FILES)
+ROUTED_STAGES  = build/compact_r3/synth/stages
 else ifeq ($(ECO),1)
 ROUTED_NETLIST = $(ECO_DIR)/7_eco.v
 ROUTED_RTL     = $(RTL_FILES)
@@ -96,11 +101,12 @@ ROUTED_NETLIST = $(FLOW_DIR)/6_final.v
 ROUTED_RTL     = $(RTL_FILES)
 endif
 ROUTED_EQUIV = $(dir $(ROUTED_NETLIST))equiv_routed
+ROUTED_STAGES ?= $(SYNTH_DIR)/stages
 FAULT_REGISTER := u_control.u_axi_lite.cfg_rdata[3]
 
 equivalence-routed:
 	test -f $(ROUTED_NETLIST) || { echo "no routed netlist $(ROUTED_NETLIST)"; exit 1; }
-	($(call equiv_job,$(ROUTED_EQUIV),$(ROUTED_NETLIST),$(ROUTED_RTL),$(SYNTH_DIR)/stages)) || \
+	($(call equiv_job,$(ROUTED_EQUIV),$(ROUTED_NETLIST),$(ROUTED_RTL),$(ROUTED_STAGES))) || \
 	  { tail -20 $(ROUTED_EQUIV)/eqcheck.log; exit 1; }
 	grep -m1 'Verdict:' $(ROUTED_EQUIV)/eqcheck.log
 
@@ -109,7 +115,7 @@ equivalence-routed-test:
 	mkdir -p $(ROUTED_EQUIV)_test
 	python3 scripts/plant_netlist_fault.py $(ROUTED_NETLIST) $(ROUTED_EQUIV)_test/fault.v \
 	  --register '$(FAULT_REGISTER)'
-	if ($(call equiv_job,$(ROUTED_EQUIV)_test/run,$(ROUTED_EQUIV)_test/fault.v,$(ROUTED_RTL),$(SYNTH_DIR)/stages)); then \
+	if ($(call equiv_job,$(ROUTED_EQUIV)_test/run,$(ROUTED_EQUIV)_test/fault.v,$(ROUTED_RTL),$(ROUTED_STAGES))); then \
 	  echo "equivalence-routed-test: the planted fault passed"; exit 1; fi
 	grep -m1 'Verdict: NOT-EQUIVALENT (exit 1)' $(ROUTED_EQUIV)_test/run/eqcheck.log || \
 	  { echo "equivalence-routed-test: the planted fault was not found"; tail -5 $(ROUTED_EQUIV)_test/run/eqcheck.log; exit 1; }
@@ -137,10 +143,12 @@ xcheck:
 	@grep '^XCHECK' $(XCHECK_DIR)/xcheck.log
 
 # The check has to fail on RTL whose write response loses its reset
+XCHECK_RTL := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))))
+
 xcheck-test:
-	@rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
-	@cp -r rtl $(XCHECK_DIR)/fault/
-	@cd $(XCHECK_DIR)/fault && patch -s -p1 < $(CURDIR)/tests/faults/xcheck_bvalid_reset.patch
+	@rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault/$(XCHECK_RTL)
+	@cp -r $(XCHECK_RTL)/rtl $(XCHECK_DIR)/fault/$(XCHECK_RTL)/
+	@cd $(XCHECK_DIR)/fault/$(XCHECK_RTL) && patch -s -p1 < $(CURDIR)/tests/faults/xcheck_bvalid_reset.patch
 	@if $(call xcheck_run,$(XCHECK_DIR)/fault,$(XCHECK_DIR)/fault.log); then \
 	  echo "FAIL the reset check passed RTL with a write response that has no reset"; exit 1; \
 	fi

@@ -24,6 +24,39 @@
  
    // ----------------------------------------------------------------
    // Control domain (clk_cfg)
+--- a/rtl/fulmar_feature_fifo.sv
++++ b/rtl/fulmar_feature_fifo.sv
+@@ -78,7 +78,7 @@
+   assign count = count_q;
+ 
+   // Every user throttles its producer, so neither case can occur
+-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count_q == FULL)));
+-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count_q == '0)));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && (count_q == FULL)));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && (count_q == '0)));
+ 
+ endmodule
+--- a/rtl/fulmar_gradient.sv
++++ b/rtl/fulmar_gradient.sv
+@@ -89,7 +89,7 @@
+   end
+ 
+   // The last word of a row is flushed before the next row can arrive
+-  assert property (@(posedge clk) disable iff (!rst_n) !(flush_q && in_valid));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flush_q && in_valid));
+ 
+   // ----------------------------------------------------------------
+   // Central differences
+--- a/rtl/fulmar_pixel_input.sv
++++ b/rtl/fulmar_pixel_input.sv
+@@ -225,6 +225,6 @@
+   assign front_framing_error = framing_error_q;
+ 
+   // A frame width is a whole number of beats
+-  assert property (@(posedge clk) disable iff (!rst_n) level_begin |-> (in_width[2:0] == 3'd0));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level_begin |-> (in_width[2:0] == 3'd0));
+ 
+ endmodule
 --- a/rtl/fulmar_registers.sv
 +++ b/rtl/fulmar_registers.sv
 @@ -68,7 +68,7 @@

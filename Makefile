@@ -111,7 +111,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 .PHONY: $(LANES) compact-views r3-layout signoff-release r4-sources r4-bench r4-mutants r4-synth r4-difference \
         r4-changes r4-eco r4-gds r4-views r4-check-views r4-worst-paths r4-check-spares r4-check-banned \
         r4-read-registers r4-check-sram-clocks r4-reset-crossings r4-reset-crossings-synth r4-reset-crossings-r3 \
-        r4-reset-assertion r4-reset-window r4-xcheck r4-checks
+        r4-reset-assertion r4-reset-window r4-xcheck r4-checks r4-picture
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
@@ -464,14 +464,16 @@ clock-report: $(CLOCK_DEF) $(CLOCK_RC)/slow.rules
 
 # The report has to fail on a limit below what it measures and on a
 # placed design, which has no tree
-clock-report-test: $(CLOCK_DEF) $(FLOW_DIR)/3_place.def $(CLOCK_RC)/slow.rules
+CLOCK_PLACED ?= $(FLOW_DIR)/3_place.def
+
+clock-report-test: $(CLOCK_DEF) $(CLOCK_PLACED) $(CLOCK_RC)/slow.rules
 	@mkdir -p $(CLOCK_DIR)/test
 	@for case in insertion skew tree; do \
 	  def=$(CLOCK_DEF); limits=; \
 	  case $$case in \
 	    insertion) limits=CLOCK_MAX_INSERTION=0.5 ;; \
 	    skew)      limits=CLOCK_MAX_SKEW=0.05 ;; \
-	    tree)      def=$(FLOW_DIR)/3_place.def ;; \
+	    tree)      def=$(CLOCK_PLACED) ;; \
 	  esac; \
 	  report=$(CLOCK_DIR)/test/$$case.rpt; \
 	  if $(call clock_report,$$def,slow,$$report,$$limits); then \
@@ -1137,9 +1139,10 @@ $(R4_ECO)/7_eco.gds: $(R4_ECO)/7_eco.odb flow/gds.py
 # ------------------------------------------------------------------
 
 R4_VIEWS := $(R4_ECO)/views
-R4_CLOCK := CLOCK_DEF=$(R4_ECO)/7_eco.def CLOCK_DIR=$(R4_ECO)/clock
+R4_CLOCK := CLOCK_DEF=$(R4_ECO)/7_eco.def CLOCK_DIR=$(R4_ECO)/clock CLOCK_PLACED=$(R3_FLOW)/3_place.def
 R4_SCAN  := SCAN_NETLIST=$(R4_ECO)/7_eco.v SCAN_DIR=$(R4_ECO)/scan_sim SCAN_REPORT=$(R4_ECO)/reports/scan_chains.txt
-R4_PLAN  := FLOORPLAN_DEF=$(R4_ECO)/7_eco.def FLOORPLAN_TEST_DIR=$(R4_ECO)/floorplan_test
+R4_PLAN  := FLOORPLAN_DEF=$(R4_ECO)/7_eco.def FLOORPLAN_TEST_DIR=$(R4_ECO)/floorplan_test \
+            FLOORPLAN_NETLIST=$(R3_DIR)/synth/fulmar.v
 
 r4-views: $(R4_VIEWS)/fulmar.gds
 
@@ -1263,6 +1266,18 @@ r4-reset-window: $(R4_VIEWS)/fulmar.gds
 # The four-state reset check on revision 4's RTL
 r4-xcheck: $(R4_SRC)/patched
 	$(MAKE) --no-print-directory REVISION=4 xcheck xcheck-test
+
+# The routed picture and a close-up of the change: the cells and the
+# changed nets alone, from the synchronizers and the spare group used at
+# the south edge
+r4-picture: $(R4_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl flow/picture.tcl
+	PICTURE_DEF=$(R4_ECO)/7_eco.def PICTURE_PNG=$(R4_ECO)/7_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init flow/picture.tcl > $(R4_ECO)/picture.log 2>&1
+	python3 eco/r2/picture_nets.py $(R3_FLOW)/6_final.def $(R4_ECO)/7_eco.def $(R4_ECO)/changed_nets.def
+	PICTURE_DEF=$(R4_ECO)/changed_nets.def PICTURE_PNG=$(R4_ECO)/change.png PICTURE_AREA="880 0 1150 300" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl >> $(R4_ECO)/picture.log 2>&1
+	convert $(R4_ECO)/7_eco.png -resize 640x -colors 64 -strip runs/fulmar_compact_r4_routed.png
+	convert $(R4_ECO)/change.png -resize 400x -colors 32 -strip runs/fulmar_compact_r4_change.png
 
 r4-checks: $(R4_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory REVISION=4 r4-difference
@@ -1405,11 +1420,13 @@ signoff-early: $(FLOW_DIR)/3_place.def
 FLOORPLAN_DEF      ?= $(FLOW_DIR)/3_place.def
 FLOORPLAN_TEST_DIR ?= $(basename $(FLOORPLAN_DEF))_floorplan_test
 
+FLOORPLAN_NETLIST  ?= $(SYNTH_DIR)/fulmar.v
+
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_DIR)/fulmar.v
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(FLOORPLAN_NETLIST)
 
 check-floorplan-test: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_DIR)/fulmar.v \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(FLOORPLAN_NETLIST) \
 	  --self-test $(FLOORPLAN_TEST_DIR)
 
 equivalence: $(EQUIV_DIR)/equivalent

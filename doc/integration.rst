@@ -837,3 +837,73 @@ fast       1.120 to 0.022 before  1.439 to 0.035 before       1.011 before to 0.
 =========  =====================  ==========================  ==========================
 
 The chip avoids it in revision 3 as in revision 2 (section 11.6).
+
+13 Revision 4 of the compact derivative
+=======================================
+
+Revision 4 of the compact derivative, release 1.5, is revision 3 with
+reset synchronizers that assert at a clock edge, signed off as
+``fulmar_compact_r4`` (specification, section 13). It is made as an ECO
+on release 1.4's routed layout: four flops are removed, a few pins
+change nets, two spare cells are connected and the touched nets are
+routed on Metal1 to Metal4. The chip takes it in release 1.4's place
+with the masks of every layer that the change touches. Figures in this
+section are from run R32 unless another run is named.
+
+13.1 Reset timing at the pins
+-----------------------------
+
+Both reset pins are now data to a two-stage synchronizer in their own
+clock, so a reset is seen only while its clock runs. The table gives
+each domain's entry into and exit from reset, counted in rising edges of
+its own clock from the pin's change.
+
+===============================  ============================  ==============================
+Event                            ``rst_n`` (``clk`` edges)      ``rst_cfg_n`` (``clk_cfg`` edges)
+===============================  ============================  ==============================
+domain enters reset              just after edge 2             just after edge 2
+domain leaves reset              just after edge 2 of the      just after edge 2 of the rise
+                                 rise; edge 3 is the first
+                                 that changes state
+minimum low time                 four ``clk_cfg`` cycles        four ``clk_cfg`` cycles
+                                 (69.6 ns)                      (69.6 ns)
+edges that must occur while low  eight of ``clk``              four of ``clk_cfg``
+===============================  ============================  ==============================
+
+Both clocks must run whenever either reset is low, at power-up too.
+Until a domain has entered reset its registers and ports are unknown,
+so the chip must hold both resets, with both clocks running, for the
+minimum time before it reads any port. A change of a pin within the
+first stage's setup and hold window is taken at that edge or the next.
+The pins carry no input delay. Their paths to the first stages are
+bounded to one ``clk`` period, as before.
+
+13.2 What software sees
+-----------------------
+
+``ID`` reads ``0x464D0003``, so a driver tells revision 4 from revision
+3 by the low 16 bits. The register map and ``irq`` are revision 3's.
+After a core reset the control domain sees the core in reset at its
+first ``clk_cfg`` edge after the core's entry: from there ``STATUS``
+reads ``CORE_IN_RESET`` = 1 and ``BUSY`` = 0, ``ABORTED`` is set if a
+frame was running, and ``irq`` rises one ``clk_cfg`` cycle later with
+``IRQ_ENABLE`` set. ``DONE`` is never set for a frame whose last record
+did not leave ``det_tvalid``. A weight access in flight ends with
+SLVERR. An AXI4-Lite access in flight when ``rst_cfg_n`` falls gets no
+response, and the channels stay not ready until the first ``clk_cfg``
+edge after the control domain leaves reset; an access in the next cycle
+is taken as usual. Section 13.4 of the specification gives the outcome
+of a capture, a frame end or a weight access for each cycle in which a
+reset meets it.
+
+13.3 What changes for the chip
+------------------------------
+
+The outline, the pin shapes, places and order, the macro places and
+the power grid are release 1.4's, and sign-off's frozen check holds the
+placement of every cell but the four removed flops. The clock trees are
+release 1.4's; two leaf buffers whose only sinks were the removed flops
+now drive no sink. The scan chains keep their ports and order but for
+the four removed flops and four flops moved between chains, so the
+eight chains hold 1,257 or 1,258 flops each; a tester's patterns must
+be generated from revision 4's netlist.

@@ -2,9 +2,11 @@
 # revision_4.tcl : settings of the compact derivative's revision 4
 # ------------------------------------------------------------------
 
-# Sourced after revision_3.tcl when FULMAR_REVISION is 4. Revision 4 is
-# an ECO on revision 3's routed layout, so it synthesizes and times with
+# Sourced when FULMAR_REVISION is 4. Revision 4 is an ECO on revision
+# 3's routed layout, so it synthesizes, times and is checked with
 # revision 3's settings; its folders, kit copy and limits are its own.
+
+source flow/revision_3.tcl
 
 set grade_build  build/compact_r4
 set limits_file  signoff/fulmar_compact_r4.limits.toml

@@ -770,6 +770,10 @@ def read_used(path, prefix):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = line.split()
+        if len(words) == 4 and words[0] == "remove" and words[2:] == ["-", "-"]:
+            if words[1].startswith(prefix + "_"):
+                raise SpareError(f"{path}:{number}: the change list removes the spare cell {words[1]}")
+            continue
         if len(words) != 4 or words[0] not in ("connect", "disconnect"):
             raise SpareError(f"{path}:{number}: not an action, instance, pin and net: {line.strip()}")
         action, instance, pin, net = words

@@ -28,6 +28,11 @@ synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
+# The change list that the ECO stage applied is the committed one
+[[rebuilt]]
+committed = "eco/r4/changes.txt"
+built     = "build/compact_r4/change/changes.txt"
+
 # ------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------

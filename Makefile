@@ -1234,6 +1234,14 @@ endef
 r4-reset-assertion: $(R4_VIEWS)/fulmar.gds
 	$(call reset_assertion,$(R3_FLOW)/views,$(R4_DIR)/reset_assertion_r3,0)
 	$(call reset_assertion,$(R4_VIEWS),$(R4_DIR)/reset_assertion,1)
+	@mkdir -p $(R4_DIR)/reset_assertion/test; status=0; \
+	ASSERTION_NETLIST=$(R4_VIEWS)/fulmar.v ASSERTION_SPEF=$(R4_VIEWS)/fulmar_slow.spef ASSERTION_CORNER=slow \
+	  ASSERTION_REPORT=$(R4_DIR)/reset_assertion/test/slow.rpt ASSERTION_CHECK=1 ASSERTION_PLANT=1 THREADS=4 \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/reset_assertion.tcl \
+	  > $(R4_DIR)/reset_assertion/test/slow.log 2>&1 || status=$$?; \
+	test $$status -eq 1 && grep -q '^assertion slow: negative slack' $(R4_DIR)/reset_assertion/test/slow.log || \
+	  { echo "reset assertion: the planted late clock passed (exit $$status)"; exit 1; }; \
+	echo "reset assertion: the planted late clock fails as it must"
 
 # The window of each reset pin's fall at every endpoint that the same
 # reset does not clear; only first stages may have one, which counts

@@ -55,6 +55,14 @@ set sta_preset_clear_arcs_enabled 1
 
 find_reset_trees
 
+# The check's planted fault (ASSERTION_PLANT=1): clk's late source
+# latency raised by 12 ns, so that the core reset leaves its second stage
+# too late for the endpoints of either clock
+if {[info exists ::env(ASSERTION_PLANT)] && $::env(ASSERTION_PLANT) eq "1"} {
+  set_clock_latency -source -late 12.0 [get_clocks clk]
+  puts "reset assertion: planted 12 ns of late source latency on clk"
+}
+
 set channel [open $report_file w]
 puts $channel "Reset assertion through the reset trees, corner $corner"
 puts $channel "Netlist $netlist"

@@ -539,7 +539,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 # $(call lane,NAME,COMMANDS): a lane's commands, logged, with its verdict
 define lane
 	@echo "$(1) started $$(date -u +%T)"
-	@{ $(2); } > $(LANE_DIR)/$(1).log 2>&1; status=$$?; \
+	@mkdir -p $(LANE_DIR); { $(2); } > $(LANE_DIR)/$(1).log 2>&1; status=$$?; \
 	  echo "lane $(1) exit $$status at $$(date -u +%T): $$(grep -h 'SIGNOFF [A-Z]*' $(LANE_DIR)/$(1).log | tr '\n' ' ')" \
 	    > $(LANE_DIR)/$(1).status; \
 	  cat $(LANE_DIR)/$(1).status; \
@@ -1161,7 +1161,7 @@ r4-worst-paths: $(call WORST_VIEWS,$(R4_VIEWS))
 
 r4-check-spares: $(R4_ECO)/7_eco.def $(KIT_DIR)/banned_cells.txt
 	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R4_ECO)/changes.txt \
-	  --leaves $(R3_FLOW)/reports/spare_leaves.txt
+	  --leaves $(R4_ECO)/reports/spare_leaves.txt
 	python3 scripts/spare_cells.py check $< --banned $(KIT_DIR)/banned_cells.txt --used $(R4_ECO)/changes.txt \
 	  --self-test $(R4_ECO)/spares_test
 

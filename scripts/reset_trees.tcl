@@ -135,10 +135,12 @@ proc find_reset_trees {} {
         }
       }
     }
-    if {[llength $roots] != 1} {
-      error "reset trees: [llength $roots] scan_mode muxes after [$stage2 getName]"
+    # Revision 4 keeps the removed view's multiplexer as a second copy of
+    # the reset net for the other domain, so a tree may have two roots
+    if {![llength $roots]} {
+      error "reset trees: no scan_mode mux after [$stage2 getName]"
     }
-    set tree_root($reset)   [lindex $roots 0]
+    set tree_root($reset)   [lsort $roots]
     set tree_stage2($reset) [timer_name [$stage2 getName]]
     set tree_pins($reset)   {}
   }
@@ -148,7 +150,7 @@ proc find_reset_trees {} {
     set name [$instance getName]
     set source [net_source [[$instance findITerm RESET_B] getNet]]
     dict for {reset domain} $reset_domains {
-      if {$source eq "pin:$tree_root($reset)"} {
+      if {$source in [lmap root $tree_root($reset) {string cat pin: $root}]} {
         set source tree:$reset
         lappend tree_pins($reset) [timer_name $name]/RESET_B
       }

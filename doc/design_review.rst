@@ -542,9 +542,10 @@ section 13) was reviewed with the findings below.
        release 1.4's views before the scheme was chosen. Endpoints of the
        other domain, output ports and gates that reach a memory meet one
        cycle. Registers without a clear and gate enables of the reset's
-       own domain miss one cycle by up to 1.823 ns at the slow corner and
-       are given two, since they are unused until the domain leaves
-       reset (specification, section 13.1).
+       own domain miss one cycle by up to 2.075 ns at the slow corner
+       (1.823 ns on release 1.4's views) and are given two, since they
+       are unused until the domain leaves reset (specification, section
+       13.1).
      - ``make REVISION=4 r4-reset-assertion`` on revision 3's and
        revision 4's views at every corner, with one path shown (run R32)
    * - Q2

@@ -1410,8 +1410,9 @@ four-state reset check shows that no control output depends on them
 after a reset of the minimum length. A gate whose clock reaches an SRAM
 or a latch keeps one cycle, since a runt pulse there could change a
 stored word. The core's tree reaches its clear pins about 2.7 ns after
-the second stage's output, so one cycle would be missed by up to
-1.823 ns at the slow corner on these endpoints alone. The recovery and
+the second stage's output, so one cycle would be missed on these
+endpoints alone, by up to 2.075 ns at the slow corner (1.823 ns on
+release 1.4's views, run R32). The recovery and
 removal checks of the reset trees are unchanged. ``scan_mode`` still
 drives both trees from the pins, asynchronously, for test only.
 
@@ -1441,15 +1442,18 @@ Each reset must be held low for at least four ``clk_cfg`` cycles
 edges of ``clk`` and four of ``clk_cfg`` occur while it is low. The
 reset is not seen unless its clock runs. At power-up the synchronizers
 and every register hold unknown values until their domain has entered
-reset: the ports of a domain are undefined until its edge 2, and both
-clocks must run while both resets are held for those four cycles.
+reset: the ports of a domain are unknown up to and including its edge
+2 and defined from edge 3, and both clocks must run while both resets
+are held for those four cycles.
 
 13.3 Ports and status while in reset
 ------------------------------------
 
 A port's valid and ready are those of its internal handshake, and none
 is gated from a pin. The table gives each port from its domain's entry
-into reset (just after edge 2 of the fall) to its exit. A port that
+into reset (just after edge 2 of the fall) to its exit. A port sampled
+at edge 2 of the fall still shows its value from before the reset, and
+is at its reset value from edge 3. A port that
 falls at entry does so within the cycle after edge 2, on the path from
 the second stage through the reset tree, which the reset-assertion
 timing run budgets against the port's output delay.

@@ -20,7 +20,11 @@ cells: `irq` also signals the error events, and `ID` reads
 `0x464D0002`. Release 1.4 is revision 3 of the compact derivative, the
 same function laid out anew on every layer in release 1.2's outline and
 pins, with 98 more clock gates and a clock tree of smaller leaves, at
-34.1 mW of workload power against release 1.2's 59.2 mW.
+34.1 mW of workload power against release 1.2's 59.2 mW. Release 1.5 is
+revision 4 of the compact derivative, an ECO on release 1.4's routed
+layout: both reset synchronizers take their pin as data, so each domain
+enters and leaves reset at a clock edge and no reset reaches the other
+domain's registers between edges, and `ID` reads `0x464D0003`.
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -58,6 +62,18 @@ groups, 66,395 placed cells with 106 clock gates (`make REVISION=3
 runs-picture`, R29, which also draws
 [its placement](runs/fulmar_compact_r3_placed.png) and
 [its congestion map at global route](runs/fulmar_compact_r3_congestion.png)).
+
+![Routed layout, compact revision 4](runs/fulmar_compact_r4_routed.png)
+
+Revision 4 routed: release 1.4's layout less four flops, with 58 pin
+changes and 29 nets routed anew (`make REVISION=4 r4-picture`, R32).
+
+![Revision 4's change, close-up](runs/fulmar_compact_r4_change.png)
+
+The close-up shows the changed nets alone in a 270 x 300 um window from
+x = 880 um, y = 0: the synchronizers, the view multiplexers and the
+spare group used for the `ID` bit at the south edge (R32). Four of the
+changed scan nets lie outside it.
 
 ## Targets and results
 

@@ -58,8 +58,9 @@ STATUS_FRAMING_ERROR   = 1 << 4
 STATUS_ABORTED         = 1 << 5
 STATUS_ERRORS          = STATUS_START_ERROR | STATUS_FRAMING_ERROR | STATUS_ABORTED
 
-# ID value of each revision
-ID_VALUES = {1: 0x464D_0001, 2: 0x464D_0002}
+# ID value of each revision; revision 3 of the ID is the compact
+# derivative's revision 4, whose resets assert at a clock edge
+ID_VALUES = {1: 0x464D_0001, 2: 0x464D_0002, 3: 0x464D_0003}
 
 RECORD_DETECTION = 0b01
 RECORD_FRAME_END = 0b10
@@ -244,6 +245,60 @@ def next_irq(revision, irq_enable, done, errors, cleared):
     if revision >= 2 and errors & ~cleared & STATUS_ERRORS:
         return 1
     return 0
+
+
+# ------------------------------------------------------------------
+# Resets that assert at a clock edge (ID revision 3)
+# ------------------------------------------------------------------
+
+# Edges of a domain's own clock from a reset pin's change, for a change
+# clear of the first stage's window
+RESET_ENTRY_EDGE = 2
+RESET_FIRST_ACTIVE_EDGE = 3
+
+
+def port_in_reset(edge):
+    """Whether a port sampled at a domain edge after the pin's fall shows
+    its reset value (it still shows its old value at the entry edge)."""
+    return edge > RESET_ENTRY_EDGE
+
+
+def next_cfg_edge(clk_edge, cfg_phase):
+    """First clk_cfg edge after a clk edge, as a clk edge number, where
+    clk_cfg rises on the clk edges whose number has parity cfg_phase."""
+    edge = clk_edge + 1
+    return edge if edge % 2 == cfg_phase else edge + 1
+
+
+def frame_end_outcome(entry, d0, cfg_phase):
+    """STATUS and the record for a core reset entering at clk edge entry,
+    where the frame-done toggle flips at clk edge d0, the edge after the
+    last record leaves. Gives (record left, DONE, ABORTED)."""
+    seen = next_cfg_edge(d0, cfg_phase)
+    if entry < d0 - 1:
+        return (False, False, True)
+    if entry < seen:
+        return (True, False, True)
+    return (True, True, False)
+
+
+def capture_outcome_control(seen, c0):
+    """A control reset that the core sees at clk edge seen, against a
+    capture at C0 and its confirmation edges C1 and C2: 'none' (no
+    capture), 'discarded' or 'runs' (the frame runs from the core's copy
+    and its frame-done event is not recorded)."""
+    if seen <= c0:
+        return "none"
+    if seen <= c0 + 2:
+        return "discarded"
+    return "runs"
+
+
+def weight_outcome_control(seen, w1):
+    """A control reset that the core sees at clk edge seen, against a
+    weight access that the core takes at W1: 'not taken' or 'completed
+    without acknowledge'."""
+    return "not taken" if seen <= w1 else "completed without acknowledge"
 
 
 # ------------------------------------------------------------------

@@ -385,8 +385,9 @@ ERROR_BITS = [model.STATUS_START_ERROR, model.STATUS_FRAMING_ERROR, model.STATUS
 def test_id_values():
     assert model.id_value(1) == 0x464D_0001
     assert model.id_value(2) == 0x464D_0002
+    assert model.id_value(3) == 0x464D_0003
     with pytest.raises(ValueError):
-        model.id_value(3)
+        model.id_value(4)
     with pytest.raises(ValueError):
         model.next_irq(0, 1, 1, 0, 0)
 
@@ -609,3 +610,34 @@ def test_vector_matches_scalar(seed):
                 expected.append(model.pack_detection(level, wx, wy, score))
     expected.append(model.pack_frame_end(3, len(expected)))
     assert result.records == expected
+
+
+# ------------------------------------------------------------------
+# Resets that assert at a clock edge
+# ------------------------------------------------------------------
+
+def test_port_in_reset():
+    assert [model.port_in_reset(edge) for edge in (1, 2, 3, 4)] == [False, False, True, True]
+
+
+def test_frame_end_outcome():
+    # The last record leaves at D0 - 1; the control domain samples at its
+    # first edge after D0
+    d0 = 101
+    assert model.frame_end_outcome(d0 - 3, d0, 0) == (False, False, True)
+    assert model.frame_end_outcome(d0 - 2, d0, 0) == (False, False, True)
+    assert model.frame_end_outcome(d0 - 1, d0, 0) == (True, False, True)
+    assert model.frame_end_outcome(d0, d0, 0) == (True, False, True)
+    assert model.frame_end_outcome(d0 + 1, d0, 0) == (True, True, False)
+    assert model.frame_end_outcome(d0 + 1, d0, 1) == (True, False, True)
+    assert model.frame_end_outcome(d0 + 2, d0, 1) == (True, True, False)
+
+
+def test_capture_and_weight_outcomes():
+    assert model.capture_outcome_control(10, 10) == "none"
+    assert model.capture_outcome_control(11, 10) == "discarded"
+    assert model.capture_outcome_control(12, 10) == "discarded"
+    assert model.capture_outcome_control(13, 10) == "runs"
+    assert model.weight_outcome_control(20, 20) == "not taken"
+    assert model.weight_outcome_control(21, 20) == "completed without acknowledge"
+

@@ -224,7 +224,19 @@ Closed:
   draw (`make release-mutants`): a unit bench of the performance
   counters catches mutant 3, and a proof shows mutant 91 equivalent
   (R31);
-- hand-off views of all six and the integration notes
+- revision 4 of the compact derivative (`make REVISION=4`): both reset
+  synchronizers take their pin as data and the reset views give way to
+  the other domain's synchronized reset, as an RTL patch on revision 3's;
+  the project's reset-domain crossing query of the synthesized and routed
+  netlists, the reset-assertion timing run with clear arcs enabled and
+  the window run from both reset pins, each failing on revision 3 and on
+  a planted fault and passing on revision 4; the register-level
+  difference (registers, clocks, clears, sets and next states) held to
+  an expected list and proved; the ECO on release 1.4's routed database
+  with four flops removed, the `ID` bit on two spare cells, the chains
+  restitched to 1,257 or 1,258 and 29 nets routed with every other net
+  held; the routed netlist proved against revision 4's RTL (R32);
+- hand-off views of all seven and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -343,7 +355,7 @@ Known weaknesses:
   to 823 um at global placement), since each chain takes exactly eight
   spares; and the spare groups of the grid's top three rows stand below
   the cell store, up to 418 um from their grid points (R24);
-- in every release, `busy`, `aborted` and the `DONE` event take
+- in releases 1.0 to 1.4, `busy`, `aborted` and the `DONE` event take
   `core_released` as data, which falls at once with `rst_n`. A fall of
   `rst_n` in a window before a `clk_cfg` edge, 4.120 to 0.250 ns at the
   slow corner in revision 2 (3.104 to 0.211 ns in release 1.2), can
@@ -354,7 +366,20 @@ Known weaknesses:
   section 11.5; integration notes, section 11.6). Revision 3 keeps it
   too, since the fix changes when `ABORTED` and the events are seen,
   which the locked bench checks cycle for cycle: its window is 2.971 ns
-  before to 0.251 ns after the edge at the slow corner (R29);
+  before to 0.251 ns after the edge at the slow corner (R29). The
+  crossing query finds 3,139 such crossings in revision 3's synthesized
+  netlist. Revision 4 closes the hazard: only the synchronizers' first
+  stages take a reset pin between clock edges (R32);
+- in revision 4, registers without a clear and gate enables of a
+  reset's own domain are timed against two cycles from the reset's
+  assertion, not one: the core's reset tree takes 2.7 ns to its clear
+  pins and one cycle is missed by up to 2.075 ns at the slow corner, on
+  registers whose contents are unused until the domain leaves reset
+  (specification, section 13.1; R32). The argument rests on the
+  four-state reset check and the reset's minimum length, not on a proof
+  of each register;
+- revision 4's two clock-tree leaf buffers whose only sinks were the
+  removed view flops stay in place and drive no sink;
 - in revision 3 a fall of `rst_n` can reach a gate's enable as it does a
   register's: the set copy's gate, whose enable follows
   `control_released`, can give the copy a short clock pulse, which the

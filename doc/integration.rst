@@ -870,7 +870,10 @@ minimum low time                 four ``clk_cfg`` cycles        four ``clk_cfg``
 edges that must occur while low  eight of ``clk``              four of ``clk_cfg``
 ===============================  ============================  ==============================
 
-Both clocks must run whenever either reset is low, at power-up too.
+Both clocks must run whenever either reset is low, at power-up too,
+and ``scan_en`` must be low: the first stages are scan flops, which
+shift instead of taking the pin while ``scan_en`` is high, so a reset's
+minimum length counts from the fall of ``scan_en``.
 Until a domain has entered reset its registers and ports are unknown,
 so the chip must hold both resets, with both clocks running, for the
 minimum time before it reads any port. A change of a pin within the

@@ -1444,7 +1444,10 @@ reset is not seen unless its clock runs. At power-up the synchronizers
 and every register hold unknown values until their domain has entered
 reset: the ports of a domain are unknown up to and including its edge
 2 and defined from edge 3, and both clocks must run while both resets
-are held for those four cycles.
+are held for those four cycles. Each first stage is a scan flop, so
+``scan_en`` must be low while a reset is to be taken: with it high the
+stage shifts its scan input and the reset is not seen, and the minimum
+length counts from the fall of ``scan_en``.
 
 13.3 Ports and status while in reset
 ------------------------------------

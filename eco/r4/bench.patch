@@ -169,9 +169,9 @@
 -    end else if (port_checks) begin
 +    end else if (core_held(clk_cycle)) begin
 +      record_held = 1'b0;
-+      `CHECK(pix_tready === 1'b0, ("pix_tready %b at clk edge %0d, core in reset from edge %0d",
++      `CHECK(pix_tready === 1'b0, ("pix_tready %b at clk edge %0d, due low from clk edge %0d",
 +                                   pix_tready, clk_cycle, core_fall_cycle + 2))
-+      `CHECK(det_tvalid === 1'b0, ("det_tvalid %b at clk edge %0d, core in reset from edge %0d",
++      `CHECK(det_tvalid === 1'b0, ("det_tvalid %b at clk edge %0d, due low from clk edge %0d",
 +                                   det_tvalid, clk_cycle, core_fall_cycle + 2))
 +    end else begin
        `CHECK(!$isunknown({pix_tready, det_tvalid}),
@@ -213,7 +213,7 @@
          `CHECK(cfg_awready === 1'b0 && cfg_wready === 1'b0 && cfg_arready === 1'b0,
 -               ("AXI4-Lite ready while rst_cfg_n is asserted (aw %b, w %b, ar %b)",
 -                cfg_awready, cfg_wready, cfg_arready))
-+               ("AXI4-Lite ready at clk edge %0d, control domain in reset from edge %0d (aw %b, w %b, ar %b)",
++               ("AXI4-Lite ready at clk edge %0d, due low from clk edge %0d (aw %b, w %b, ar %b)",
 +                clk_cycle, control_edge2(control_fall_cycle) + 2, cfg_awready, cfg_wready, cfg_arready))
          `CHECK(cfg_bvalid === 1'b0 && cfg_rvalid === 1'b0,
 -               ("AXI4-Lite response valid while rst_cfg_n is asserted"))
@@ -304,43 +304,54 @@
      end
    endtask
  
-@@ -1265,7 +1339,7 @@
+@@ -1263,12 +1337,15 @@
+     reset_pulse(core, control, reset_phase_ns, length_cycles);
+   endtask
  
-   // Both resets at their minimum length from the start, with random,
-   // X-free inputs until shortly before the release. The ports are judged
+-  // Both resets at their minimum length from the start, with random,
+-  // X-free inputs until shortly before the release. The ports are judged
 -  // from the second clock edge on, once the reset has acted.
-+  // from the edge after each domain's entry, once the reset has acted.
-   // scan_en is held high meanwhile, so that the flops behind clock gates
-   // are clocked in reset. Verilator applies an asynchronous reset only on
-   // its falling edge, and a synchronized reset that starts low has none.
-@@ -1293,14 +1367,16 @@
+-  // scan_en is held high meanwhile, so that the flops behind clock gates
+-  // are clocked in reset. Verilator applies an asynchronous reset only on
+-  // its falling edge, and a synchronized reset that starts low has none.
++  // Both resets from the start, with random, X-free inputs for the first
++  // five clk edges. scan_en is held high meanwhile, so that the flops
++  // behind clock gates are clocked in reset. Verilator applies an
++  // asynchronous reset only on its falling edge, and a synchronized reset
++  // that starts low has none. In the netlist scan_en also switches each
++  // synchronizer's first stage to its scan input, so both resets are
++  // dated from the fall of scan_en and held for their minimum length
++  // after it. The ports are judged from the edge after each domain's
++  // entry, once the reset has acted.
+   task automatic start_bench();
+     realtime reset_end;
+ 
+@@ -1293,14 +1370,11 @@
  
      // Written out without a fork: the sign-off build splits long
      // generated functions and can separate a fork here from its join
 -    reset_end   = $realtime + 8 * period_ns;
--    rst_n       = 1'b0;
--    rst_cfg_n   = 1'b0;
--    pixel_abort = 1'b1;
--    core_frames = 0;
+     rst_n       = 1'b0;
+     rst_cfg_n   = 1'b0;
+     pixel_abort = 1'b1;
+     core_frames = 0;
 -    clk_wait(2);
 -    port_checks = 1'b1;
 -    clk_wait(3);
-+    reset_end          = $realtime + 8 * period_ns;
-+    rst_n              = 1'b0;
-+    rst_cfg_n          = 1'b0;
-+    pixel_abort        = 1'b1;
-+    core_frames        = 0;
-+    core_fall_cycle    = clk_cycle;
-+    control_fall_cycle = clk_cycle;
-+    ports_judged_from  = clk_cycle + 2;
-+    port_checks        = 1'b1;
 +    clk_wait(5);
      #(DRIVE_DELAY);
      pix_tvalid  = 1'b0;
      cfg_awvalid = 1'b0;
-@@ -1311,9 +1387,11 @@
+@@ -1310,10 +1384,18 @@
+     cfg_rready  = 1'b0;
      scan_en     = 1'b0;
      scan_in     = 8'd0;
++
++    reset_end          = $realtime + 8 * period_ns;
++    core_fall_cycle    = clk_cycle;
++    control_fall_cycle = clk_cycle;
++    ports_judged_from  = clk_cycle + 2;
++    port_checks        = 1'b1;
      #(reset_end - $realtime);
 -    rst_n       = 1'b1;
 -    rst_cfg_n   = 1'b1;
@@ -353,7 +364,7 @@
      clk_wait(8);
      records.delete();
      frame_ends_queued = 0;
-@@ -1890,7 +1968,7 @@
+@@ -1890,7 +1972,7 @@
        begin
          clk_wait(12);
          wait_status(32'h0000_0061, 32'h0000_0063, 10, "during rst_n");
@@ -362,7 +373,7 @@
          cfg_read(weight_address(2), data, response, completed);
          `CHECK(completed && response === SLVERR && data === 32'd0,
                 ("weight read in core reset: response %b, data %h", response, data))
-@@ -1937,6 +2015,8 @@
+@@ -1937,6 +2019,8 @@
      clear_status();
  
      check_core_reset_view();
@@ -371,7 +382,7 @@
  
      load_case(short_case);
      write_case(1'b1, 1'b1);
-@@ -1948,43 +2028,69 @@
+@@ -1948,43 +2032,69 @@
      clear_status();
    endtask
  
@@ -470,7 +481,7 @@
    endtask
  
    // ----------------------------------------------------------------
-@@ -2034,7 +2140,9 @@
+@@ -2034,7 +2144,9 @@
      check_frame_done(1'b1, -1);
      clear_done();
  
@@ -481,7 +492,7 @@
      reset_now(1'b0, 1'b1, 8);
      write_expect(REG_LATE_THRESHOLD + 13'd12, 32'h1357_9BDF, OKAY);
      read_expect(REG_LATE_THRESHOLD + 13'd12, 32'h1357_9BDF, 32'hFFFF_FFFF, OKAY);
-@@ -2043,6 +2151,7 @@
+@@ -2043,6 +2155,7 @@
      check_case_weights("weights after rst_cfg_n");
  
      race_control_reset_frame_end();
@@ -489,7 +500,7 @@
  
      write_case(1'b1, 1'b0);
      run_frame(1'b1, "after the control reset races");
-@@ -2119,10 +2228,16 @@
+@@ -2119,10 +2232,16 @@
        read_expect(weight_address(step), case_weight(step), 32'hFFFF_FFFF, OKAY);
      end
      check_case_weights("weights after both resets");
@@ -506,7 +517,7 @@
    endtask
  
    // ----------------------------------------------------------------
-@@ -2253,6 +2368,10 @@
+@@ -2253,6 +2372,10 @@
      bit          write;
      int          entry;
      int          duration;
@@ -517,7 +528,7 @@
  
      // length of one weight write
      original = case_weight(12);
-@@ -2265,6 +2384,7 @@
+@@ -2265,6 +2388,7 @@
        write    = (offset % 2) == 0;
        original = case_weight(entry);
        changed  = original ^ 32'h0055_AA55;
@@ -525,7 +536,7 @@
        fork
          begin
            if (write) begin
-@@ -2279,10 +2399,23 @@
+@@ -2279,10 +2403,23 @@
            reset_pulse(core, !core, reset_phase_ns, 8);
          end
        join
@@ -550,7 +561,7 @@
          if (!write) begin
            `CHECK((response === OKAY && data === original) || (response === SLVERR && data === 32'd0),
                   ("weight read against rst_n at %0d: response %b, data %h", offset, response, data))
-@@ -2292,6 +2425,15 @@
+@@ -2292,6 +2429,15 @@
        read_register(weight_address(entry), data);
        if (core && write && response === OKAY) begin
          `CHECK(data === changed, ("weight %0d: %h after a write with OKAY, written %h", entry, data, changed))
@@ -566,7 +577,7 @@
        end else if (write) begin
          `CHECK(data === original || data === changed,
                 ("weight %0d: %h after a write cut by a reset, was %h, written %h", entry, data, original,
-@@ -2363,6 +2505,272 @@
+@@ -2363,6 +2509,272 @@
      check_frame($sformatf("rst_cfg_n %0d cycles around the frame end", offset));
    endtask
  
@@ -839,7 +850,7 @@
    // ----------------------------------------------------------------
    // Test: control reset against the set copy and weight accesses
    // ----------------------------------------------------------------
-@@ -2373,6 +2781,8 @@
+@@ -2373,6 +2785,8 @@
      sink_mode = READY_HIGH;
      race_control_reset_set();
      race_reset_weight(1'b0);
@@ -848,7 +859,7 @@
      write_case(1'b1, 1'b0);
      run_frame(1'b1, "after the control reset races");
      check_frame_done(1'b1, -1);
-@@ -2413,8 +2823,18 @@
+@@ -2413,8 +2827,18 @@
      record_held        = 1'b0;
      held_data          = 64'd0;
      held_last          = 1'b0;

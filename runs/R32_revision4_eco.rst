@@ -147,3 +147,29 @@ bench, coverage, mutants                 16 of 16; 99.74% / 99.48%; 27 of 30 and
 The four-state check first failed on revision 4: four RTL assertions
 judged the cycle before the synchronizers had taken the reset, when the
 reset is unknown. They now stand down unless the reset is high.
+
+The first full sign-off run of ``fulmar_compact_r4`` passed 30 checks
+and failed ``gatesim`` (12 of 24 runs, every run started from all ones)
+and ``record`` (no row yet):
+
+.. code-block:: text
+
+   fail final/test=workload: fails from ones: %Error: fulmar_tb.sv:986: Assertion failed in fulmar_tb: pix_tready 1 at clk edge 2, core in reset from edge 2
+
+The bench holds ``scan_en`` high for its first five edges, so that flops
+behind closed gates see a clock in reset. The synchronizers' first
+stages are scan flops, which then shift their scan input instead of
+taking the pin: from an all-ones start neither domain saw its reset
+until ``scan_en`` fell, and the core stood in reset for three edges. The
+zero-delay RTL runs start from zeros and missed it. The bench now dates
+its power-up resets from the fall of ``scan_en`` and holds them for the
+minimum length after it, and the specification (section 13.2) and the
+integration notes say that ``scan_en`` must be low for a reset to be
+taken. The gate-level group then passed 24 of 24, and the nine mutants
+were caught again.
+
+Sign-off's figures of that run: setup +0.827 ns, hold +0.116 ns,
+34.053 mW of workload power, 53,969 synthesized cells (revision 4's own
+synthesis, the reference of ``equiv``), and its ``frozen`` check passed
+with the four removed flops as its only exceptions.
+

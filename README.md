@@ -380,6 +380,9 @@ Known weaknesses:
   of each register;
 - revision 4's two clock-tree leaf buffers whose only sinks were the
   removed view flops stay in place and drive no sink;
+- in revision 4 a reset is taken only while `scan_en` is low, since the
+  synchronizers' first stages are scan flops; the chip must hold
+  `scan_en` low through a reset's minimum length (R32);
 - in revision 3 a fall of `rst_n` can reach a gate's enable as it does a
   register's: the set copy's gate, whose enable follows
   `control_released`, can give the copy a short clock pulse, which the

@@ -142,6 +142,7 @@ read registers, banned cells, spares     pass, each with its planted faults
 SRAM clock query                         pass, planted latch fails
 LEF against release 1.4                  equal up to pin order, antenna figures too
 bench, coverage, mutants                 16 of 16; 99.74% / 99.48%; 27 of 30 and 17 of 20
+kit's extra DRC rules                    ``make REVISION=4 drc-extra``: no marker (71 min)
 =======================================  ==============================================================
 
 The four-state check first failed on revision 4: four RTL assertions
@@ -172,4 +173,10 @@ Sign-off's figures of that run: setup +0.827 ns, hold +0.116 ns,
 34.053 mW of workload power, 53,969 synthesized cells (revision 4's own
 synthesis, the reference of ``equiv``), and its ``frozen`` check passed
 with the four removed flops as its only exceptions.
+
+With the bench fixed, ``signoff run signoff/fulmar_compact_r4.toml
+--record`` at commit 62ffaa2 printed ``SIGNOFF PASS fulmar_compact_r4:
+31 passed; not applicable: levels, faults, record`` and wrote revision
+4's 16 figures to ``runs/signoff.csv`` (34.042 mW, setup +0.827 ns,
+hold +0.116 ns).
 

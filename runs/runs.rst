@@ -111,4 +111,8 @@ R31    1ddca16     mutant tests, routed  --        --       --      --        --
                    RTL, r3 against r2                                                               proved; r3's FIFO proved equal to
                                                                                                     r2's at 95e21c4; r3 mutant 14
                                                                                                     proved at 7682196
+R32    62ffaa2     revision 4, ECO on    +0.827    0        +0.116  0         0      1,196,856      SIGNOFF PASS fulmar_compact_r4,
+                   release 1.4,                                                                     31 checks, with --record, after
+                   sign-off                                                                         gatesim failed from all ones and
+                                                                                                    the bench was fixed; see record
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

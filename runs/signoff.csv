@@ -77,6 +77,22 @@ fulmar_compact_r3,setup_slack_ns,0.826897
 fulmar_compact_r3,synth_cells,51602
 fulmar_compact_r3,timed_endpoints,46652
 fulmar_compact_r3,wire_length_um,4.31169e+06
+fulmar_compact_r4,bench_decision_latency,17
+fulmar_compact_r4,bench_window_cycles,16
+fulmar_compact_r4,cell_area_um2,1.19688e+06
+fulmar_compact_r4,core_area_um2,3.02789e+06
+fulmar_compact_r4,die_area_um2,3.10469e+06
+fulmar_compact_r4,die_aspect,1.39265
+fulmar_compact_r4,excepted_endpoints,3660
+fulmar_compact_r4,exceptions,6
+fulmar_compact_r4,hold_slack_ns,0.115871
+fulmar_compact_r4,max_delays_ns,8.696
+fulmar_compact_r4,period_ns,8.696
+fulmar_compact_r4,power_mw,34.0418
+fulmar_compact_r4,setup_slack_ns,0.826898
+fulmar_compact_r4,synth_cells,53969
+fulmar_compact_r4,timed_endpoints,46628
+fulmar_compact_r4,wire_length_um,4.31191e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
 fulmar_eco,cell_area_um2,1.24484e+06

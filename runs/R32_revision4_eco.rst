@@ -100,7 +100,7 @@ between chains so that the eight chains hold 1,257 or 1,258.
 ===============
 
 The change removed 4 of release 1.4's 66,395 placed cells and moved pins
-of 20 more (two of them spare cells), well under the 1% at which the
+of 21 more (two of them spare cells), well under the 1% at which the
 change would be laid out anew. It touched 29 nets (4 nets left with no
 pin were deleted with the flops; sign-off counts 33 nets rerouted) and
 placed 24 fill cells in the four flops' sites. Every

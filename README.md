@@ -88,40 +88,41 @@ signoff` from a clean checkout of commit d559c9b, and those of the
 compact derivative from run R25, one `make signoff` from a clean
 checkout of commit df7f624, and those of revision 2 from run R28, one
 `make signoff` from a clean checkout of commit 8121579, and those of revision 3 from run R30, one
-`make signoff` from a clean checkout of commit 83d149b, each followed by
-`signoff run --release`. Timing is at the
+`make signoff` from a clean checkout of commit 83d149b, and those of
+revision 4 from run R33, one `make signoff` from a clean checkout of
+commit 28324e2, each followed by `signoff run --release`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
 
-| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 |
-|---|---|---|---|---|---|---|---|
-| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) |
-| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns |
-| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns |
-| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns |
-| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns | 0.345 / 0.059 ns |
-| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) | 0.091% (VDD) |
-| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 |
-| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) |
-| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's | release 1.2's |
-| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 | 1.393 |
-| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged | release 1.2's pins, unchanged |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops | 8 x 1,258 flops |
-| Hand-off views read back | every item | pass | pass | pass | pass | pass | pass |
-| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 | 16 |
-| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare |
-| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
-| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) | a new layout |
-| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 | every layer |
+| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 | 1.5, compact revision 4 |
+|---|---|---|---|---|---|---|---|---|
+| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 31 checks (R33) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | PASS (R33) |
+| Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns | +0.827 ns |
+| Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns | +0.116 ns |
+| Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns | 2.073 / 1.982 ns |
+| Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns | 0.345 / 0.059 ns | 0.345 / 0.055 ns |
+| Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) | 0.091% (VDD) | 0.091% (VDD) |
+| DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 (R32) |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 | 0 | 0 |
+| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 | 34.0 mW (goal 50.3 mW) |
+| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) | release 1.4's cells less four flops, 72.1% routed |
+| Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's | release 1.2's | release 1.2's |
+| Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 | 1.393 | 1.393 |
+| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged | release 1.2's pins, unchanged | release 1.4's pins, unchanged |
+| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops | 8 x 1,258 flops | 4 x 1,257 and 4 x 1,258 flops |
+| Hand-off views read back | every item | pass | pass | pass | pass | pass | pass | pass |
+| `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 |
+| `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 | 17 | 17 |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% | 99.7% / 99.5% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 16 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare | 53,969 with 704 spare, the reference; the layout's cells are revision 3's |
+| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
+| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) | a new layout | against release 1.4: 0, 4, 0, 0 (33 nets rerouted) |
+| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 | every layer | against release 1.4: fill in four flops' sites, Metal1 to Metal4, Via1 to Via3 |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -129,7 +130,7 @@ With the largest units kept apart in synthesis (R16), the cells divide
 as follows.
 
 | Unit | Cells |
-|---|---|---|
+|---|---|
 | Select ports (4 x 3,616) | 14,464 |
 | Window array | 4,199 |
 | Register file | 3,990 |

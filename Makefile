@@ -111,7 +111,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
 .PHONY: $(LANES) compact-views r3-layout signoff-release r4-sources r4-bench r4-mutants r4-synth r4-difference \
         r4-changes r4-eco r4-gds r4-views r4-check-views r4-worst-paths r4-check-spares r4-check-banned \
         r4-read-registers r4-check-sram-clocks r4-reset-crossings r4-reset-crossings-synth r4-reset-crossings-r3 \
-        r4-reset-assertion r4-reset-window r4-xcheck r4-checks r4-picture
+        r4-reset-assertion r4-reset-window r4-xcheck r4-checks r4-picture r4-draw-mutants
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
@@ -1030,6 +1030,11 @@ r4-bench: $(R4_SRC)/patched $(KIT_DIR)/banned_cells.txt
 # patched bench must catch; run by hand (about 6 minutes)
 r4-mutants: $(R4_SRC)/patched
 	bash tests/revision_mutants.sh 4
+
+# Tests of the mutants new to sign-off's draw on revision 4: unit
+# benches that catch them; run by hand (about half a minute)
+r4-draw-mutants: $(R4_SRC)/patched
+	bash tests/mutants_r4_draw/run.sh
 
 # ------------------------------------------------------------------
 # Revision 4: the ECO stage on release 1.4's routed layout

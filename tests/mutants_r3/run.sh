@@ -1,56 +1,31 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# run.sh : tests of revision 3's surviving mutants
+# run.sh : unit benches and proofs of surviving mutants
 # ------------------------------------------------------------------
 
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
-source_dir=build/compact_r3/src
-work_dir=build/compact_r3/mutants_r3
-test_dir=tests/mutants_r3
+# Usage: run.sh [TEST_DIR]; TEST_DIR defaults to tests/mutants_r3, and
+# its mutants.sh names the sources, the mutants and their checks
+test_dir=${1:-tests/mutants_r3}
+test_dir=${test_dir%/}
 proof_wall=900
 
+[ -f "$test_dir/mutants.sh" ] || { echo "MUTANTS FAIL no $test_dir/mutants.sh"; exit 1; }
+# shellcheck source=tests/mutants_r3/mutants.sh
+source "$test_dir/mutants.sh"
+
 fail() {
-  echo "MUTANTS R3 FAIL $*"
+  echo "MUTANTS $label FAIL $*"
   exit 1
 }
 
-[ -f "$source_dir/patched" ] || fail "no patched sources in $source_dir (make REVISION=3 r3-sources)"
+[ -f "$source_dir/patched" ] || fail "no patched sources in $source_dir ($source_rule)"
 for tool in verilator yosys sby timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-
-# ------------------------------------------------------------------
-# Mutants and their checks
-# ------------------------------------------------------------------
-
-# A mutant with proofs is judged by them, every other one by the unit
-# testbenches. Each proof must reject its planted change.
-mutants=(104_band_load_step_accept 110_descriptor_load_state 14_lane3_byte_bit4 15_fold_bit2)
-declare -A proofs=(
-  [104_band_load_step_accept]="window_control_equiv"
-  [14_lane3_byte_bit4]="scaler_short_words word_fifo_order gradient_padding"
-)
-declare -A planted=(
-  [window_control_equiv]=planted_band_load_level_last
-  [scaler_short_words]=planted_word_end_lane2
-  [word_fifo_order]=planted_fifo_read_wrap
-  [gradient_padding]=planted_gradient_left_edge
-)
-declare -A proved=(
-  [window_control_equiv]="equivalent with scan_en low"
-  [scaler_short_words]="scaler words leave lane 3 only past the row end"
-  [word_fifo_order]="word FIFO keeps order"
-  [gradient_padding]="gradient results ignore row padding"
-)
-
-# Testbench, then the RTL files it needs
-benches=(
-  "tb_pass_sequencer fulmar_clock_gate.sv fulmar_pass_sequencer.sv"
-  "tb_cell_sum fulmar_pkg.sv fulmar_clock_gate.sv fulmar_cell_sum.sv"
-)
 
 # ------------------------------------------------------------------
 # Steps
@@ -172,14 +147,20 @@ echo "clean copy passes ${#benches[@]} testbenches"
 # Planted changes, which the proofs have to reject
 # ------------------------------------------------------------------
 
-for proof in window_control_equiv scaler_short_words word_fifo_order gradient_padding; do
-  change=${planted[$proof]}
-  problem=$(make_copy "$change" "$test_dir/$change.patch") || fail "$change: $problem"
-  verdict=$(run_proof "$work_dir/$change" "$proof")
-  case $verdict in
-    fails*) echo "$proof rejects the planted change $change (counterexample ${verdict#fails })" ;;
-    *)        fail "$proof does not reject the planted change $change: $verdict" ;;
-  esac
+checked=" "
+for name in "${mutants[@]}"; do
+  for proof in ${proofs[$name]:-}; do
+    [[ $checked == *" $proof "* ]] && continue
+    checked+="$proof "
+    change=${planted[$proof]:-}
+    [ -n "$change" ] || fail "$proof has no planted change"
+    problem=$(make_copy "$change" "$test_dir/$change.patch") || fail "$change: $problem"
+    verdict=$(run_proof "$work_dir/$change" "$proof")
+    case $verdict in
+      fails*) echo "$proof rejects the planted change $change (counterexample ${verdict#fails })" ;;
+      *)      fail "$proof does not reject the planted change $change: $verdict" ;;
+    esac
+  done
 done
 
 # ------------------------------------------------------------------
@@ -218,7 +199,7 @@ done
 total=${#mutants[@]}
 echo "wall time $((SECONDS - start_time)) s"
 if [ "$settled" -eq "$total" ]; then
-  echo "MUTANTS R3 PASS $settled of $total caught or proved equivalent"
+  echo "MUTANTS $label PASS $settled of $total caught or proved equivalent"
 else
   fail "$settled of $total caught or proved equivalent, $survived survived, $errors could not run"
 fi

@@ -183,3 +183,15 @@ With the bench fixed, ``signoff run signoff/fulmar_compact_r4.toml
 4's 16 figures to ``runs/signoff.csv`` (34.042 mW, setup +0.827 ns,
 hold +0.116 ns).
 
+Sign-off's mutant draw on revision 4 passed its bars (27 of 30, and 16
+of 20 in control) with two control survivors that revision 3's draw did
+not have. Mutant 94 takes the reset off the cascade control's state:
+after a core reset inside an early window the block starts stump reads
+for a window that no one loaded, which the bench never provoked since
+its core resets do not fall in that window. Mutant 97 stops the top
+record slot from loading, so the frame-end record is lost when three
+detections wait. ``make REVISION=4 r4-draw-mutants`` catches both with
+unit benches of the cascade control and the detection output (about
+30 s). Mutants 3, 14, 15, 104 and 110 are revision 3's and keep their
+tests.
+

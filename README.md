@@ -237,6 +237,11 @@ Closed:
   with four flops removed, the `ID` bit on two spare cells, the chains
   restitched to 1,257 or 1,258 and 29 nets routed with every other net
   held; the routed netlist proved against revision 4's RTL (R32);
+- tests of the two control mutants new to sign-off's draw on revision
+  4 (`make REVISION=4 r4-draw-mutants`): unit benches catch 94, a cascade
+  control whose state misses a reset in a window, and 97, a top record
+  slot that drops the frame-end record; the draw's other survivors are
+  revision 3's (R32);
 - hand-off views of all seven and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 

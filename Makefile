@@ -527,13 +527,16 @@ scan-sim-test: $(SCAN_NETLIST)
 # pins follow, in four lanes side by side: release 1.0 and its kit
 # update, the 130 MHz grade, the compact derivative and revision 2, and
 # revisions 3 and 4. Each lane logs to build/signoff_lanes.
-LANE_DIR := build/signoff_lanes
-LANES    := lane-release lane-130 lane-compact lane-revisions
+LANE_DIR  := build/signoff_lanes
+LANES     := lane-release lane-130 lane-compact lane-revisions
+# Three at a time: four sign-off runs side by side outgrew the machine's
+# 47 GiB and one was killed for memory (R33)
+LANE_JOBS ?= 3
 
 ifeq ($(GRADE),)
 signoff: $(FLOW_DIR)/6_final.gds
 	rm -rf $(LANE_DIR) && mkdir -p $(LANE_DIR)
-	$(MAKE) --no-print-directory -j4 $(LANES) || { grep -h '^lane' $(LANE_DIR)/*.status; exit 1; }
+	$(MAKE) --no-print-directory -j$(LANE_JOBS) $(LANES) || { grep -h '^lane' $(LANE_DIR)/*.status; exit 1; }
 	@grep -h '^lane' $(LANE_DIR)/*.status
 
 # $(call lane,NAME,COMMANDS): a lane's commands, logged, with its verdict

@@ -89,8 +89,11 @@ compact derivative from run R25, one `make signoff` from a clean
 checkout of commit df7f624, and those of revision 2 from run R28, one
 `make signoff` from a clean checkout of commit 8121579, and those of revision 3 from run R30, one
 `make signoff` from a clean checkout of commit 83d149b, and those of
-revision 4 from run R33, one `make signoff` from a clean checkout of
-commit 28324e2, each followed by `signoff run --release`. Timing is at the
+revision 4 from run R32, its sign-off at commit 62ffaa2, each of the
+others followed by `signoff run --release`. Release 1.5's release run
+(R33, a clean `make signoff` of all seven at commit 28324e2, then
+`--release` on revision 4) has not finished at the commit that carries
+this text. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
@@ -98,8 +101,8 @@ fast corner, with extracted parasitics. The run records are in
 | Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 | 1.5, compact revision 4 |
 |---|---|---|---|---|---|---|---|---|
 | `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 31 checks (R33) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | PASS (R33) |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 31 checks (R32, `signoff run --record`) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | not yet run |
 | Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns | +0.827 ns |
 | Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns | +0.116 ns |
 | Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns | 2.073 / 1.982 ns |

@@ -173,7 +173,11 @@ configuration with every routed DEF equal to R28's by sha256, then
 revision 3 from synthesis to GDS with its DEF equal to R29's, ran every
 project check of the six with its planted faults, and printed `SIGNOFF
 PASS` for all six configurations; `signoff run --release` then passed
-on `fulmar_compact_r3` ([R30](runs/R30_release_1_4_run.rst)). The pending list
+on `fulmar_compact_r3` ([R30](runs/R30_release_1_4_run.rst)). Revision 4
+of the compact derivative, release 1.5, printed `SIGNOFF PASS` as
+`fulmar_compact_r4` in [R32](runs/R32_revision4_eco.rst) at commit
+62ffaa2, with 34.04 mW of workload power; its release run, R33, is not
+finished at the commit that carries this text. The pending list
 (`signoff/pending`) is empty.
 
 Closed:

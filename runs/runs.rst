@@ -115,4 +115,11 @@ R32    62ffaa2     revision 4, ECO on    +0.827    0        +0.116  0         0 
                    release 1.4,                                                                     31 checks, with --record, after
                    sign-off                                                                         gatesim failed from all ones and
                                                                                                     the bench was fixed; see record
+R33    28324e2     release 1.5: clean    +0.710    0        +0.114  0         0      1,222,191      SIGNOFF PASS all seven (the
+                   make signoff of all   +0.693             +0.110  5 adj.           1,244,836      130 MHz lane killed for memory
+                   seven in lanes and    +0.394             +0.115  0                1,283,677      and rerun), and
+                   --release             +1.016             +0.122  0                1,255,510      fulmar_compact_r4 with
+                                         +1.016             +0.122  0                1,255,510      --release; 2 h 35 min; see
+                                         +0.827             +0.116  0                1,197,137      record
+                                         +0.827             +0.116  0                1,196,883
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -89,11 +89,9 @@ compact derivative from run R25, one `make signoff` from a clean
 checkout of commit df7f624, and those of revision 2 from run R28, one
 `make signoff` from a clean checkout of commit 8121579, and those of revision 3 from run R30, one
 `make signoff` from a clean checkout of commit 83d149b, and those of
-revision 4 from run R32, its sign-off at commit 62ffaa2, each of the
-others followed by `signoff run --release`. Release 1.5's release run
-(R33, a clean `make signoff` of all seven at commit 28324e2, then
-`--release` on revision 4) has not finished at the commit that carries
-this text. Timing is at the
+revision 4 from run R33, one `make signoff` from a clean checkout of
+commit 28324e2 (in which the 130 MHz grade's lane was killed for memory
+and run again), each followed by `signoff run --release`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
@@ -101,8 +99,8 @@ fast corner, with extracted parasitics. The run records are in
 | Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 | 1.5, compact revision 4 |
 |---|---|---|---|---|---|---|---|---|
 | `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 31 checks (R32, `signoff run --record`) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | not yet run |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 32 checks (R33) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | PASS (R33) |
 | Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns | +0.827 ns |
 | Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns | +0.116 ns |
 | Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns | 2.073 / 1.982 ns |
@@ -143,7 +141,7 @@ as follows.
 
 ## Status
 
-Releases 1.0 to 1.4 are **signed off**. Release 1.0 was signed off for both
+Releases 1.0 to 1.5 are **signed off**. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
@@ -176,8 +174,16 @@ PASS` for all six configurations; `signoff run --release` then passed
 on `fulmar_compact_r3` ([R30](runs/R30_release_1_4_run.rst)). Revision 4
 of the compact derivative, release 1.5, printed `SIGNOFF PASS` as
 `fulmar_compact_r4` in [R32](runs/R32_revision4_eco.rst) at commit
-62ffaa2, with 34.04 mW of workload power; its release run, R33, is not
-finished at the commit that carries this text. The pending list
+62ffaa2, with 34.04 mW of workload power, and was signed off in R33 at
+commit 28324e2: one `make signoff` from a clean checkout, in four lanes,
+rebuilt every earlier configuration with every routed DEF equal to
+R30's by sha256 and made revision 4's ECO with its DEF equal to R32's,
+ran every project check of the seven with its planted faults, and
+printed `SIGNOFF PASS` for all seven configurations; the 130 MHz grade's
+lane was killed for memory, with four sign-off runs side by side, and
+passed when run again in the same build. `signoff run --release` then
+passed on `fulmar_compact_r4` ([R33](runs/R33_release_1_5_run.rst)).
+`make signoff` now runs three lanes at a time. The pending list
 (`signoff/pending`) is empty.
 
 Closed:
@@ -535,6 +541,26 @@ apart by their views. Releases 1.0 to 1.3 rebuild as before. It
 prints SIGNOFF PASS in `make signoff` and with `--release` (R30), and
 the pending list is empty.
 What stays open is listed under Status.
+
+## Release 1.5
+
+Release 1.5 is the implementation of commit 28324e2, on which the
+release run R33 ran. It is revision 4 of the compact derivative, built
+by `make REVISION=4` and signed off as `fulmar_compact_r4`: revision 3
+with reset synchronizers that take their pin as data and no reset views
+(`eco/r4/rtl.patch`), made as an ECO on release 1.4's routed layout by
+`eco/r4/eco.tcl` with the change list `eco/r4/changes.txt`. `ID` reads
+`0x464D0003`. Each reset now asserts and releases its domain just after
+an edge of its own clock, so both clocks must run, and `scan_en` must
+be low, while a reset is held (specification, section 13; integration
+notes, section 13). Its outline, pins, pin order, macro places and LEF
+are release 1.4's, and its placement is release 1.4's less four flops.
+It delivers the GDS, the LEF, Liberty and SPEF at three corners, the
+routed netlist, the SDC of both modes, the crossing list
+(`signoff/reset_crossings_compact_r4.toml`) and its sections of the
+specification and the integration notes. Releases 1.0 to 1.4 rebuild
+bit for bit. It prints SIGNOFF PASS in `make signoff` and with
+`--release` (R33), and the pending list is empty.
 
 ## Contents
 

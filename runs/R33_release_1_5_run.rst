@@ -84,3 +84,46 @@ release 1.3, revision 2                ``967b0840b545001b3dd705a34eef5e6bc999831
 release 1.4, revision 3                ``2154f171b69b9c1b6ee413ba0daf836e6e0da9f7fba339b12d2ad9d3cad97368``
 release 1.5, revision 4                ``3762c2bdd7561bee4a570906f7f7c533948033f702a44e8c7b60186cc896ad7a``
 =====================================  ================================================================
+
+4 Revision 4's release run
+==========================
+
+The groups of ``signoff run signoff/fulmar_compact_r4.toml --release``,
+in the order they ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  bench        16 of 16 items passed, 101 s
+   PASS  placement    3 of 3 items passed, 107 s
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 208 s
+   PASS  antenna      1 of 1 items passed, 211 s
+   PASS  parasitics   3 of 3 items passed, 289 s
+   PASS  electrical   19 of 19 items passed, 291 s
+   PASS  corners      15 of 15 items passed, 301 s
+   PASS  crossings    4 of 4 items passed, 303 s
+   PASS  slack        39 of 39 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  macros       15 of 15 items passed, 385 s
+   PASS  coverage     3 of 3 items passed, 429 s
+   PASS  exceptions   3 of 3 items passed, 505 s
+   PASS  constrained  19 of 19 items passed, 507 s
+   PASS  clocks       16 of 16 items passed, 507 s
+   PASS  sdc          23 of 23 items passed, 515 s
+   PASS  mutants      2 of 2 items passed, 718 s
+   PASS  frozen       6 of 6 items passed, 750 s
+   PASS  gatesim      24 of 24 items passed, 802 s
+   PASS  power        4 of 4 items passed, 1084 s
+   PASS  rtl          7 of 7 items passed, 1507 s
+   PASS  ir           2 of 2 items passed, 1542 s
+   PASS  routing      6 of 6 items passed, 1581 s
+   PASS  lvs          12 of 12 items passed, 1838 s
+   PASS  drc          3 of 3 items passed, 1989 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fulmar_compact_r4: 32 passed; not applicable: levels, faults
+

@@ -439,12 +439,18 @@ sign-off configurations. `make equivalence-routed` and
 `equivalence-routed-test` prove a built layout's routed netlist against
 its RTL and check the proof on a planted fault (with `GRADE`, `ECO=1`
 or `REVISION`, about 3 minutes), and `make release-mutants`, `make
-REVISION=2 r2-mutants` and `make REVISION=3 r3-mutants` run the tests
-of the surviving mutants, and `make REVISION=3 r3-equiv-fifo` the proof
-of revision 3's word FIFO against revision 2's. The test command is `make ci` (CI runs it
-through `.ci/run`): model tests, unit benches, sign-off's function
-groups, the reset check, and revisions 2's and 3's patched sources with
-their design and bench checks, beside the flow of release 1.0, of the
+REVISION=2 r2-mutants`, `make REVISION=3 r3-mutants`, `make REVISION=4
+r4-mutants` and `make REVISION=4 r4-draw-mutants` run the tests of the
+surviving mutants, and `make REVISION=3 r3-equiv-fifo` the proof of
+revision 3's word FIFO against revision 2's. `make REVISION=4 signoff`
+runs revision 4's ECO and its own checks, among them the reset crossing
+query (`r4-reset-crossings`), the reset-assertion run
+(`r4-reset-assertion`) and the window run (`r4-reset-window`), and
+`make REVISION=4 drc-extra` the kit's extra DRC rules. The test command
+is `make ci` (CI runs it through `.ci/run`): model tests, unit benches,
+sign-off's function groups, the reset check, and revisions 2's, 3's and
+4's patched sources with their design and bench checks and revision 4's
+crossing query on the synthesized netlists, beside the flow of release 1.0, of the
 grade and of the compact derivative through placement with the early
 sign-off run, the floorplan check and the equivalence proof, and the
 derivatives' read-register checks; the grade and the derivative run
@@ -565,16 +571,16 @@ bit for bit. It prints SIGNOFF PASS in `make signoff` and with
 ## Contents
 
 | Folder | Content |
-|---|---|---|
+|---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench and behavioural models of two kit cells |
 | `model/` | reference model, its tests and the case generator |
-| `tests/` | generated cases, unit benches, pyramid, scan and reset checks |
+| `tests/` | generated cases, unit benches, pyramid, scan and reset checks, mutant tests of each revision |
 | `constraints/` | SDC of both modes |
 | `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the settings of the 130 MHz grade and the compact derivative |
-| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list; `eco/r3/`: revision 3's RTL patch and design file |
+| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list; `eco/r3/`: revision 3's RTL patch and design file; `eco/r4/`: revision 4's patches, design file, expected difference, difference finder, change list generator, ECO script and change list; `eco/held_route.tcl`: the route of touched nets with the others held |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | CI driver, floorplan, clock, view, read-register, spare-cell and SRAM clock checks, corner rules, congestion map, clock power, power by part |
-| `signoff/` | sign-off configurations, locked limits |
+| `scripts/` | CI driver, floorplan, clock, view, read-register, spare-cell and SRAM clock checks, reset crossing query, reset-assertion and window runs, corner rules, congestion map, clock power, power by part |
+| `signoff/` | sign-off configurations, locked limits, revision 4's reset crossing list |
 | `runs/` | table and records of the runs |

@@ -455,8 +455,8 @@ grade and of the compact derivative through placement with the early
 sign-off run, the floorplan check and the equivalence proof, and the
 derivatives' read-register checks; the grade and the derivative run
 side by side once release 1.0's routed layout is built, since it gives
-them their pins. Its 17 steps passed in a clean clone of cf9bc08 with an
-empty HOME in 14 min 5 s. `tests/pyramid/run.sh` runs the full-pyramid simulation.
+them their pins. Its 19 steps passed in a clean clone of e574a18 with an
+empty HOME in 14 min 55 s. `tests/pyramid/run.sh` runs the full-pyramid simulation.
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,

@@ -55,8 +55,9 @@ Port                Dir    Width     Edge  Function
 The ``pix_*`` and ``det_*`` ports are on ``clk``. The ``cfg_*`` ports and
 ``irq`` are on ``clk_cfg``. No port accepts a transfer while the logic
 behind it is in reset: ``pix_tready``, ``det_tvalid``, ``cfg_awready``,
-``cfg_wready`` and ``cfg_arready`` are low from the assertion of the
-domain's reset until its synchronizer releases.
+``cfg_wready`` and ``cfg_arready`` are low while the domain is in reset
+(in revision 4 from just after edge 2 of the pin's fall, specification
+section 13.2) until its synchronizer releases.
 
 The AXI4-Lite protection signals are not implemented, since the block
 has one protection level.
@@ -117,17 +118,24 @@ Bits       Field    Content
 Registers are 32 bits wide at word addresses. An access whose address
 has bit 1 or bit 0 set, or that names no register, completes with SLVERR
 and has no effect; a read of it returns zero. ``cfg_wstrb`` selects the
-bytes written. Reserved bits read as zero and ignore writes.
+bytes written. A write to a read-only register completes with OKAY and
+changes nothing. A write with every strobe low changes nothing and
+completes with OKAY unless a rule below refuses it. Reserved bits of the
+registers read as zero and ignore writes. A ``WEIGHT`` entry keeps all
+32 bits as written (section 4).
 
-Writes to the configuration registers (marked C) complete with SLVERR and
-change nothing while ``STATUS.ARMED`` is set, and so does a write that
-puts a field outside its range.
+Writes to the configuration registers (marked C), with any strobes,
+complete with SLVERR and change nothing while ``STATUS.ARMED`` is set,
+and so does a write after which any field of the register would be
+outside its range. ``FRAME_SIZE`` resets to 0, so it must first be
+written whole.
 
 =========  ====================  ======  ======  ==============================================
 Address    Name                  Kind    Reset   Fields
 =========  ====================  ======  ======  ==============================================
 0x000      ID                    RO      --      ``0x464D0001`` (revision 1),
-                                                 ``0x464D0002`` (revision 2)
+                                                 ``0x464D0002`` (revisions 2 and 3),
+                                                 ``0x464D0003`` (revision 4)
 0x004      CTRL                  RW      0       bit 0 ``ARM`` (write 1 to commit; reads 0);
                                                  bit 1 ``IRQ_ENABLE``
 0x008      STATUS                RO/W1C  0       bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
@@ -156,12 +164,13 @@ Address    Name                  Kind    Reset   Fields
   0x1FFC
 =========  ====================  ======  ======  ==============================================
 
-``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1. A write
-to a read-only register, or with every strobe low, completes with OKAY
-and changes nothing. ``FRAME_COUNT`` holds the frame field of the last
-end-of-frame record, zero-extended. The ``LATE_GROUPS`` limit applies to
-the sum of its four bytes whatever ``LATE_STAGES`` is. ``irq`` is given
-in section 3.2.
+``STATUS`` bits 2 to 5 are sticky and are cleared by writing 1.
+``FRAME_COUNT`` holds the frame field, zero-extended, of the last
+end-of-frame record whose frame-done event was recorded. It,
+``DETECTION_COUNT``, ``WINDOW_INTERVAL`` and ``DECISION_LATENCY`` change
+only when ``DONE`` is set. The ``LATE_GROUPS`` limit applies to the sum
+of its four bytes whatever ``LATE_STAGES`` is. ``irq`` is given in
+section 3.2.
 
 A write of 1 to ``CTRL.ARM`` completes with SLVERR, and the set stays
 unarmed, when a set is already armed, when ``IN_WIDTH`` is 0, or when any
@@ -186,18 +195,23 @@ to their registers when the end-of-frame record is accepted.
 ``win_start`` to the next window's, over pairs in the same band where the
 next window follows by ``win_step`` with no reload, the earlier window was
 not rejected before stage 3, and the cascade never waited for
-``win_next_ready`` or for FIFO space in between. ``DECISION_LATENCY`` is
-the largest number of cycles from a window's ``win_start`` to its stage-3
-decision, over windows that reached stage 3 without such a wait. A
-camera frame with no such window leaves 0.
+``win_next_ready`` or for FIFO space in between. A pair counts when the
+later window enters, also where the earlier window then passes the early
+cascade. A window presented again after a reload starts no pair.
+``DECISION_LATENCY`` is the largest number of cycles from a window's
+``win_start`` to its stage-3 decision, over windows that reached stage 3
+without such a wait. A camera frame with no such window leaves 0.
 
 3.2 Interrupt and revisions
 ---------------------------
 
-``irq`` is a register on ``clk_cfg`` and is low while ``rst_cfg_n`` is
-asserted. Two revisions of the block exist, which differ in ``ID`` and
-in what raises ``irq``, and in nothing else. Releases 1.0 to 1.2 are
-revision 1, and release 1.3 is revision 2 of the compact derivative.
+``irq`` is a register on ``clk_cfg`` and is low while the control domain
+is in reset. Four revisions of the block exist, which differ in ``ID``,
+in what raises ``irq`` and, in revision 4, in when a reset is taken
+(specification section 13). Releases 1.0 to 1.2 are revision 1, and
+release 1.3 is revision 2 of the compact derivative. Release 1.4 is
+revision 3, with revision 2's ``ID`` and ``irq``, and release 1.5 is
+revision 4, with revision 2's ``irq``.
 
 ========  ==============  ===================================================
 Revision  ``ID``          ``irq`` after a ``clk_cfg`` edge
@@ -209,16 +223,18 @@ Revision  ``ID``          ``irq`` after a ``clk_cfg`` edge
                           of ``START_ERROR``, ``FRAMING_ERROR`` and
                           ``ABORTED`` as it stood before the edge, unless
                           the write that completes at the edge clears it
+3         ``0x464D0002``  as revision 2
+4         ``0x464D0003``  as revision 2
 ========  ==============  ===================================================
 
-In revision 2, ``irq`` therefore rises with ``DONE`` as in revision 1,
-and one ``clk_cfg`` cycle after an error bit is set. It stays high while
-any of the four bits is set and ``IRQ_ENABLE`` is set. It falls with the
-edge at which the write that clears the last of them completes, so it
-is low in the cycle after that write, and it falls in the same way with
-a write that clears ``IRQ_ENABLE``. A write that sets ``IRQ_ENABLE``
-while an error bit is set raises ``irq`` at the edge at which it
-completes. A frame lost to a core reset thus interrupts through
+In revisions 2 to 4, ``irq`` therefore rises with ``DONE`` as in
+revision 1, and one ``clk_cfg`` cycle after an error bit is set. It
+stays high while any of the four bits is set and ``IRQ_ENABLE`` is set.
+It falls with the edge at which the write that clears the last of them
+completes, so it is low in the cycle after that write, and it falls in
+the same way with a write that clears ``IRQ_ENABLE``. A write that sets
+``IRQ_ENABLE`` while an error bit is set raises ``irq`` at the edge at
+which it completes. A frame lost to a core reset thus interrupts through
 ``ABORTED``, where revision 1 gives no interrupt.
 
 4 Weight store access
@@ -231,7 +247,8 @@ core is in reset completes with SLVERR and has no effect, and a read
 returns zero. Refusing accesses while armed keeps a capture from waiting
 behind an access for a whole frame. An accepted write changes the bytes
 that ``cfg_wstrb`` selects. A weight access takes five ``clk_cfg``
-cycles from its handshake to its response.
+cycles from its handshake to its response; one that is refused responds
+after two, as a register access does.
 
 A stump entry (entries 0 to 63) has the fields below.
 
@@ -242,7 +259,7 @@ Bits      Field         Content
 16:9      threshold     unsigned 8-bit threshold
 23:17     leaf_le       signed 7-bit leaf for value <= threshold
 30:24     leaf_gt       signed 7-bit leaf for value > threshold
-31        --            zero
+31        --            unused; read back as written
 ========  ============  ==============================================
 
 A late pair (entries 64 to 1023) has the fields below.
@@ -251,18 +268,23 @@ A late pair (entries 64 to 1023) has the fields below.
 Bits      Field         Content
 ========  ============  ==============================================
 8:0       feature       feature index
-15:9      --            zero
+15:9      --            unused; read back as written
 23:16     weight        signed 8-bit weight
-31:24     --            zero
+31:24     --            unused; read back as written
 ========  ============  ==============================================
 
 5 Transfers between the clocks
 ==============================
 
+The block serves one AXI4-Lite access at a time. A register access is
+judged on the registers as they stand after the first ``clk_cfg`` edge
+after its handshake, and a write takes effect at the second edge, at
+which its response is raised. An access that meets another, or arrives
+while one is served, is taken as if its handshake came at the edge at
+which that one raises its response, a write before a read.
+
 The table below gives each transfer between the domains in ``clk``
-edges, where the ``clk_cfg`` edges are the even ones. A register access
-samples its register in the ``clk_cfg`` cycle after its handshake and
-responds two ``clk_cfg`` cycles after the handshake.
+edges, where the ``clk_cfg`` edges are the even ones.
 
 ======================  ====================================================================
 Transfer                Cycle behaviour
@@ -282,11 +304,13 @@ weight access           the control side toggles its request at ``clk_cfg`` edge
                         at C+1, pulses ``weight_request``, and toggles its acknowledge with
                         the read data when ``weight_ack`` arrives; the response is valid at
                         the next ``clk_cfg`` edge
-error events            each pulse is stretched to two ``clk`` cycles and sets its sticky bit
-                        at the next ``clk_cfg`` edge; a new event wins over a W1C. In
-                        revision 2, ``irq`` follows the bit one ``clk_cfg`` edge later;
-                        where a new event and the write that clears its bit meet at one
-                        edge, the bit stays set and ``irq`` is low for that one cycle
+error events            a beat without ``pix_tuser`` while a level waits, or with a wrong
+                        ``pix_tlast``, sets its bit at the first ``clk_cfg`` edge at least
+                        two ``clk`` edges after the beat's handshake. A new event wins over
+                        a W1C. In revisions 2 to 4, ``irq`` follows the bit one ``clk_cfg``
+                        edge later; where a new event and the write that clears its bit
+                        meet at one edge, the bit stays set and ``irq`` is low for that one
+                        cycle
 resets                  every toggle and its receiving copy are held at 0 while either domain
                         is seen in reset; a frame or weight access that sees a control reset
                         is not reported
@@ -308,7 +332,8 @@ AXI4-Lite write and read in the same cycle  the write is performed first
 write address before data, or after         either order; the write waits for both
 weight access while ``BUSY``                SLVERR, no effect (read data zero)
 configuration write while ``ARMED``         SLVERR, no effect
-``ARM`` while ``ARMED``                     SLVERR, no effect
+``ARM`` while ``ARMED``                     SLVERR, no effect (an ``ARM`` that completes at
+                                            the edge at which ``ARMED`` clears is refused)
 ``W1C`` of ``DONE`` as the frame ends       the new ``DONE`` wins
 line store: scaler and gradient rows        fixed slot schedule (section 7.1); no two
                                             accesses meet on one macro

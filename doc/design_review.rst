@@ -43,10 +43,12 @@ the specification now carries, and the test or run that covers it.
      - The frame budget left out the input beat rate and rows that give no
        output row.
      - serious
-     - The budget counts both, level by level: 1,655,654 cycles, 86% of the
-       1,916,667 available (specification, section 3.5).
-     - the full-pyramid simulation, run R04: 1,688,608 cycles, 88.1% of
-       the budget
+     - The limit is the requirement's target of about 1.5 million
+       cycles, 77% of the 1,916,667. The estimate counts both, level by
+       level. Its 1,655,654 cycles and the measured 1,688,608 (88.1%)
+       miss the target, which stays open (specification, section 3.5).
+     - the full-pyramid simulation, which fails on the current RTL with
+       1,688,608 cycles against 1,475,833 (runs R04 and R34)
    * - R4
      - A mean over a whole level cannot reach 16 cycles a window, since
        level 0 is paced by its pixels.

@@ -256,18 +256,24 @@ Figure                 Limit      Definition
 3.5 Frame budget
 ----------------
 
-The budget below is an estimate. It charges a level one cycle for each
-input beat, one cycle for each output pixel and, above ratio 1.0, one
-cycle for each 4-pixel word of an input row that gives no output row, counted in words of the resampled
-row (``ceil(W_l / 4)``). Exactly ``H_l`` input rows give an output row
-(row ``(v * R_l) >> 12`` for each ``v``), and each input row costs the
+Two cameras at 30 fps leave 1,916,667 cycles a camera frame at 115 MHz.
+An eight-level pyramid of a 1024 x 512 frame must take at most 77% of
+them, 1,475,833 cycles (about 1.5 million), before late-stage stalls.
+The full-pyramid simulation, outside the sign-off testbench, holds the
+measured frame, stalls included, to this limit.
+
+The feature path's cycles are estimated level by level. The estimate
+charges one cycle for each input beat, one cycle for each output pixel
+and, above ratio 1.0, one cycle for each 4-pixel word of an input row
+that gives no output row, counted in words of the resampled row
+(``ceil(W_l / 4)``). Exactly ``H_l`` input rows give an output row (row
+``(v * R_l) >> 12`` for each ``v``), and each input row costs the
 largest of the figures that apply to it. The window scan runs under the
 feature path: at 16 cycles a window, level 0's 30,873 windows take
 493,968 cycles against its 524,288, so the table counts the feature path
-alone. The table below gives the budget of
-a 1024 x 512 frame with a ratio step of 1.26 (``R_l`` = ``0x1000``,
-``0x142A``, ``0x1966``, ``0x1FFE``, ``0x2848``, ``0x32BB``, ``0x3FF8``,
-``0x50A7``).
+alone. The table below gives the estimate for a 1024 x 512 frame with a
+ratio step of 1.26 (``R_l`` = ``0x1000``, ``0x142A``, ``0x1966``,
+``0x1FFE``, ``0x2848``, ``0x32BB``, ``0x3FF8``, ``0x50A7``).
 
 =======  =======  =======  ===========
 Level    ``W_l``  ``H_l``  Cycles
@@ -283,9 +289,17 @@ Level    ``W_l``  ``H_l``  Cycles
 total                      1,655,654
 =======  =======  =======  ===========
 
-Two cameras at 30 fps leave 1,916,667 cycles a camera frame at 115 MHz,
-so about 261,000 cycles (13.6%) remain for late-stage stalls. A long simulation
-of a full pyramid, outside the sign-off testbench, measures this budget.
+The design misses the limit. The estimate alone is 86.4% of the
+1,916,667 cycles, and a full pyramid measures 1,688,608 cycles, 88.1%
+(runs R04 and R34). Because each input row costs the largest of its own
+figures, a row that gives no output row still costs its 128 input beats
+or its resampled words, and the input and output of different rows
+never overlap. Levels 3 to 7 take 539,779 cycles where the larger of
+their input beats and output pixels is 411,477 (level 7 takes 73,288
+cycles for 65,536 beats and 20,808 output pixels). A feature path that
+overlaps them would take, for each level, the larger of its 65,536
+input beats and its ``W_l x H_l`` output pixels, 1,475,314 cycles
+(77.0%) for the whole frame.
 
 4 Clocks and resets
 ===================
@@ -545,8 +559,8 @@ enters the array by ``win_step``.
 The plan's estimate of about 32,000 instances was corrected by the
 first full synthesis (run R01) to the planned size of 57,141 cells at
 ``STUMP_UNITS`` = 4, with the ten macros. ``STUMP_UNITS`` stays at 4,
-because 3 stump units miss the frame budget of section 3.5 and 5 add a
-select port. The size stays within the sign-off ceiling of 96,000
+because 3 stump units take more cycles a frame than section 3.5 allows
+and 5 add a select port. The size stays within the sign-off ceiling of 96,000
 synthesized cells (1.5 times the locked cell figure of 64,000).
 
 The table below gives the cells of the largest units, from a synthesis

@@ -32,6 +32,7 @@ WEIGHT_ENTRIES   = 1024
 
 CLOCK_HZ         = 115_000_000
 CAMERA_RATE      = 2 * 30
+PYRAMID_SHARE    = 77
 
 # ------------------------------------------------------------------
 # Register map
@@ -612,9 +613,9 @@ def print_budget(width=MAX_IN_WIDTH, height=MAX_IN_HEIGHT, ratios=PRESET_RATIOS,
     for level, ratio, out_width, out_height, cycles in rows:
         print(f"{level:<7}  {ratio:#06x}  {out_width:>5}  {out_height:>5}  {cycles:>11,}", file=out)
     print(f"{'total':<7}  {'':<6}  {'':>5}  {'':>5}  {total:>11,}", file=out)
-    margin = available - total
-    print(f"available {available:,} cycles a camera frame, margin {margin:,} ({100 * margin / available:.1f}%)",
-          file=out)
+    limit = available * PYRAMID_SHARE // 100
+    print(f"available {available:,} cycles a camera frame, limit {limit:,} ({PYRAMID_SHARE}%), "
+          f"estimate {100 * total / available:.1f}% of the frame, {total - limit:+,} against the limit", file=out)
     return total
 
 

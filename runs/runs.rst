@@ -29,7 +29,8 @@ at global route. R23's figures are the flow's estimates at global route
 ECO's incremental global route of the touched nets. R28a stopped
 before revision 2, so its figures are those of R28. R29's figures are
 those of its layout of record (T4); its trials T0 to T3 are in its
-record.
+record. R34 ran on 3fca09a with the full-pyramid testbench's target
+check not yet committed.
 
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================
 Run    Commit      Stage reached         WNS       TNS      Hold    Overflow  DRC    Area (um2)     Result
@@ -122,4 +123,6 @@ R33    28324e2     release 1.5: clean    +0.710    0        +0.114  0         0 
                                          +1.016             +0.122  0                1,255,510      --release; 2 h 35 min; see
                                          +0.827             +0.116  0                1,197,137      record
                                          +0.827             +0.116  0                1,196,883
+R34    3fca09a+    full pyramid against  --        --       --      --        --     --             FAIL: 1,688,608 cycles, 88.1% of
+                   77% target (RTL)                                                                 budget, target 1,475,833 (77%)
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// fulmar_pyramid_tb.sv : full pyramid frame against the frame budget
+// fulmar_pyramid_tb.sv : full pyramid frame against its cycle target
 // ------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -30,8 +30,9 @@ module fulmar_pyramid_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
 
-  // Two cameras at 30 fps and 115 MHz
+  // Two cameras at 30 fps and 115 MHz, and the 77% target rounded down
   localparam longint BUDGET_CYCLES = 1916667;
+  localparam longint TARGET_CYCLES = BUDGET_CYCLES * 77 / 100;
 
   localparam int     MAX_LEVELS   = 8;
   localparam int     MAX_BEATS    = 65536;
@@ -506,6 +507,7 @@ module fulmar_pyramid_tb;
   longint      frame_cycles;
   longint      total_budget;
   real         ratio;
+  real         target_ratio;
 
   initial begin
     rst_n       = 1'b1;
@@ -591,13 +593,15 @@ module fulmar_pyramid_tb;
     $display("total          %-9d  %-9d  %-10d  %0d", frame_cycles, total_budget, frame_cycles - total_budget,
              case_records - 1);
 
-    ratio = real'(frame_cycles) / real'(BUDGET_CYCLES);
+    ratio        = real'(frame_cycles) / real'(BUDGET_CYCLES);
+    target_ratio = real'(TARGET_CYCLES) / real'(BUDGET_CYCLES);
     $display("FIGURE pyramid_cycles %0d", frame_cycles);
     for (int level = 0; level < case_levels; level++) begin
       $display("FIGURE pyramid_level%0d_cycles %0d", level, level_cycles[level]);
     end
     $display("FIGURE pyramid_table_cycles %0d", total_budget);
     $display("FIGURE pyramid_budget %0d", BUDGET_CYCLES);
+    $display("FIGURE pyramid_target %0d", TARGET_CYCLES);
     $display("FIGURE pyramid_ratio %.4f", ratio);
 
     // status and counters
@@ -629,11 +633,12 @@ module fulmar_pyramid_tb;
       @(posedge clk);
     end
 
-    if (frame_cycles > BUDGET_CYCLES) begin
-      fail($sformatf("%0d cycles exceed the budget of %0d (ratio %.4f)", frame_cycles, BUDGET_CYCLES, ratio));
+    if (frame_cycles > TARGET_CYCLES) begin
+      fail($sformatf("%0d cycles exceed the target of %0d (ratio %.4f of the budget of %0d, target %.4f)",
+                     frame_cycles, TARGET_CYCLES, ratio, BUDGET_CYCLES, target_ratio));
     end
-    $display("PYRAMID PASS: %0d records, %0d cycles, %.1f%% of the budget", case_records, frame_cycles,
-             100.0 * ratio);
+    $display("PYRAMID PASS: %0d records, %0d cycles, %.1f%% of the budget of %0d, target %0d", case_records,
+             frame_cycles, 100.0 * ratio, BUDGET_CYCLES, TARGET_CYCLES);
     $finish;
   end
 

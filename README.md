@@ -121,7 +121,7 @@ fast corner, with extracted parasitics. The run records are in
 | Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% | 99.7% / 99.5% |
 | Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 16 of 20 |
 | Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare | 53,969 with 704 spare, the reference; the layout's cells are revision 3's |
-| Full pyramid, two-camera budget | the camera frames' cycles | 1,688,608 of 1,916,667 (88.1%), R04 | same RTL | 77.9% of 2,166,667 | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
+| Full pyramid, cycles a camera frame | about 1.5 million before late-stage stalls, 77% of the two cameras' 1,916,667 (1,475,833) | **missed**: 1,688,608 (88.1%), R04 and R34 | same RTL | **missed**: 77.9% of 2,166,667 at 130 MHz | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
 | Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) | a new layout | against release 1.4: 0, 4, 0, 0 (33 nets rerouted) |
 | Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 | every layer | against release 1.4: fill in four flops' sites, Metal1 to Metal4, Via1 to Via3 |
 
@@ -259,6 +259,15 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
+- the full pyramid misses the requirement's throughput target: an
+  eight-level pyramid of a 1024 x 512 frame takes 1,688,608 cycles,
+  88.1% of the two cameras' 1,916,667 a frame, against about 1.5 million
+  (77%, 1,475,833) before late-stage stalls (R04, R34). The feature path
+  charges each input row the largest of its own figures, so a row that
+  gives no output row still costs its input, and the input and output
+  of different rows never overlap; a path that overlaps them would take
+  about 1,475,314 cycles (specification, section 3.5). `tests/pyramid/run.sh`
+  fails on it, and `signoff/pending` lists it;
 - metal density is not checked. The block has no metal fill of its own,
   so density stays with the chip, which fills. The kit's extra DRC rules,
   which a release of this size leaves out, were run once on release

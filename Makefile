@@ -34,6 +34,18 @@ ifeq ($(REVISION),4)
 override GRADE := compact
 endif
 
+# Revision 5 (REVISION=5) is release 1.0's function with revision 4's
+# reset synchronizers, made as an ECO on each routed layout of releases
+# 1.0 and 1.1: on the kit as installed (R5_KIT=current, the default), on
+# its update (R5_KIT=update) and in the 130 MHz grade (GRADE=130). It
+# keeps each layout's own settings, and its folder lies in the layout's.
+R5_KIT ?= current
+ifeq ($(REVISION),5)
+ifneq ($(filter-out 130,$(GRADE)),)
+$(error revision 5 is made on release 1.0 and the 130 MHz grade only)
+endif
+endif
+
 # Revision 2's and revision 4's folders, which the sign-off target below
 # names
 R2_DIR   := build/compact_r2
@@ -63,6 +75,11 @@ export FULMAR_REVISION := 4
 GRADE_SETTINGS += flow/revision_3.tcl flow/revision_4.tcl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r4/design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/fulmar_compact_r4.toml
+else ifeq ($(REVISION),5)
+R5_HOME := $(BUILD)
+BUILD := $(BUILD)/r5
+export FULMAR_REVISION := 5
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r5/design.json"))["files"]))')
 else
 export FULMAR_REVISION :=
 endif
@@ -102,6 +119,19 @@ else
 SIGNOFF_CONFIG ?= signoff/fulmar_$(GRADE).toml
 endif
 SIGNOFF_ECO_CONFIG ?= signoff/fulmar_eco.toml
+
+# Revision 5 takes its layout's kit copy and extraction rules
+ifeq ($(REVISION),5)
+ifeq ($(GRADE),)
+KIT_DIR  := $(R5_HOME)/eco/kit
+KIT_DEPS :=
+RC_DIR   := $(if $(filter update,$(R5_KIT)),$(R5_HOME)/eco/rc,$(R5_HOME)/rc)
+else
+KIT_DIR  := $(R5_HOME)/kit
+KIT_DEPS := $(KIT_DIR)/banned_cells.txt
+RC_DIR   := $(R5_HOME)/rc
+endif
+endif
 
 include tools/tools.mk
 
@@ -533,7 +563,12 @@ LANES     := lane-release lane-130 lane-compact lane-revisions
 # 47 GiB and one was killed for memory (R33)
 LANE_JOBS ?= 3
 
-ifeq ($(GRADE),)
+ifeq ($(REVISION),5)
+signoff: $(R5_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory REVISION=5 rc-rules-test
+	$(MAKE) --no-print-directory REVISION=5 r5-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+else ifeq ($(GRADE),)
 signoff: $(FLOW_DIR)/6_final.gds
 	rm -rf $(LANE_DIR) && mkdir -p $(LANE_DIR)
 	$(MAKE) --no-print-directory -j$(LANE_JOBS) $(LANES) || { grep -h '^lane' $(LANE_DIR)/*.status; exit 1; }
@@ -1314,6 +1349,328 @@ r4-checks: $(R4_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory REVISION=4 r4-reset-assertion
 	$(MAKE) --no-print-directory REVISION=4 r4-reset-window
 	$(call power_feeds) --def $(R4_ECO)/7_eco.def $(POWER_DIE)
+
+# ------------------------------------------------------------------
+# Revision 5: sources
+# ------------------------------------------------------------------
+
+# The released RTL and bench are copied into revision 5's folder and
+# patched there with revision 5's patches alone; eco/r5/design.json
+# names the copies, which every layout of revision 5 shares
+R5_SRC     := build/r5/src
+R5_PATCHES := $(wildcard eco/r5/rtl.patch eco/r5/bench.patch)
+
+r5-sources: $(R5_SRC)/patched
+
+build/r5/sources.sha: FORCE
+	$(call stamp,$(wildcard rtl/*.sv) tb/fulmar_tb.sv $(R5_PATCHES))
+
+$(R5_SRC)/patched: build/r5/sources.sha
+	rm -rf $(R5_SRC) && mkdir -p $(R5_SRC)
+	cp -r rtl tb $(R5_SRC)/
+	for patch in $(R5_PATCHES); do \
+	  (cd $(R5_SRC) && patch -s -p1 --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	touch $@
+
+ifeq ($(REVISION),5)
+$(SYNTH_DIR)/inputs.sha: $(R5_SRC)/patched
+endif
+
+# Sign-off's function groups judge revision 5 through fulmar.toml
+signoff-function: $(R5_SRC)/patched
+
+# Revision 5's bench and design checks
+r5-bench: $(R5_SRC)/patched
+	signoff run signoff/fulmar.toml --only design,bench --out build/r5/signoff/bench
+
+# Mutants of the lines that revision 5 changes, each of which the
+# patched bench must catch; run by hand
+r5-mutants: $(R5_SRC)/patched
+	bash tests/revision_mutants.sh 5
+
+# ------------------------------------------------------------------
+# Revision 5: the ECO stage on each routed layout of releases 1.0 and 1.1
+# ------------------------------------------------------------------
+
+# The layout that the change is made on, its synthesized netlist, scan
+# chains and views, and the change's folder
+ifeq ($(REVISION),5)
+ifeq ($(GRADE),130)
+R5_BASE    := build/grade_130/flow/6_final
+R5_VIEWS0  := build/grade_130/flow/views
+R5_ECO     := build/grade_130/r5/change
+R5_TARGET  := $(R5_BASE).gds
+R5_LABEL   := 130
+SIGNOFF_CONFIG := signoff/fulmar_130.toml
+# At 130 MHz the two port registers that fall at the core's entry take
+# their clears three buffers nearer the tree's root, or pix_tready and
+# det_tvalid fall 0.136 ns late at the slow corner
+R5_CLEAR_TAPS := u_feature_path.u_pixel_input.ready_q:3 u_cascade.u_detection_output.full_q[0]:3
+else ifeq ($(R5_KIT),update)
+R5_BASE    := build/eco/7_eco
+R5_VIEWS0  := build/eco/views
+R5_ECO     := build/r5/update
+R5_TARGET  := eco-gds
+R5_LABEL   := update
+SIGNOFF_CONFIG := signoff/fulmar_eco.toml
+export FULMAR_KIT := update
+else
+R5_BASE    := build/flow/6_final
+R5_VIEWS0  := build/flow/views
+R5_ECO     := build/r5/change
+R5_TARGET  := $(R5_BASE).gds
+R5_LABEL   := current
+SIGNOFF_CONFIG := signoff/fulmar.toml
+endif
+R5_FLOW    := $(dir $(R5_BASE))
+R5_OLD     := $(R5_HOME)/synth/fulmar.v
+R5_CHAINS  := $(R5_HOME)/flow/reports/scan_chains.txt
+R5_PLACED  := $(R5_HOME)/flow/3_place.def
+
+$(R5_BASE).odb $(R5_BASE).v $(R5_BASE).def: FORCE
+	$(MAKE) --no-print-directory REVISION= R5_KIT= $(R5_TARGET)
+
+$(R5_VIEWS0)/fulmar.gds: FORCE
+	$(MAKE) --no-print-directory REVISION= R5_KIT= $(if $(filter update,$(R5_LABEL)),eco-views,views)
+endif
+
+# Both kits' layouts of release 1.0 share one synthesized netlist of
+# revision 5, made with release 1.0's settings
+r5-synth:
+	$(MAKE) --no-print-directory REVISION=5 R5_KIT= FULMAR_KIT= synth
+
+# The register-level difference between release 1.0's (or the grade's)
+# synthesized netlist and revision 5's, held to the expected list and
+# proved, with its planted faults
+R5_DIFF = $(R5_ECO)/difference
+
+r5-difference: $(R5_DIFF)/passed
+
+$(R5_DIFF)/difference.sha: FORCE
+	$(MAKE) --no-print-directory REVISION=5 r5-synth
+	$(MAKE) --no-print-directory REVISION= R5_KIT= $(R5_OLD)
+	$(call stamp,eco/r4/difference.py eco/r5/expected.txt eco/r2/patch.py $(R5_OLD) $(SYNTH_DIR)/fulmar.v)
+
+$(R5_DIFF)/passed: $(R5_DIFF)/difference.sha
+	rm -f $@
+	python3 eco/r4/difference.py --liberty $(R4_LIB) --old $(R5_OLD) \
+	  --new $(SYNTH_DIR)/fulmar.v --expected eco/r5/expected.txt $(addprefix --same ,$(R4_SAME)) \
+	  --out $(R5_DIFF) --self-test $(R5_DIFF)/self_test > $(R5_DIFF)/run.log 2>&1 || { tail -20 $(R5_DIFF)/run.log; exit 1; }
+	@grep -E '^difference: (PASS|FAIL)|^proof:|^self-test: (PASS|FAIL)' $(R5_DIFF)/run.log
+	touch $@
+
+# The ID's next state on new cells, from the two synthesized netlists,
+# as revision 4's was made on spares; the synchronizers, the views'
+# readers and the chains are changed by eco/r4/changes.py
+R5_PATCH_INPUTS = eco/r2/patch.py $(R5_OLD) $(SYNTH_DIR)/fulmar.v $(R5_BASE).v $(R5_BASE).def
+
+$(R5_ECO)/patch.sha: $(R5_BASE).odb FORCE
+	$(MAKE) --no-print-directory REVISION=5 r5-synth
+	$(call stamp,$(R5_PATCH_INPUTS))
+
+$(R5_ECO)/patch/changes.txt: $(R5_ECO)/patch.sha
+	@mkdir -p $(R5_ECO)
+	python3 eco/r2/patch.py --self-test --liberty $(R4_LIB) --old $(R5_OLD) \
+	  --new $(SYNTH_DIR)/fulmar.v --routed $(R5_BASE).v --def $(R5_BASE).def \
+	  --out $(R5_ECO)/patch --new-cells --low scan_mode --low scan_en \
+	  --expected 'u_control.u_axi_lite.cfg_rdata[2]' --label 'u_control.u_axi_lite.cfg_rdata[2]=rdata2' \
+	  --prefix eco_r5_ $(addprefix --same ,$(R4_SAME)) \
+	  --removed u_control.u_core_reset_view.stage1 --removed u_control.u_control_reset_view.stage1 \
+	  --by-hand u_control.u_core_reset_sync.stage1 --by-hand u_control.u_cfg_reset_sync.stage1 \
+	  --names 'release 1.0' 'revision 5' \
+	  --header "# Revision 5's new cells and pin changes on $(R5_BASE), generated by eco/r2/patch.py" \
+	  > $(R5_ECO)/patch.log 2>&1 || { tail -20 $(R5_ECO)/patch.log; exit 1; }
+	@grep -E '^difference: u_|^patch: u_|^patch: [0-9]' $(R5_ECO)/patch.log
+
+# The whole change list; eco/r5/changes_LAYOUT.txt is the committed copy
+r5-changes: $(R5_ECO)/changes.txt
+
+$(R5_ECO)/changes.txt: $(R5_ECO)/patch/changes.txt eco/r4/changes.py
+	python3 eco/r4/changes.py --liberty $(R4_LIB) --routed $(R5_BASE).v --def $(R5_BASE).def \
+	  --chains $(R5_CHAINS) --patch $(R5_ECO)/patch/changes.txt --out $(R5_ECO)/list \
+	  $(foreach tap,$(R5_CLEAR_TAPS),--clear-tap '$(tap)') \
+	  --header "# Revision 5's changes on $(R5_BASE), generated by eco/r4/changes.py" \
+	  > $(R5_ECO)/changes.log 2>&1 || { tail -20 $(R5_ECO)/changes.log; exit 1; }
+	cp $(R5_ECO)/list/changes.txt $@
+
+# New cells, pin changes, removals and fill, the route of the touched
+# nets with every other wire held, the join, and the timed result
+R5_SCRIPTS := eco/r5/eco.tcl flow/revision_5.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
+
+r5-eco: $(R5_ECO)/7_eco.odb
+
+$(R5_ECO)/eco.sha: $(R5_ECO)/changes.txt $(R5_BASE).odb FORCE
+	$(call stamp,$(R5_ECO)/changes.txt $(R5_SCRIPTS) $(R5_BASE).odb $(SDC) $(SETTINGS))
+
+$(R5_ECO)/7_eco.odb: $(R5_ECO)/eco.sha
+	FLOW_RESULTS=$(R5_ECO) ECO_START=$(R5_BASE).odb ECO_CHANGES=$(R5_ECO)/changes.txt \
+	  $(call layout,eco/r5/eco.tcl,$(R5_ECO)/eco.log) || { tail -20 $(R5_ECO)/eco.log; exit 1; }
+	python3 eco/r2/join_routes.py $(R5_ECO)/7_edited.def $(R5_ECO)/7_routed.def $(R5_ECO)/changes.txt \
+	  $(R5_ECO)/7_joined.def --moved $(R5_ECO)/moved_nets.txt --touched $(R5_ECO)/touched_nets.txt
+	FLOW_RESULTS=$(R5_ECO) ECO_JOINED=$(R5_ECO)/7_joined.def ECO_CHANGES=$(R5_ECO)/changes.txt \
+	  $(call layout,eco/r2/finish.tcl,$(R5_ECO)/finish.log) || { tail -20 $(R5_ECO)/finish.log; exit 1; }
+	cp $(R5_ECO)/list/scan_chains.txt $(R5_ECO)/reports/scan_chains.txt
+	@grep -hE '^eco' $(R5_ECO)/eco.log $(R5_ECO)/finish.log
+
+$(R5_ECO)/7_eco.def $(R5_ECO)/7_eco.v: $(R5_ECO)/7_eco.odb
+
+r5-gds: $(R5_ECO)/7_eco.gds
+
+$(R5_ECO)/7_eco.gds: $(R5_ECO)/7_eco.odb flow/gds.py
+	klayout -b -r flow/gds.py \
+	  -rd def_file=$(R5_ECO)/7_eco.def -rd gds_file=$@ -rd top=fulmar \
+	  -rd tech=$(call settings,$$layout_tech) -rd layer_map=$(call settings,$$layer_map) \
+	  -rd lefs="$(call settings,$$tech_lef $$cell_lef $$sram_lefs)" \
+	  -rd layouts="$(call settings,$$cell_gds $$sram_gds)" > $(R5_ECO)/gds.log 2>&1 || \
+	  { tail -20 $(R5_ECO)/gds.log; exit 1; }
+	@tail -1 $(R5_ECO)/gds.log
+
+# ------------------------------------------------------------------
+# Revision 5: each layout's own checks on the changed layout
+# ------------------------------------------------------------------
+
+R5_VIEWS := $(R5_ECO)/views
+R5_CLOCK := CLOCK_DEF=$(R5_ECO)/7_eco.def CLOCK_DIR=$(R5_ECO)/clock CLOCK_PLACED=$(R5_PLACED) CLOCK_RC=$(RC_DIR)
+R5_SCAN  := SCAN_NETLIST=$(R5_ECO)/7_eco.v SCAN_DIR=$(R5_ECO)/scan_sim SCAN_REPORT=$(R5_ECO)/reports/scan_chains.txt
+R5_PLAN  := FLOORPLAN_DEF=$(R5_ECO)/7_eco.def FLOORPLAN_TEST_DIR=$(R5_ECO)/floorplan_test \
+            FLOORPLAN_NETLIST=$(R5_OLD)
+
+r5-views: $(R5_VIEWS)/fulmar.gds
+
+$(R5_VIEWS)/fulmar.gds: $(R5_ECO)/7_eco.gds $(RC_DIR)/slow.rules flow/views.tcl $(SDC)
+	$(call make_views,$(R5_ECO)/7_eco.odb,$(R5_ECO)/7_eco.gds,$(R5_VIEWS),$(RC_DIR))
+
+# The abstract equals the unchanged layout's up to the order of its pins
+r5-check-views: $(R5_VIEWS)/fulmar.gds $(R5_VIEWS0)/fulmar.gds
+	$(call check_views,$(R5_VIEWS),$(R5_ECO)/7_eco.def) --summary $(R5_VIEWS)/summary.txt
+	$(call check_views,$(R5_VIEWS),$(R5_ECO)/7_eco.def) --self-test $(R5_ECO)/views_test
+	python3 scripts/compare_lef.py $(R5_VIEWS)/fulmar.lef $(R5_VIEWS0)/fulmar.lef --geometry
+	python3 scripts/compare_lef.py $(R5_VIEWS)/fulmar.lef $(R5_VIEWS0)/fulmar.lef --geometry --self-test $(R5_ECO)/lef_test
+
+r5-worst-paths: $(call WORST_VIEWS,$(R5_VIEWS))
+	$(call worst_paths,$(R5_VIEWS),$(R5_ECO)/worst_paths,r5_$(R5_LABEL))
+
+r5-check-banned: $(R5_ECO)/7_eco.def
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only
+	python3 eco/check_eco.py --banned $(KIT_DIR)/banned_cells.txt --eco $< --banned-only \
+	  --self-test $(R5_ECO)/banned_test
+
+r5-read-registers: $(R5_ECO)/7_eco.def
+	python3 scripts/check_read_registers.py $< --banks 0,1,2,3
+	python3 scripts/check_read_registers.py $< --self-test $(R5_ECO)/read_registers_test
+
+# Reset-domain crossings of the synthesized and changed netlists against
+# the listed schemes, and the query's planted faults; the unchanged
+# layout's synthesized and routed netlists must fail it
+R5_CROSSINGS := $(R5_ECO)/crossings
+R5_CROSSING_LIST := signoff/reset_crossings_compact_r4.toml
+
+r5-reset-crossings: $(R5_ECO)/7_eco.v
+	@mkdir -p $(R5_CROSSINGS)
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list $(R5_CROSSING_LIST) --report $(R5_CROSSINGS)/r5_synth.txt
+	$(reset_crossings) --netlist $(R5_ECO)/7_eco.v --list $(R5_CROSSING_LIST) --report $(R5_CROSSINGS)/r5_routed.txt
+	$(reset_crossings) --netlist $(R5_ECO)/7_eco.v --list $(R5_CROSSING_LIST) --self-test $(R5_CROSSINGS)/self_test
+	$(MAKE) --no-print-directory REVISION=5 r5-reset-crossings-old R5_OLD_NETLISTS="$(R5_OLD) $(R5_BASE).v"
+
+# The synthesized netlists alone, as every landing runs them
+r5-reset-crossings-synth:
+	$(MAKE) --no-print-directory REVISION=5 r5-synth
+	$(MAKE) --no-print-directory REVISION= R5_KIT= $(R5_OLD)
+	@mkdir -p $(R5_CROSSINGS)
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list $(R5_CROSSING_LIST) --report $(R5_CROSSINGS)/r5_synth.txt
+	$(reset_crossings) --netlist $(SYNTH_DIR)/fulmar.v --list $(R5_CROSSING_LIST) --self-test $(R5_CROSSINGS)/self_test_synth
+	$(MAKE) --no-print-directory REVISION=5 r5-reset-crossings-old R5_OLD_NETLISTS="$(R5_OLD)"
+
+# The unchanged netlists must fail the query and name busy and the core
+# control's state among others, one per direction
+r5-reset-crossings-old:
+	@mkdir -p $(R5_CROSSINGS)
+	@for netlist in $(R5_OLD_NETLISTS); do \
+	  name=old_$$(basename $$netlist .v); \
+	  status=0; \
+	  $(reset_crossings) --netlist $$netlist --list $(R5_CROSSING_LIST) \
+	    --report $(R5_CROSSINGS)/$$name.txt > $(R5_CROSSINGS)/$$name.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "reset crossings: $$netlist gave exit $$status, not 1"; exit 1; }; \
+	  grep -q 'busy' $(R5_CROSSINGS)/$$name.txt || { echo "reset crossings: busy not named on $$netlist"; exit 1; }; \
+	  grep -q 'u_core_control.state' $(R5_CROSSINGS)/$$name.txt || \
+	    { echo "reset crossings: the core control's state not named on $$netlist"; exit 1; }; \
+	  echo "reset crossings: the unchanged $$netlist fails as it must: $$(tail -1 $(R5_CROSSINGS)/$$name.log)"; \
+	done
+
+r5-reset-assertion: $(R5_VIEWS)/fulmar.gds $(R5_VIEWS0)/fulmar.gds
+	$(call reset_assertion,$(R5_VIEWS0),$(R5_ECO)/reset_assertion_old,0)
+	$(call reset_assertion,$(R5_VIEWS),$(R5_ECO)/reset_assertion,1)
+	@mkdir -p $(R5_ECO)/reset_assertion/test; status=0; \
+	ASSERTION_NETLIST=$(R5_VIEWS)/fulmar.v ASSERTION_SPEF=$(R5_VIEWS)/fulmar_slow.spef ASSERTION_CORNER=slow \
+	  ASSERTION_REPORT=$(R5_ECO)/reset_assertion/test/slow.rpt ASSERTION_CHECK=1 ASSERTION_PLANT=1 THREADS=4 \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/reset_assertion.tcl \
+	  > $(R5_ECO)/reset_assertion/test/slow.log 2>&1 || status=$$?; \
+	test $$status -eq 1 && grep -q '^assertion slow: negative slack' $(R5_ECO)/reset_assertion/test/slow.log || \
+	  { echo "reset assertion: the planted late clock passed (exit $$status)"; exit 1; }; \
+	echo "reset assertion: the planted late clock fails as it must"
+
+# The window of each reset pin's fall at every endpoint that the same
+# reset does not clear, on the unchanged layout's views and then on
+# revision 5's, where only first stages may have one
+r5-reset-window: $(R5_VIEWS)/fulmar.gds $(R5_VIEWS0)/fulmar.gds
+	rm -rf $(R5_ECO)/reset_window $(R5_ECO)/reset_window_old
+	mkdir -p $(R5_ECO)/reset_window $(R5_ECO)/reset_window_old
+	@for corner in $(CORNERS); do \
+	  WINDOW_NETLIST=$(R5_VIEWS0)/fulmar.v WINDOW_SPEF=$(R5_VIEWS0)/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	    WINDOW_REPORT=$(R5_ECO)/reset_window_old/$$corner.rpt THREADS=4 \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	    > $(R5_ECO)/reset_window_old/$$corner.log 2>&1 || { tail -20 $(R5_ECO)/reset_window_old/$$corner.log; exit 1; }; \
+	  grep -h 'all registers' $(R5_ECO)/reset_window_old/$$corner.rpt | sed 's/^/unchanged: /'; \
+	  WINDOW_NETLIST=$(R5_VIEWS)/fulmar.v WINDOW_SPEF=$(R5_VIEWS)/fulmar_$$corner.spef WINDOW_CORNER=$$corner \
+	    WINDOW_REPORT=$(R5_ECO)/reset_window/$$corner.rpt WINDOW_CHECK=1 \
+	    WINDOW_REFERENCE=$(R5_ECO)/reset_window_old/$$corner.rpt THREADS=4 \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	    > $(R5_ECO)/reset_window/$$corner.log 2>&1 || { tail -20 $(R5_ECO)/reset_window/$$corner.log; exit 1; }; \
+	  grep -h 'all registers\|^verdict' $(R5_ECO)/reset_window/$$corner.rpt | sed 's/^/revision 5: /'; \
+	done
+	@status=0; \
+	WINDOW_NETLIST=$(R5_VIEWS0)/fulmar.v WINDOW_SPEF=$(R5_VIEWS0)/fulmar_slow.spef WINDOW_CORNER=slow \
+	  WINDOW_REPORT=$(R5_ECO)/reset_window_old/verdict_slow.rpt WINDOW_CHECK=1 \
+	  WINDOW_REFERENCE=$(R5_ECO)/reset_window_old/slow.rpt THREADS=4 \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/reset_window.tcl \
+	  > $(R5_ECO)/reset_window_old/verdict_slow.log 2>&1 || status=$$?; \
+	test $$status -ne 0 && grep -q '^verdict slow: fail' $(R5_ECO)/reset_window_old/verdict_slow.rpt \
+	  || { echo "reset window: the check passed the unchanged layout's views"; exit 1; }; \
+	echo "reset window: the unchanged layout's views fail the check as they must"
+
+# The four-state reset check on revision 5's RTL
+r5-xcheck: $(R5_SRC)/patched
+	$(MAKE) --no-print-directory REVISION=5 xcheck xcheck-test XCHECK_DIR=$(R5_ECO)/xcheck
+
+# The routed picture of the change's nets alone
+r5-picture: $(R5_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl
+	python3 eco/r2/picture_nets.py $(R5_BASE).def $(R5_ECO)/7_eco.def $(R5_ECO)/changed_nets.def
+	PICTURE_DEF=$(R5_ECO)/changed_nets.def PICTURE_PNG=$(R5_ECO)/change.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl > $(R5_ECO)/picture.log 2>&1
+	convert $(R5_ECO)/change.png -resize 640x -colors 32 -strip runs/fulmar_r5_$(R5_LABEL)_change.png
+
+r5-checks: $(R5_ECO)/7_eco.gds
+	$(MAKE) --no-print-directory REVISION=5 r5-difference
+	$(MAKE) --no-print-directory REVISION=5 clock-report $(R5_CLOCK)
+	$(MAKE) --no-print-directory REVISION=5 clock-report-test $(R5_CLOCK)
+	$(MAKE) --no-print-directory REVISION=5 check-floorplan $(R5_PLAN)
+	$(MAKE) --no-print-directory REVISION=5 check-floorplan-test $(R5_PLAN)
+	$(MAKE) --no-print-directory REVISION=5 scan-sim $(R5_SCAN)
+	$(MAKE) --no-print-directory REVISION=5 scan-sim-test $(R5_SCAN)
+	$(MAKE) --no-print-directory REVISION=5 r5-xcheck
+ifneq ($(R5_LABEL),current)
+	$(MAKE) --no-print-directory REVISION=5 r5-check-banned
+endif
+ifeq ($(R5_LABEL),130)
+	$(MAKE) --no-print-directory REVISION=5 r5-read-registers
+endif
+	$(MAKE) --no-print-directory REVISION=5 r5-check-views
+	$(MAKE) --no-print-directory REVISION=5 r5-worst-paths
+	$(MAKE) --no-print-directory REVISION=5 r5-reset-crossings
+	$(MAKE) --no-print-directory REVISION=5 r5-reset-assertion
+	$(MAKE) --no-print-directory REVISION=5 r5-reset-window
+	$(call power_feeds) --def $(R5_ECO)/7_eco.def
 
 # Revision 3's bench and design checks, as every landing runs them
 r3-bench: $(R3_SRC)/patched $(KIT_DIR)/banned_cells.txt

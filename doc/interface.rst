@@ -56,8 +56,8 @@ The ``pix_*`` and ``det_*`` ports are on ``clk``. The ``cfg_*`` ports and
 ``irq`` are on ``clk_cfg``. No port accepts a transfer while the logic
 behind it is in reset: ``pix_tready``, ``det_tvalid``, ``cfg_awready``,
 ``cfg_wready`` and ``cfg_arready`` are low while the domain is in reset
-(in revision 4 from just after edge 2 of the pin's fall, specification
-section 13.2) until its synchronizer releases.
+(in revisions 4 and 5 from just after edge 2 of the pin's fall,
+specification section 13.2) until its synchronizer releases.
 
 The AXI4-Lite protection signals are not implemented, since the block
 has one protection level.
@@ -135,7 +135,8 @@ Address    Name                  Kind    Reset   Fields
 =========  ====================  ======  ======  ==============================================
 0x000      ID                    RO      --      ``0x464D0001`` (revision 1),
                                                  ``0x464D0002`` (revisions 2 and 3),
-                                                 ``0x464D0003`` (revision 4)
+                                                 ``0x464D0003`` (revision 4),
+                                                 ``0x464D0005`` (revision 5)
 0x004      CTRL                  RW      0       bit 0 ``ARM`` (write 1 to commit; reads 0);
                                                  bit 1 ``IRQ_ENABLE``
 0x008      STATUS                RO/W1C  0       bit 0 ``ARMED`` (RO); bit 1 ``BUSY`` (RO);
@@ -206,12 +207,14 @@ without such a wait. A camera frame with no such window leaves 0.
 ---------------------------
 
 ``irq`` is a register on ``clk_cfg`` and is low while the control domain
-is in reset. Four revisions of the block exist, which differ in ``ID``,
-in what raises ``irq`` and, in revision 4, in when a reset is taken
-(specification section 13). Releases 1.0 to 1.2 are revision 1, and
-release 1.3 is revision 2 of the compact derivative. Release 1.4 is
-revision 3, with revision 2's ``ID`` and ``irq``, and release 1.5 is
-revision 4, with revision 2's ``irq``.
+is in reset. Five revisions of the block exist, which differ in ``ID``,
+in what raises ``irq`` and, in revisions 4 and 5, in when a reset is
+taken (specification sections 13 and 14). Releases 1.0 to 1.2 are
+revision 1, and release 1.3 is revision 2 of the compact derivative.
+Release 1.4 is revision 3, with revision 2's ``ID`` and ``irq``, and
+release 1.5 is revision 4, with revision 2's ``irq``. Release 1.6 is
+revision 5, release 1.0's block and 130 MHz grade with revision 4's
+resets and revision 1's ``irq``.
 
 ========  ==============  ===================================================
 Revision  ``ID``          ``irq`` after a ``clk_cfg`` edge
@@ -225,6 +228,7 @@ Revision  ``ID``          ``irq`` after a ``clk_cfg`` edge
                           the write that completes at the edge clears it
 3         ``0x464D0002``  as revision 2
 4         ``0x464D0003``  as revision 2
+5         ``0x464D0005``  as revision 1
 ========  ==============  ===================================================
 
 In revisions 2 to 4, ``irq`` therefore rises with ``DONE`` as in

@@ -331,7 +331,9 @@ two-stage synchronizer in their own domain. ``scan_mode`` bypasses both
 synchronizers. Each domain learns the other's reset state through a
 reset synchronizer of the other reset in its own clock, which clears at
 once and releases two cycles after the reset ends, and it qualifies
-every signal from that domain with it.
+every signal from that domain with it. In revisions 4 and 5 both resets
+are taken at a clock edge instead, and section 13 gives their entry,
+exit and crossings.
 
 ======================  ===============================================================
 Reset                   Effect

@@ -59,9 +59,12 @@ STATUS_FRAMING_ERROR   = 1 << 4
 STATUS_ABORTED         = 1 << 5
 STATUS_ERRORS          = STATUS_START_ERROR | STATUS_FRAMING_ERROR | STATUS_ABORTED
 
-# ID value of each revision; revision 3 of the ID is the compact
-# derivative's revision 4, whose resets assert at a clock edge
-ID_VALUES = {1: 0x464D_0001, 2: 0x464D_0002, 3: 0x464D_0003}
+# ID value of each revision of the ID, and those whose error bits raise
+# irq. ID revision 3 is the compact derivative's revision 4 and ID
+# revision 5 the block's revision 5, with release 1.0's irq rule; both
+# assert their resets at a clock edge.
+ID_VALUES = {1: 0x464D_0001, 2: 0x464D_0002, 3: 0x464D_0003, 5: 0x464D_0005}
+ERROR_IRQ_REVISIONS = (2, 3)
 
 RECORD_DETECTION = 0b01
 RECORD_FRAME_END = 0b10
@@ -234,8 +237,8 @@ def next_irq(revision, irq_enable, done, errors, cleared):
     irq_enable and done are the values that IRQ_ENABLE and DONE take at
     the edge. errors holds the STATUS error bits as registered before it,
     and cleared the data of a STATUS write acting at it (0 without one).
-    From revision 2 on, an error bit raises irq one cycle after it is set
-    and holds it until the write that clears it.
+    In ID revisions 2 and 3, an error bit raises irq one cycle after it
+    is set and holds it until the write that clears it.
     """
     if revision not in ID_VALUES:
         raise ValueError(f"unknown revision {revision}")
@@ -243,13 +246,13 @@ def next_irq(revision, irq_enable, done, errors, cleared):
         return 0
     if done:
         return 1
-    if revision >= 2 and errors & ~cleared & STATUS_ERRORS:
+    if revision in ERROR_IRQ_REVISIONS and errors & ~cleared & STATUS_ERRORS:
         return 1
     return 0
 
 
 # ------------------------------------------------------------------
-# Resets that assert at a clock edge (ID revision 3)
+# Resets that assert at a clock edge (ID revisions 3 and 5)
 # ------------------------------------------------------------------
 
 # Edges of a domain's own clock from a reset pin's change, for a change

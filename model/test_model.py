@@ -386,18 +386,20 @@ def test_id_values():
     assert model.id_value(1) == 0x464D_0001
     assert model.id_value(2) == 0x464D_0002
     assert model.id_value(3) == 0x464D_0003
+    assert model.id_value(5) == 0x464D_0005
     with pytest.raises(ValueError):
         model.id_value(4)
     with pytest.raises(ValueError):
         model.next_irq(0, 1, 1, 0, 0)
 
 
-def test_irq_revision_1_follows_done():
+@pytest.mark.parametrize("revision", [1, 5])
+def test_irq_follows_done(revision):
     for enable in (0, 1):
         for done in (0, 1):
             for errors in range(0, 0x40, 4):
                 for cleared in (0, 0x3C):
-                    assert model.next_irq(1, enable, done, errors, cleared) == (enable & done)
+                    assert model.next_irq(revision, enable, done, errors, cleared) == (enable & done)
 
 
 @pytest.mark.parametrize("error", ERROR_BITS)
@@ -408,6 +410,8 @@ def test_irq_error_bit(error):
     assert model.next_irq(2, 1, 0, error, model.STATUS_ERRORS & ~error) == 1
     assert model.next_irq(2, 1, 1, error, error) == 1
     assert model.next_irq(1, 1, 0, error, 0) == 0
+    assert model.next_irq(3, 1, 0, error, 0) == 1
+    assert model.next_irq(5, 1, 0, error, 0) == 0
 
 
 def test_irq_ignores_other_status_bits():

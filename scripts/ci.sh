@@ -39,8 +39,11 @@ source_checks() {
     step "unit_$(basename "$(dirname "$bench")")" bash "$bench"
   done
 
-  # Sign-off groups that need only the sources
+  # Sign-off groups that need only the sources: revision 5 through
+  # release 1.0's configuration, and the frozen RTL's design and bench
+  # through the compact derivative's
   step signoff_function make signoff-function
+  step bench_frozen signoff run signoff/fulmar_compact.toml --only design,bench --out build/signoff/bench_frozen
 
   # Four-state reset check of the control outputs, and its planted fault
   step xcheck make xcheck
@@ -65,6 +68,10 @@ layout_checks() {
   # Flow through placement, early constraints, floorplan rules, equivalence
   step flow make ci-flow
   step release_layout make final
+
+  # Revision 5's reset-domain crossings in its synthesized netlist, once
+  # release 1.0's synthesis, which must fail the query, is built
+  step crossings_r5 make REVISION=5 r5-reset-crossings-synth
 
   # The 130 MHz grade and the compact derivative through placement, with
   # the same checks, the derivative's spare cells in the netlist and the

@@ -22,9 +22,12 @@ set check       [expr {[info exists ::env(ASSERTION_CHECK)] && $::env(ASSERTION_
 if {$corner ni [dict keys $corner_cells]} {
   error "reset assertion: no corner '$corner'"
 }
-if {![info exists ::env(FULMAR_GRADE)] || $::env(FULMAR_GRADE) eq ""} {
+# An empty FULMAR_GRADE is release 1.0's settings; an unset one is a
+# call from outside make, whose settings are unknown
+if {![info exists ::env(FULMAR_GRADE)]} {
   error "reset assertion: FULMAR_GRADE is not set"
 }
+set grade [expr {$::env(FULMAR_GRADE) eq "" ? "of release 1.0" : $::env(FULMAR_GRADE)}]
 
 set_thread_count $thread_count
 
@@ -67,7 +70,7 @@ set channel [open $report_file w]
 puts $channel "Reset assertion through the reset trees, corner $corner"
 puts $channel "Netlist $netlist"
 puts $channel "SPEF    $spef"
-puts $channel "Constraints $design_sdc, mode func, grade $::env(FULMAR_GRADE)"
+puts $channel "Constraints $design_sdc, mode func, grade $grade"
 puts $channel "Clear arcs: sta_preset_clear_arcs_enabled set to $sta_preset_clear_arcs_enabled after the constraints"
 puts $channel ""
 puts $channel "Clear pins by root (through buffers):"

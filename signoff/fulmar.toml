@@ -2,11 +2,14 @@
 # fulmar.toml : sign-off configuration of the fulmar block
 # ------------------------------------------------------------------
 
-# The DRC rules follow drc_rules ("release", or "extra" for make
+# Revision 5 of release 1.0 on the kit as installed: the frozen RTL with
+# reset synchronizers that assert at a clock edge and without the reset
+# views, made as an all-layer ECO on release 1.0's routed layout (make
+# REVISION=5). The design file names the patched copies. The DRC rules follow drc_rules ("release", or "extra" for make
 # drc-extra), and the power sources are generated (make power-feeds)
 include = ["signoff/fulmar.limits.toml", "signoff/drc_$drc_rules.toml",
            "signoff/power_feeds.toml"]
-design  = "design.json"
+design  = "eco/r5/design.json"
 
 # clk_cfg is clk divided by two outside the block, rising together
 related_clocks = [["clk", "clk_cfg"]]
@@ -14,15 +17,34 @@ related_clocks = [["clk", "clk_cfg"]]
 # Sign-off tools run long at this size
 patience = 2
 
-# The layout stage that is judged: the routed, filled block
+# The layout that is judged, and the netlist that equiv compares it with
 [vars]
 drc_rules = "release"
-stage = "6_final"
+layout    = "build/r5/change/7_eco"
+synth     = "build/r5/synth/fulmar.v"
 
 [files]
-synth = "build/synth/fulmar.v"
-def   = "build/flow/$stage.def"
-gds   = "build/flow/$stage.gds"
+synth = "$synth"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# The change list that the ECO stage applied is the committed one
+[[rebuilt]]
+committed = "eco/r5/changes_current.txt"
+built     = "build/r5/change/changes.txt"
+
+# ------------------------------------------------------------------
+# Frozen
+# ------------------------------------------------------------------
+
+# Release 1.0's ports, pin shapes, pin order, outline and placement. The
+# ECO removes the two reset views' four flops and adds one cell for the
+# ID bit; every other cell of release 1.0 keeps its place.
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
+reason = "revision 5 is a functional ECO on release 1.0's routed layout; the reset views are removed because each domain now reads the other's synchronized reset net"
 
 # ------------------------------------------------------------------
 # Modes
@@ -104,14 +126,7 @@ scheme = "reset"
 from   = ["rst_n", "rst_cfg_n"]
 to     = ["u_control.u_core_reset_sync.*", "u_control.u_cfg_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rst_cfg_n"]
-to     = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
-modes  = ["func"]
-reason = "each domain sees the other domain's reset through a two-stage synchronizer of that reset in its own clock, and qualifies the other domain's signals with it"
+reason = "each reset pin is data to a two-stage synchronizer in its own domain, which asserts and releases the domain's reset just after a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -2,13 +2,15 @@
 # fulmar_130.toml : sign-off configuration of the 130 MHz grade
 # ------------------------------------------------------------------
 
-# A new layout of the frozen RTL on the updated kit (make GRADE=130).
+# Revision 5 of the grade: its routed layout of the frozen RTL on the
+# updated kit with the change of fulmar.toml (make GRADE=130
+# REVISION=5).
 # The DRC rules follow drc_rules ("release", or "extra"), and the power
 # sources are generated (make power-feeds); the grade keeps release
 # 1.0's power grid, so the same feeds serve it.
 include = ["signoff/fulmar_130.limits.toml", "signoff/drc_$drc_rules.toml",
            "signoff/power_feeds.toml"]
-design  = "design.json"
+design  = "eco/r5/design.json"
 
 # clk_cfg is clk divided by two outside the block, rising together
 related_clocks = [["clk", "clk_cfg"]]
@@ -20,12 +22,17 @@ patience = 2
 # judged, which -D layout=... can point at another one for the goals
 [vars]
 drc_rules = "release"
-layout    = "build/grade_130/flow/6_final"
+layout    = "build/grade_130/r5/change/7_eco"
 
 [files]
-synth = "build/grade_130/synth/fulmar.v"
+synth = "build/grade_130/r5/synth/fulmar.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
+
+# The change list that the ECO stage applied is the committed one
+[[rebuilt]]
+committed = "eco/r5/changes_130.txt"
+built     = "build/grade_130/r5/change/changes.txt"
 
 # The workload runs at the grade's period, as power is judged at the
 # signed-off period
@@ -54,13 +61,14 @@ rcx  = "build/grade_130/kit/IHP_rcx_patterns.rules"
 # Frozen
 # ------------------------------------------------------------------
 
-# The grade takes release 1.0's place in the chip: its ports, their
-# pins, their order along each edge and the outline are compared with
-# release 1.0's routed layout
+# The grade's routed layout, whose ports, pins, pin order and outline are
+# release 1.0's; revision 5 removes the four view flops and adds one cell
+# for the ID bit
 [frozen]
-start  = "build/flow/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into release 1.0's slot of the chip floorplan, with the same outline and pins"
+start  = "build/grade_130/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
+reason = "revision 5 is a functional ECO on the grade's routed layout, which drops into release 1.0's slot of the chip floorplan with the same outline and pins"
 
 # ------------------------------------------------------------------
 # Modes
@@ -145,14 +153,7 @@ scheme = "reset"
 from   = ["rst_n", "rst_cfg_n"]
 to     = ["u_control.u_core_reset_sync.*", "u_control.u_cfg_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rst_cfg_n"]
-to     = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
-modes  = ["func"]
-reason = "each domain sees the other domain's reset through a two-stage synchronizer of that reset in its own clock, and qualifies the other domain's signals with it"
+reason = "each reset pin is data to a two-stage synchronizer in its own domain, which asserts and releases the domain's reset just after a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -2,11 +2,15 @@
 # fulmar_eco.toml : sign-off configuration of the kit-update ECO
 # ------------------------------------------------------------------
 
+# Revision 5 of release 1.0 on the kit update: the change of fulmar.toml
+# made on the kit-update ECO's routed layout (make REVISION=5
+# R5_KIT=update)
+
 # The DRC rules follow drc_rules ("release", or "extra" for make
 # drc-extra), and the power sources are generated (make power-feeds)
 include = ["signoff/fulmar.limits.toml", "signoff/drc_$drc_rules.toml",
            "signoff/power_feeds.toml"]
-design  = "design.json"
+design  = "eco/r5/design.json"
 
 # clk_cfg is clk divided by two outside the block, rising together
 related_clocks = [["clk", "clk_cfg"]]
@@ -18,12 +22,17 @@ patience = 2
 [vars]
 drc_rules = "release"
 
-# The ECO keeps the function, so the synthesized netlist stays the
-# reference of the equivalence check
+# Revision 5's synthesized netlist is the reference of the equivalence
+# check, as the kit update keeps the function
 [files]
-synth = "build/synth/fulmar.v"
-def   = "build/eco/7_eco.def"
-gds   = "build/eco/7_eco.gds"
+synth = "build/r5/synth/fulmar.v"
+def   = "build/r5/update/7_eco.def"
+gds   = "build/r5/update/7_eco.gds"
+
+# The change list that the ECO stage applied is the committed one
+[[rebuilt]]
+committed = "eco/r5/changes_update.txt"
+built     = "build/r5/update/changes.txt"
 
 # ------------------------------------------------------------------
 # Corners
@@ -47,10 +56,14 @@ rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
 # Frozen
 # ------------------------------------------------------------------
 
+# The kit-update layout's ports, pins, pin order, outline and placement,
+# which keep release 1.0's pins; revision 5 removes the four view flops
+# and adds one cell for the ID bit
 [frozen]
-start  = "build/flow/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the kit update swaps cells and repairs timing inside the frozen outline, pins and macro placement"
+start  = "build/eco/7_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
+reason = "revision 5 is a functional ECO on the kit-update layout, whose cell swaps and repairs kept release 1.0's outline, pins and macro placement"
 
 # ------------------------------------------------------------------
 # Own checks
@@ -61,17 +74,17 @@ reason = "the kit update swaps cells and repairs timing inside the frozen outlin
 # fault must make it fail.
 [[fault]]
 name    = "eco_banned_cell"
-build   = "python3 eco/check_eco.py --plant banned"
-command = "python3 eco/check_eco.py"
+build   = "python3 eco/check_eco.py --eco build/r5/update/7_eco.def --plant banned"
+command = "python3 eco/check_eco.py --eco build/r5/update/7_eco.def"
 says    = "banned sg13g2_buf_1"
-needs   = ["build/eco/7_eco.def", "build/flow/6_final.def", "build/eco/kit/banned_cells.txt"]
+needs   = ["build/r5/update/7_eco.def", "build/flow/6_final.def", "build/eco/kit/banned_cells.txt"]
 
 [[fault]]
 name    = "eco_moved_macro"
-build   = "python3 eco/check_eco.py --plant macro"
-command = "python3 eco/check_eco.py"
+build   = "python3 eco/check_eco.py --eco build/r5/update/7_eco.def --plant macro"
+command = "python3 eco/check_eco.py --eco build/r5/update/7_eco.def"
 says    = "moved"
-needs   = ["build/eco/7_eco.def", "build/flow/6_final.def", "build/eco/kit/banned_cells.txt"]
+needs   = ["build/r5/update/7_eco.def", "build/flow/6_final.def", "build/eco/kit/banned_cells.txt"]
 
 # ------------------------------------------------------------------
 # Modes
@@ -153,14 +166,7 @@ scheme = "reset"
 from   = ["rst_n", "rst_cfg_n"]
 to     = ["u_control.u_core_reset_sync.*", "u_control.u_cfg_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rst_cfg_n"]
-to     = ["u_control.u_core_reset_view.*", "u_control.u_control_reset_view.*"]
-modes  = ["func"]
-reason = "each domain sees the other domain's reset through a two-stage synchronizer of that reset in its own clock, and qualifies the other domain's signals with it"
+reason = "each reset pin is data to a two-stage synchronizer in its own domain, which asserts and releases the domain's reset just after a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# reset_crossings_compact_r4.toml : listed reset crossings, revision 4
+# reset_crossings_compact_r4.toml : listed reset crossings, revisions 4, 5
 # ------------------------------------------------------------------
 
 [[crossing]]

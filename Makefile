@@ -133,6 +133,43 @@ RC_DIR   := $(R5_HOME)/rc
 endif
 endif
 
+# The layout that the change is made on, its synthesized netlist, scan
+# chains and views, and the change's folder
+ifeq ($(REVISION),5)
+ifeq ($(GRADE),130)
+R5_BASE    := build/grade_130/flow/6_final
+R5_VIEWS0  := build/grade_130/flow/views
+R5_ECO     := build/grade_130/r5/change
+R5_TARGET  := $(R5_BASE).gds
+R5_LABEL   := 130
+SIGNOFF_CONFIG := signoff/fulmar_130.toml
+# At 130 MHz the two port registers that fall at the core's entry take
+# their clears three buffers nearer the tree's root, or pix_tready and
+# det_tvalid fall 0.136 ns late at the slow corner
+R5_CLEAR_TAPS := u_feature_path.u_pixel_input.ready_q:3 u_cascade.u_detection_output.full_q[0]:3
+else ifeq ($(R5_KIT),update)
+R5_BASE    := build/eco/7_eco
+R5_VIEWS0  := build/eco/views
+R5_ECO     := build/r5/update
+R5_TARGET  := eco-gds
+R5_LABEL   := update
+SIGNOFF_CONFIG := signoff/fulmar_eco.toml
+export FULMAR_KIT := update
+else
+R5_BASE    := build/flow/6_final
+R5_VIEWS0  := build/flow/views
+R5_ECO     := build/r5/change
+R5_TARGET  := $(R5_BASE).gds
+R5_LABEL   := current
+SIGNOFF_CONFIG := signoff/fulmar.toml
+endif
+R5_FLOW    := $(dir $(R5_BASE))
+R5_OLD     := $(R5_HOME)/synth/fulmar.v
+R5_CHAINS  := $(R5_HOME)/flow/reports/scan_chains.txt
+R5_PLACED  := $(R5_HOME)/flow/3_place.def
+
+endif
+
 include tools/tools.mk
 
 export FLOW_RESULTS  := $(FLOW_DIR)
@@ -142,6 +179,9 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         r4-changes r4-eco r4-gds r4-views r4-check-views r4-worst-paths r4-check-spares r4-check-banned \
         r4-read-registers r4-check-sram-clocks r4-reset-crossings r4-reset-crossings-synth r4-reset-crossings-r3 \
         r4-reset-assertion r4-reset-window r4-xcheck r4-checks r4-picture r4-draw-mutants
+.PHONY: r5-sources r5-bench r5-mutants r5-synth r5-difference r5-changes r5-eco r5-gds r5-views r5-check-views \
+        r5-worst-paths r5-check-banned r5-read-registers r5-reset-crossings r5-reset-crossings-synth \
+        r5-reset-crossings-old r5-reset-assertion r5-reset-window r5-xcheck r5-picture r5-checks
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
@@ -554,9 +594,12 @@ scan-sim-test: $(SCAN_NETLIST)
 # ------------------------------------------------------------------
 
 # Every level from release 1.0's routed layout, which the derivatives'
-# pins follow, in four lanes side by side: release 1.0 and its kit
-# update, the 130 MHz grade, the compact derivative and revision 2, and
-# revisions 3 and 4. Each lane logs to build/signoff_lanes.
+# pins follow, in four lanes side by side: revision 5 on release 1.0's
+# two layouts, revision 5 on the 130 MHz grade, the compact derivative
+# and revision 2, and revisions 3 and 4. Each lane logs to
+# build/signoff_lanes. Release 1.0's and 1.1's own sign-off, before
+# revision 5, ran at commit 3fca09a (signoff-release, signoff-eco and
+# GRADE=130 signoff there).
 LANE_DIR  := build/signoff_lanes
 LANES     := lane-release lane-130 lane-compact lane-revisions
 # Three at a time: four sign-off runs side by side outgrew the machine's
@@ -585,10 +628,11 @@ define lane
 endef
 
 lane-release:
-	$(call lane,release,$(MAKE) --no-print-directory signoff-release && $(MAKE) --no-print-directory signoff-eco)
+	$(call lane,release,$(MAKE) --no-print-directory REVISION=5 signoff && \
+	  $(MAKE) --no-print-directory REVISION=5 R5_KIT=update signoff)
 
 lane-130:
-	$(call lane,130,$(MAKE) --no-print-directory GRADE=130 signoff)
+	$(call lane,130,$(MAKE) --no-print-directory GRADE=130 REVISION=5 signoff)
 
 lane-compact: compact-views
 	$(call lane,compact,$(MAKE) --no-print-directory GRADE=compact signoff && $(MAKE) --no-print-directory REVISION=2 signoff)
@@ -604,8 +648,8 @@ compact-views:
 r3-layout:
 	$(call lane,r3_layout,$(MAKE) --no-print-directory REVISION=3 build/compact_r3/flow/6_final.gds)
 
-# Release 1.0's own checks, each with its planted faults, then the
-# sign-off command on it
+# Release 1.0's own checks on its unchanged layout, each with its
+# planted faults; revision 5's sign-off judges the changed one
 signoff-release: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
 	$(MAKE) --no-print-directory clock-report
@@ -620,7 +664,6 @@ signoff-release: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-views-test
 	$(MAKE) --no-print-directory worst-paths
 	$(call power_feeds) --def $(FLOW_DIR)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 else ifeq ($(REVISION),2)
 signoff: $(R2_ECO)/7_eco.gds
 	$(MAKE) --no-print-directory rc-rules-test
@@ -653,6 +696,9 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(call power_feeds) --def $(FLOW_DIR)/6_final.def $(POWER_DIE)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory r3-power-table
+else ifeq ($(GRADE),130)
+signoff:
+	@echo "The 130 MHz grade is signed off as revision 5: make GRADE=130 REVISION=5 signoff"; exit 1
 else
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test
@@ -818,7 +864,6 @@ signoff-eco: $(ECO_DIR)/7_eco.gds
 	$(MAKE) --no-print-directory eco-check-views-test
 	$(MAKE) --no-print-directory eco-worst-paths
 	$(call power_feeds) --def $(ECO_DIR)/7_eco.def
-	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------
 # Revision 2: sources
@@ -1393,41 +1438,8 @@ r5-mutants: $(R5_SRC)/patched
 # Revision 5: the ECO stage on each routed layout of releases 1.0 and 1.1
 # ------------------------------------------------------------------
 
-# The layout that the change is made on, its synthesized netlist, scan
-# chains and views, and the change's folder
+# The unchanged layout and its views, built by make without REVISION
 ifeq ($(REVISION),5)
-ifeq ($(GRADE),130)
-R5_BASE    := build/grade_130/flow/6_final
-R5_VIEWS0  := build/grade_130/flow/views
-R5_ECO     := build/grade_130/r5/change
-R5_TARGET  := $(R5_BASE).gds
-R5_LABEL   := 130
-SIGNOFF_CONFIG := signoff/fulmar_130.toml
-# At 130 MHz the two port registers that fall at the core's entry take
-# their clears three buffers nearer the tree's root, or pix_tready and
-# det_tvalid fall 0.136 ns late at the slow corner
-R5_CLEAR_TAPS := u_feature_path.u_pixel_input.ready_q:3 u_cascade.u_detection_output.full_q[0]:3
-else ifeq ($(R5_KIT),update)
-R5_BASE    := build/eco/7_eco
-R5_VIEWS0  := build/eco/views
-R5_ECO     := build/r5/update
-R5_TARGET  := eco-gds
-R5_LABEL   := update
-SIGNOFF_CONFIG := signoff/fulmar_eco.toml
-export FULMAR_KIT := update
-else
-R5_BASE    := build/flow/6_final
-R5_VIEWS0  := build/flow/views
-R5_ECO     := build/r5/change
-R5_TARGET  := $(R5_BASE).gds
-R5_LABEL   := current
-SIGNOFF_CONFIG := signoff/fulmar.toml
-endif
-R5_FLOW    := $(dir $(R5_BASE))
-R5_OLD     := $(R5_HOME)/synth/fulmar.v
-R5_CHAINS  := $(R5_HOME)/flow/reports/scan_chains.txt
-R5_PLACED  := $(R5_HOME)/flow/3_place.def
-
 $(R5_BASE).odb $(R5_BASE).v $(R5_BASE).def: FORCE
 	$(MAKE) --no-print-directory REVISION= R5_KIT= $(R5_TARGET)
 
@@ -1643,10 +1655,11 @@ r5-reset-window: $(R5_VIEWS)/fulmar.gds $(R5_VIEWS0)/fulmar.gds
 r5-xcheck: $(R5_SRC)/patched
 	$(MAKE) --no-print-directory REVISION=5 xcheck xcheck-test XCHECK_DIR=$(R5_ECO)/xcheck
 
-# The routed picture of the change's nets alone
+# A close-up of the changed nets alone, 250 um square, around the
+# synchronizers and the new cell at the south edge
 r5-picture: $(R5_ECO)/7_eco.odb eco/r2/picture_nets.py flow/eco_picture.tcl
 	python3 eco/r2/picture_nets.py $(R5_BASE).def $(R5_ECO)/7_eco.def $(R5_ECO)/changed_nets.def
-	PICTURE_DEF=$(R5_ECO)/changed_nets.def PICTURE_PNG=$(R5_ECO)/change.png \
+	PICTURE_DEF=$(R5_ECO)/changed_nets.def PICTURE_PNG=$(R5_ECO)/change.png PICTURE_AREA="1000 0 1250 250" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/eco_picture.tcl > $(R5_ECO)/picture.log 2>&1
 	convert $(R5_ECO)/change.png -resize 640x -colors 32 -strip runs/fulmar_r5_$(R5_LABEL)_change.png
 

@@ -614,28 +614,10 @@ feeds and the views' read-back.
 11.6 Reset hazard
 -----------------
 
-``busy``, ``aborted`` and the ``DONE`` event take ``core_released`` as
-data, and it falls with ``rst_n`` at once. A fall of ``rst_n`` in the
-window before a ``clk_cfg`` edge given below can leave one of ``busy``,
-``aborted``, ``done`` and ``irq`` metastable, or leave ``irq`` set by a
-``DONE`` event that ``DONE`` missed (specification, section 11.5). The
-window is measured from the fall at the block's pin to the ``clk_cfg``
-edge at its pin.
-
-=========  =====================  =====================
-Corner     Release 1.2            Revision 2
-=========  =====================  =====================
-slow       3.104 to 0.211 ns      4.120 to 0.250 ns
-typical    1.844 to 0.092 ns      2.423 to 0.114 ns
-fast       1.120 to 0.022 ns      1.439 to 0.035 ns
-=========  =====================  =====================
-
-The chip avoids the hazard by asserting ``rst_n`` only while the core is
-idle or while ``rst_cfg_n`` is also asserted, or by asserting it in step
-with ``clk_cfg`` outside the window. A metal change cannot remove it,
-because the fix needs a register of ``core_released`` in the ``clk_cfg``
-domain, and the spare flops are ``clk`` sinks on a clock tree that the
-change must keep. It stays a known weakness of both revisions.
+Revision 2 keeps the reset hazard of the releases before it, which
+section 14.4 describes for every replaced release. A metal change cannot
+remove it, because the fix needs registers that the spare flops, as
+``clk`` sinks on a clock tree that the change must keep, cannot give.
 
 
 12 Revision 3 of the compact derivative
@@ -824,19 +806,7 @@ closed wherever the design would hold.
 12.7 Reset hazard
 -----------------
 
-The hazard of section 11.6 remains in revision 3, measured on its views
-as for release 1.2 and revision 2, from the fall of ``rst_n`` at the
-pin to the ``clk_cfg`` edge at the pin.
-
-=========  =====================  ==========================  ==========================
-Corner     Release 1.2 (R28)      Revision 2 (R28)            Revision 3 (R29)
-=========  =====================  ==========================  ==========================
-slow       3.104 to 0.211 before  4.120 to 0.250 before       2.971 before to 0.251 after
-typical    1.844 to 0.092 before  2.423 to 0.114 before       1.732 before to 0.174 after
-fast       1.120 to 0.022 before  1.439 to 0.035 before       1.011 before to 0.140 after
-=========  =====================  ==========================  ==========================
-
-The chip avoids it in revision 3 as in revision 2 (section 11.6).
+Revision 3 keeps the hazard of section 11.6 (section 14.4).
 
 13 Revision 4 of the compact derivative
 =======================================
@@ -910,3 +880,78 @@ now drive no sink. The scan chains keep their ports and order but for
 the four removed flops and four flops moved between chains, so the
 eight chains hold 1,257 or 1,258 flops each; a tester's patterns must
 be generated from revision 4's netlist.
+
+14 Revision 5
+=============
+
+Revision 5, release 1.6, is release 1.0's block with the reset
+synchronizers of revision 4 (specification, section 14). It takes the
+place of releases 1.0 and 1.1 in each of their three forms: release 1.0
+on the kit as installed (``fulmar``), on the kit update (``fulmar_eco``)
+and the 130 MHz grade (``fulmar_130``). Each is made as an ECO on that
+form's routed layout, in which four flops are removed, one cell is
+placed on former fill sites, a few pins change nets and the touched nets
+are routed on Metal1 to Metal4. Release 1.5 takes the place of releases
+1.2 to 1.4. Figures in this section are from run R35.
+
+14.1 Reset timing at the pins
+-----------------------------
+
+Section 13.1 holds for revision 5 unchanged. Each reset pin is data to
+a two-stage synchronizer in its own clock, so a domain enters reset just
+after edge 2 of its own clock from the pin's fall and leaves it just
+after edge 2 of the rise. Each reset must be held low for four
+``clk_cfg`` cycles with both clocks running and ``scan_en`` low, at
+power-up too.
+
+14.2 What software sees
+-----------------------
+
+``ID`` reads ``0x464D0005``. The register map and ``irq`` are release
+1.0's, so ``irq`` follows ``DONE`` alone. Section 13.2 holds otherwise:
+after a core reset ``STATUS`` reads ``CORE_IN_RESET`` = 1 and ``BUSY``
+= 0 from the control domain's first ``clk_cfg`` edge after the core's
+entry, and ``ABORTED`` is set if a frame was running, with no
+interrupt. A control reset that meets a frame's end can let ``DONE``
+and ``irq`` rise for the cycles until the control domain's own entry,
+which clears them.
+
+14.3 What changes for the chip
+------------------------------
+
+The outline, the pin shapes, places and order, the macro places, the
+power grid and the clock trees are those of the form that the change
+is made on, and sign-off's frozen check holds the placement of every
+cell but the four removed flops. The new cell, ``eco_r5_rdata2_cell0``
+(``sg13g2_a21o_1``), stands on sites that held fill cells, so the masks
+of every layer change where it stands, and Metal1 to Metal4 with Via1 to
+Via3 where the touched nets run. The scan chains keep their ports, but
+the four removed flops were all in chain 0 and four flops move between
+chains, so the eight chains hold 1,249 or 1,250 flops each; a tester's
+patterns must be generated from revision 5's netlist. In the 130 MHz
+grade the registers of ``pix_tready`` and ``det_tvalid`` take their
+clears nearer the root of the core's reset tree, so that both ports
+fall within the cycle after the core's entry.
+
+14.4 Reset hazard of the releases replaced
+------------------------------------------
+
+Releases 1.0 to 1.4 keep a reset hazard in both directions. Each
+domain's view of the other domain's reset clears between clock edges,
+and the falls of ``rst_n`` and ``rst_cfg_n`` reach, as data, up to 496
+and 463 registers and ports of the other domain: ``busy``,
+``aborted``, ``done`` and ``irq`` from ``rst_n``, and the core
+control's state, ``core_busy``, ``level_start`` and the toggles from
+``rst_cfg_n``. A fall inside a register's window can leave it
+metastable or the domain in a mixed state. The worst case is a control
+reset in the cycle of a capture's confirmation: a level can open for a
+set that the control domain discarded, its records leave without an
+end-of-frame record, and ``BUSY`` reads 1 until a later frame ends.
+Section 14.3 of the specification gives each release's windows at the
+slow corner, from 3.1 to 5.2 ns before the other clock's edge to 0.7
+to 1.1 ns after it.
+
+A chip that keeps one of these releases asserts both resets together,
+or asserts each alone in step with the other domain's clock outside its
+window. A chip that cannot do either takes release 1.6 or 1.5 in its
+place.

@@ -1123,44 +1123,12 @@ is used.
 11.5 Reset hazard
 -----------------
 
-``busy``, ``aborted`` and the ``DONE`` event take ``core_released`` as
-data, and it falls with ``rst_n`` at once, through the reset-to-output
-arc of the core's reset view in the ``clk_cfg`` domain. A fall of
-``rst_n`` whose effect reaches one of these registers, or ``irq``,
-inside its setup and hold window can leave it metastable, or leave two
-of them disagreeing: ``busy`` clear with ``ABORTED`` unset, or ``irq``
-set by a ``DONE`` event that ``DONE`` itself missed. This holds in both
-revisions, and sign-off does not judge reset-domain crossings.
-
-``make REVISION=2 r2-reset-window`` measures the window on each
-release's views, with ``rst_n`` launched at a ``clk_cfg`` edge and the
-setup and hold slack into ``busy``, ``aborted``, ``done`` and ``irq``
-placing the two ends of each register's window. Times are those of the
-fall of ``rst_n`` at the pin, before the ``clk_cfg`` edge at the pin.
-
-=========  ===================  ========  ===================  ========
-Corner     Release 1.2          Width     Revision 2           Width
-=========  ===================  ========  ===================  ========
-slow       3.104 to 0.211 ns    2.893 ns  4.120 to 0.250 ns    3.870 ns
-typical    1.844 to 0.092 ns    1.752 ns  2.423 to 0.114 ns    2.309 ns
-fast       1.120 to 0.022 ns    1.099 ns  1.439 to 0.035 ns    1.404 ns
-=========  ===================  ========  ===================  ========
-
-The widest window of one register is ``irq``'s, 1.535 ns at the slow
-corner in revision 2 (1.798 ns in release 1.2), and the narrowest is
-``aborted``'s, 0.106 ns.
-The window opens earlier in revision 2 because ``irq``'s path from
-``frame_done_toggle`` now passes the spare gates and their wires. In both layouts
-``busy``'s window ends before ``aborted``'s opens, so a fall of ``rst_n``
-cannot give ``busy`` the new value and ``aborted`` the old one, but each
-register's own window remains, and ``irq`` and ``done`` can disagree.
-The fix needs new registers: ``busy``, ``aborted`` and the ``DONE``
-event would take a copy of ``core_released`` registered in the
-``clk_cfg`` domain. The spare flops are ``clk`` sinks on the clock
-tree, and a ``clk_cfg`` register among them would change the clock tree
-that the frozen check holds, and delay ``STATUS`` by a cycle that the
-interface does not allow for, so a metal change cannot make it safely.
-It is listed as a known weakness of both revisions.
+Revision 2 keeps the reset hazard of the releases before it: each
+domain's view of the other domain's reset clears between clock edges
+and is data to that domain's registers (section 14.3 gives both
+directions and their windows). Its fix needs new registers, which a
+metal change cannot add without changing the clock tree that the frozen
+check holds. Release 1.5 (revision 4) replaces it.
 
 12 Revision 3 of the compact derivative
 =======================================
@@ -1357,22 +1325,10 @@ Revision 3 draws 42.5% less than release 1.2 over the whole run and
 12.7 Reset hazard
 -----------------
 
-The hazard of section 11.5 is not fixed in revision 3, since its fix
-changes when ``ABORTED`` and the events are seen, which the locked bench
-checks cycle for cycle. ``make REVISION=3 r3-reset-window`` measures it
-on revision 3's views in the same way.
-
-=========  =============================  ========
-Corner     Revision 3                     Width
-=========  =============================  ========
-slow       2.971 before to 0.251 after    3.222 ns
-typical    1.732 before to 0.174 after    1.906 ns
-fast       1.011 before to 0.140 after    1.151 ns
-=========  =============================  ========
-
-The window now ends after the ``clk_cfg`` edge at the pin, since the
-deeper tree brings the edge to the four registers about 0.2 ns later
-than in release 1.2 (run R29).
+Revision 3 keeps the hazard of section 11.5, since its fix changes when
+``ABORTED`` and the events are seen, which the locked bench checks cycle
+for cycle. Section 14.3 gives its windows. Release 1.5 (revision 4)
+replaces it.
 
 13 Revision 4 of the compact derivative
 =======================================
@@ -1547,3 +1503,100 @@ access that arrives while ``CORE_IN_RESET`` reads 1, or in the cycle in
 which the control domain first sees the core leave reset, completes as
 section 4.2 gives: with SLVERR while the core is seen in reset, and
 normally after that.
+
+14 Revision 5
+=============
+
+Revision 5 (release 1.6, ``ID`` reads ``0x464D0005``) is release 1.0's
+function with the reset synchronizers of revision 4: both take their
+pin as data, with no clear, and each domain reads the other domain's
+synchronized reset net as a timed path (section 13). It replaces
+releases 1.0 and 1.1 and is made as an ECO on each of their three
+routed layouts: release 1.0 on the kit as installed (``make
+REVISION=5``, signed off as ``fulmar``), release 1.0 on the kit update
+(``make REVISION=5 R5_KIT=update``, ``fulmar_eco``) and the 130 MHz
+grade (``make GRADE=130 REVISION=5``, ``fulmar_130``). Its RTL is the
+frozen RTL with ``eco/r5/rtl.patch``, which make applies to copies in
+``build/r5/src``. Release 1.5 replaces releases 1.2 to 1.4 in the same
+way.
+
+14.1 Function
+-------------
+
+Sections 13.1 to 13.4 hold for revision 5 as written for revision 4,
+with release 1.0's ``irq`` rule (interface, section 3.2): ``irq`` rises
+only with ``DONE``. With the core alone in reset, ``ABORTED`` is set as
+section 13.3 gives but raises no interrupt. When the core sees
+``rst_cfg_n`` after ``D0`` and the control domain sees the frame-done
+toggle before its own entry, ``DONE`` and ``irq`` rise at that edge and
+are cleared at the entry, so the event is not kept. Everything else is
+release 1.0's.
+
+14.2 The change
+---------------
+
+The register-level difference between release 1.0's synthesized netlist
+and revision 5's is revision 4's: the four view flops are removed, the
+four synchronizer clears are tied off, and the next states of both first
+stages and of one read-data bit change, here ``cfg_rdata[2]`` for the
+``ID``. Releases 1.0 and 1.1 have no spare cells, so the ``ID`` bit is
+one new ``sg13g2_a21o_1``, which ORs a product of two routed nets into
+the bit's old next state and is placed on the nearest run of fill
+cells, whose fill it replaces. The change list then moves the
+synchronizers' pins and the view multiplexers' inputs as revision 4's
+does, removes the four flops and restitches the chains, which all four
+held in chain 0, to 1,249 or 1,250 flops with four flops moved. At
+130 MHz the registers of ``pix_tready`` and ``det_tvalid`` also take
+their clears from three buffers nearer the root of the core's reset
+tree, since with their own clears the ports fell 0.136 ns too late at
+the slow corner for the output budget of section 13.3. The touched nets
+are routed on Metal1 to Metal4 with every other net held, and held nets
+within 0.5 um of a violation are released and routed anew.
+
+14.3 Reset hazard of the releases replaced
+------------------------------------------
+
+Releases 1.0 to 1.4 keep the hazard that revisions 4 and 5 remove: each
+domain's view of the other domain's reset clears at once, between clock
+edges, and is data to many registers of that domain. A fall of
+``rst_n`` reaches ``busy``, ``aborted``, the ``DONE`` event and ``irq``
+in the control domain, among 496 endpoints (468 in the 130 MHz grade). A fall of ``rst_cfg_n``
+alone reaches the core control's ``state``, ``core_busy``,
+``level_start``, ``level``, ``level_ratio``, ``request_seen``,
+``frame_owned``, ``weight_owned`` and the three toggles, among 460
+endpoints. Where the fall lands inside one register's setup and hold
+window, or reaches two of them at different edges, a register can go
+metastable or the domain can act on a mixed state. A control reset in
+the cycle of a capture's confirmation can then send the core control to
+idle while ``level_start`` and ``core_busy`` take the confirmation: a
+level opens for a set that the control domain discarded, the frame's
+records leave without an end-of-frame record, and ``BUSY`` reads 1
+after the control domain's exit until some later frame ends. The same
+fall of ``rst_n`` can leave ``busy`` clear with ``ABORTED`` unset, or
+raise ``irq`` for a ``DONE`` event that ``DONE`` missed. Zero-delay
+simulation cannot show either.
+
+The table gives the window of each direction on each release's views,
+in ns of the pin's fall before (negative) or after the capturing
+clock's edge at the pin, at the slow corner, from ``scripts/reset_window.tcl``
+(run R35). The endpoints are the registers and output ports of the other
+domain that the fall reaches as data.
+
+==============================  ===============================  ===============================
+Release                         ``rst_n`` into ``clk_cfg``       ``rst_cfg_n`` into ``clk``
+==============================  ===============================  ===============================
+1.0, kit as installed           -3.963 to +0.716, 496 endpoints  -5.002 to +0.688, 460 endpoints
+1.0, kit update                 -3.323 to +0.713, 496 endpoints  -4.458 to +0.795, 460 endpoints
+1.1, 130 MHz grade              -3.435 to +1.074, 468 endpoints  -3.945 to +0.874, 460 endpoints
+1.2, compact derivative         -4.535 to +0.837, 496 endpoints  -5.211 to +0.784, 460 endpoints
+1.3, compact revision 2         -4.705 to +0.838, 496 endpoints  -5.220 to +0.784, 460 endpoints
+1.4, compact revision 3         -3.722 to +0.980, 159 endpoints  -3.137 to +0.668, 463 endpoints
+==============================  ===============================  ===============================
+
+The fall of ``rst_n`` also reaches the core's own registers that have no
+clear (some 4,600 endpoints, and 2,657 in revision 3), which hold
+nothing that is used before the core leaves reset. A chip that keeps
+one of the replaced releases avoids the hazard by asserting both resets
+together, so that every register the falls reach is cleared by its own
+reset, or by asserting each alone in step with the other domain's clock,
+outside the windows above.

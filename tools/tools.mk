@@ -80,8 +80,9 @@ $(EQUIV_DIR)/equivalent: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/fulmar.v
 
 # The routed netlist of each layout against its RTL: release 1.0 and the
 # layouts built from synthesis by default, the kit-update ECO with ECO=1,
-# revision 2's changed netlist with REVISION=2, and revision 4's with
-# REVISION=4, whose cells come from revision 3's synthesis. The proof also settles
+# revision 2's changed netlist with REVISION=2, revision 4's with
+# REVISION=4, whose cells come from revision 3's synthesis, and revision
+# 5's with REVISION=5, whose cells come from its layout's synthesis. The proof also settles
 # the MAC product bits that sign-off's rtl check leaves to random
 # cycles. Its test puts an inverter ahead of a register of the AXI4-Lite
 # read data and must end NOT-EQUIVALENT; a pass or an undecided end of
@@ -93,6 +94,10 @@ else ifeq ($(REVISION),4)
 ROUTED_NETLIST = $(R4_ECO)/7_eco.v
 ROUTED_RTL     = $(RTL_FILES)
 ROUTED_STAGES  = build/compact_r3/synth/stages
+else ifeq ($(REVISION),5)
+ROUTED_NETLIST = $(R5_ECO)/7_eco.v
+ROUTED_RTL     = $(RTL_FILES)
+ROUTED_STAGES  = $(R5_HOME)/synth/stages
 else ifeq ($(ECO),1)
 ROUTED_NETLIST = $(ECO_DIR)/7_eco.v
 ROUTED_RTL     = $(RTL_FILES)

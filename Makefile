@@ -181,7 +181,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/fulmar.v
         r4-reset-assertion r4-reset-window r4-xcheck r4-checks r4-picture r4-draw-mutants
 .PHONY: r5-sources r5-bench r5-mutants r5-synth r5-difference r5-changes r5-eco r5-gds r5-views r5-check-views \
         r5-worst-paths r5-check-banned r5-read-registers r5-reset-crossings r5-reset-crossings-synth \
-        r5-reset-crossings-old r5-reset-assertion r5-reset-window r5-xcheck r5-picture r5-checks
+        r5-reset-crossings-old r5-reset-assertion r5-reset-window r5-xcheck r5-picture r5-checks r5-draw-mutants
 .PHONY: all synth floorplan place cts grt route final gds signoff views clock-report clock-report-test \
         signoff-function ci xcheck xcheck-test runs-picture scan-sim scan-sim-test rc-rules rc-rules-test \
         eco-kit eco eco-gds eco-check signoff-eco eco-clock-report eco-scan-sim eco-check-floorplan eco-views \
@@ -1433,6 +1433,11 @@ r5-bench: $(R5_SRC)/patched
 # patched bench must catch; run by hand
 r5-mutants: $(R5_SRC)/patched
 	bash tests/revision_mutants.sh 5
+
+# Tests of the mutants new to sign-off's draw on revision 5: unit
+# benches that catch them; run by hand (about half a minute)
+r5-draw-mutants: $(R5_SRC)/patched
+	bash tests/mutants_r5_draw/run.sh
 
 # ------------------------------------------------------------------
 # Revision 5: the ECO stage on each routed layout of releases 1.0 and 1.1

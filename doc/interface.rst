@@ -239,7 +239,7 @@ completes, so it is low in the cycle after that write, and it falls in
 the same way with a write that clears ``IRQ_ENABLE``. A write that sets
 ``IRQ_ENABLE`` while an error bit is set raises ``irq`` at the edge at
 which it completes. A frame lost to a core reset thus interrupts through
-``ABORTED``, where revision 1 gives no interrupt.
+``ABORTED``, where revisions 1 and 5 give no interrupt.
 
 4 Weight store access
 =====================

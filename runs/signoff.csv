@@ -1,34 +1,34 @@
 name,figure,value
 fulmar,bench_decision_latency,17
 fulmar,bench_window_cycles,16
-fulmar,cell_area_um2,1.22219e+06
+fulmar,cell_area_um2,1.22195e+06
 fulmar,core_area_um2,3.76558e+06
 fulmar,die_area_um2,3.85117e+06
-fulmar,excepted_endpoints,5334
+fulmar,excepted_endpoints,5310
 fulmar,exceptions,6
 fulmar,hold_slack_ns,0.113684
 fulmar,max_delays_ns,8.696
 fulmar,period_ns,8.696
-fulmar,power_mw,59.4789
+fulmar,power_mw,59.4448
 fulmar,setup_slack_ns,0.710387
-fulmar,synth_cells,57361
-fulmar,timed_endpoints,46386
-fulmar,wire_length_um,4.58462e+06
+fulmar,synth_cells,57204
+fulmar,timed_endpoints,46362
+fulmar,wire_length_um,4.58451e+06
 fulmar_130,bench_decision_latency,17
 fulmar_130,bench_window_cycles,16
-fulmar_130,cell_area_um2,1.28368e+06
+fulmar_130,cell_area_um2,1.28343e+06
 fulmar_130,core_area_um2,3.76558e+06
 fulmar_130,die_area_um2,3.85117e+06
-fulmar_130,excepted_endpoints,5278
+fulmar_130,excepted_endpoints,5254
 fulmar_130,exceptions,6
 fulmar_130,hold_slack_ns,0.115122
 fulmar_130,max_delays_ns,7.692
 fulmar_130,period_ns,7.692
-fulmar_130,power_mw,67.2191
-fulmar_130,setup_slack_ns,0.394314
-fulmar_130,synth_cells,56793
-fulmar_130,timed_endpoints,46386
-fulmar_130,wire_length_um,4.68885e+06
+fulmar_130,power_mw,67.1815
+fulmar_130,setup_slack_ns,0.394315
+fulmar_130,synth_cells,56688
+fulmar_130,timed_endpoints,46362
+fulmar_130,wire_length_um,4.68918e+06
 fulmar_compact,bench_decision_latency,17
 fulmar_compact,bench_window_cycles,16
 fulmar_compact,cell_area_um2,1.25551e+06
@@ -95,16 +95,16 @@ fulmar_compact_r4,timed_endpoints,46628
 fulmar_compact_r4,wire_length_um,4.31191e+06
 fulmar_eco,bench_decision_latency,17
 fulmar_eco,bench_window_cycles,16
-fulmar_eco,cell_area_um2,1.24484e+06
+fulmar_eco,cell_area_um2,1.24459e+06
 fulmar_eco,core_area_um2,3.76558e+06
 fulmar_eco,die_area_um2,3.85117e+06
-fulmar_eco,excepted_endpoints,5334
+fulmar_eco,excepted_endpoints,5310
 fulmar_eco,exceptions,6
-fulmar_eco,hold_slack_ns,0.110377
+fulmar_eco,hold_slack_ns,0.110407
 fulmar_eco,max_delays_ns,8.696
 fulmar_eco,period_ns,8.696
-fulmar_eco,power_mw,60.1013
-fulmar_eco,setup_slack_ns,0.69294
-fulmar_eco,synth_cells,57361
-fulmar_eco,timed_endpoints,46386
-fulmar_eco,wire_length_um,4.61648e+06
+fulmar_eco,power_mw,60.067
+fulmar_eco,setup_slack_ns,0.692939
+fulmar_eco,synth_cells,57204
+fulmar_eco,timed_endpoints,46362
+fulmar_eco,wire_length_um,4.61638e+06

@@ -1192,7 +1192,7 @@ $(R4_ECO)/changes.txt: $(R4_ECO)/patch/changes.txt eco/r4/changes.py
 
 # Pin changes, removals and fill, the route of the touched nets with
 # every other wire held, the join, and the timed result
-R4_SCRIPTS := eco/r4/eco.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
+R4_SCRIPTS := eco/eco_change.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
 
 r4-eco: $(R4_ECO)/7_eco.odb
 
@@ -1200,8 +1200,8 @@ $(R4_ECO)/eco.sha: $(R4_ECO)/changes.txt $(R3_FLOW)/6_final.odb FORCE
 	$(call stamp,$(R4_ECO)/changes.txt $(R4_SCRIPTS) $(R3_FLOW)/6_final.odb $(SDC) $(SETTINGS))
 
 $(R4_ECO)/7_eco.odb: $(R4_ECO)/eco.sha $(RC_DIR)/slow.rules
-	FLOW_RESULTS=$(R4_ECO) ECO_START=$(R3_FLOW)/6_final.odb ECO_CHANGES=$(R4_ECO)/changes.txt \
-	  $(call layout,eco/r4/eco.tcl,$(R4_ECO)/eco.log) || { tail -20 $(R4_ECO)/eco.log; exit 1; }
+	FLOW_RESULTS=$(R4_ECO) ECO_START=$(R3_FLOW)/6_final.odb ECO_CHANGES=$(R4_ECO)/changes.txt ECO_PREFIX=eco_r4_ \
+	  $(call layout,eco/eco_change.tcl,$(R4_ECO)/eco.log) || { tail -20 $(R4_ECO)/eco.log; exit 1; }
 	python3 eco/r2/join_routes.py $(R4_ECO)/7_edited.def $(R4_ECO)/7_routed.def $(R4_ECO)/changes.txt \
 	  $(R4_ECO)/7_joined.def --moved $(R4_ECO)/moved_nets.txt --touched $(R4_ECO)/touched_nets.txt
 	FLOW_RESULTS=$(R4_ECO) ECO_JOINED=$(R4_ECO)/7_joined.def ECO_CHANGES=$(R4_ECO)/changes.txt \
@@ -1513,7 +1513,7 @@ $(R5_ECO)/changes.txt: $(R5_ECO)/patch/changes.txt eco/r4/changes.py
 
 # New cells, pin changes, removals and fill, the route of the touched
 # nets with every other wire held, the join, and the timed result
-R5_SCRIPTS := eco/r5/eco.tcl flow/revision_5.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
+R5_SCRIPTS := eco/eco_change.tcl flow/revision_5.tcl eco/held_route.tcl eco/r2/join_routes.py eco/r2/finish.tcl eco/r2/paths.tcl tools/eco_route.tcl
 
 r5-eco: $(R5_ECO)/7_eco.odb
 
@@ -1521,8 +1521,8 @@ $(R5_ECO)/eco.sha: $(R5_ECO)/changes.txt $(R5_BASE).odb FORCE
 	$(call stamp,$(R5_ECO)/changes.txt $(R5_SCRIPTS) $(R5_BASE).odb $(SDC) $(SETTINGS))
 
 $(R5_ECO)/7_eco.odb: $(R5_ECO)/eco.sha
-	FLOW_RESULTS=$(R5_ECO) ECO_START=$(R5_BASE).odb ECO_CHANGES=$(R5_ECO)/changes.txt \
-	  $(call layout,eco/r5/eco.tcl,$(R5_ECO)/eco.log) || { tail -20 $(R5_ECO)/eco.log; exit 1; }
+	FLOW_RESULTS=$(R5_ECO) ECO_START=$(R5_BASE).odb ECO_CHANGES=$(R5_ECO)/changes.txt ECO_PREFIX=eco_r5_ \
+	  $(call layout,eco/eco_change.tcl,$(R5_ECO)/eco.log) || { tail -20 $(R5_ECO)/eco.log; exit 1; }
 	python3 eco/r2/join_routes.py $(R5_ECO)/7_edited.def $(R5_ECO)/7_routed.def $(R5_ECO)/changes.txt \
 	  $(R5_ECO)/7_joined.def --moved $(R5_ECO)/moved_nets.txt --touched $(R5_ECO)/touched_nets.txt
 	FLOW_RESULTS=$(R5_ECO) ECO_JOINED=$(R5_ECO)/7_joined.def ECO_CHANGES=$(R5_ECO)/changes.txt \

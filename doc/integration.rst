@@ -18,16 +18,20 @@ of section 10, release 1.2, keeps release 1.0's ports and pin order in
 a smaller outline, with pin places and a macro placement of its own.
 Release 1.0 is delivered for two kit releases: the kit as installed, and
 the kit update of the specification, section 7, which bans seven cells
-and raises the wire capacitance of Metal1 to Metal5 by 10%. Figures
-below are from run R17, the release run at commit 64a79fc, unless
-another run is named.
+and raises the wire capacitance of Metal1 to Metal5 by 10%. Release 1.6
+(revision 5, section 14) replaces releases 1.0 and 1.1 in the same
+outline, pins and macro places, and release 1.5 (section 13) replaces
+releases 1.2 to 1.4. Figures below are from run R17, the release run at
+commit 64a79fc, unless another run is named.
 
 2 Views
 =======
 
 Each release's views are built by make from a clean checkout, with the
 same file names: under ``build/flow/views/`` for the current kit and
-``build/eco/views/`` for the kit update. Nothing in the table is
+``build/eco/views/`` for the kit update, and for release 1.6 under
+``build/r5/change/views/``, ``build/r5/update/views/`` and
+``build/grade_130/r5/change/views/``. Nothing in the table is
 committed.
 
 ================================  ==================================================================

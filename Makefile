@@ -774,7 +774,10 @@ power-feeds-compact:
 # The DRC check with the kit's extra rules, on both of release 1.0's
 # layouts, or with GRADE or REVISION on that layout. Off by default, as
 # at a release; run by hand, not by make signoff.
-ifeq ($(GRADE),)
+ifeq ($(REVISION),5)
+drc-extra: $(R5_ECO)/7_eco.gds
+	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out build/signoff/drc_extra_r5_$(R5_LABEL)
+else ifeq ($(GRADE),)
 drc-extra: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/7_eco.gds
 	signoff run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra
 	signoff run $(SIGNOFF_ECO_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff/drc_extra_eco

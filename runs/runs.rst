@@ -125,4 +125,12 @@ R33    28324e2     release 1.5: clean    +0.710    0        +0.114  0         0 
                                          +0.827             +0.116  0                1,196,883
 R34    3fca09a+    full pyramid against  --        --       --      --        --     --             FAIL: 1,688,608 cycles, 88.1% of
                    77% target (RTL)                                                                 budget, target 1,475,833 (77%)
+R35    b68a28e     revision 5, ECO on    +0.710    0        +0.114  0         0      1,221,948      SIGNOFF PASS fulmar (31 checks),
+                   the three layouts of  +0.693             +0.110  0                1,244,593      fulmar_eco (32) and fulmar_130
+                   1.0 and 1.1, own      +0.394             +0.115  0                1,283,434      (31), with --record, after the
+                   checks, sign-off                                                                 grade's port clears; see record
+R36    b68a28e     release 1.6: clean    +0.710    0        +0.114  0         0      1,221,948      SIGNOFF PASS all three (the
+                   checkout, revision 5  +0.693             +0.110  0                1,244,593      grade's sign-off run again after
+                   in three lanes, then  +0.394             +0.115  0                1,283,434      an OOM kill), DEFs equal R35's,
+                   --release                                                                        and with --release; see record
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

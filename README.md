@@ -24,7 +24,13 @@ pins, with 98 more clock gates and a clock tree of smaller leaves, at
 revision 4 of the compact derivative, an ECO on release 1.4's routed
 layout: both reset synchronizers take their pin as data, so each domain
 enters and leaves reset at a clock edge and no reset reaches the other
-domain's registers between edges, and `ID` reads `0x464D0003`.
+domain's registers between edges, and `ID` reads `0x464D0003`. Release
+1.6 is revision 5: release 1.0's block on both kit releases and its
+130 MHz grade with revision 4's reset synchronizers, made as an ECO on
+each of their routed layouts, with `ID` reading `0x464D0005`. Releases
+1.0 to 1.4 keep a reset hazard listed under Status: release 1.6
+replaces releases 1.0 and 1.1, and release 1.5 replaces releases 1.2 to
+1.4.
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -75,55 +81,66 @@ x = 880 um, y = 0: the synchronizers, the view multiplexers and the
 spare group used for the `ID` bit at the south edge (R32). Four of the
 changed scan nets lie outside it.
 
+![Revision 5's change on release 1.0, close-up](runs/fulmar_r5_current_change.png)
+
+Revision 5 on release 1.0's layout: the changed nets alone in a 250 um
+square from x = 1000 um, y = 0, with the synchronizers and the new
+`ID` cell at the south edge (`make REVISION=5 r5-picture`, R35). The
+layouts are release 1.0's and the grade's, less four flops and with one
+more cell.
+
 ## Targets and results
 
-Release 1.0 is delivered for two kit releases: the IHP SG13G2 kit as
-installed, and its update, which bans seven cells and adds 10% to the
-wire capacitance of Metal1 to Metal5 (specification, section 7). The
-130 MHz grade and the compact derivative are built on the update
-(specification, sections 9 and 10). Unless another run is named, the
-figures of release 1.0 are from run R17, one `make signoff` from a clean
-checkout of commit 64a79fc, those of the grade from run R20, one `make
-signoff` from a clean checkout of commit d559c9b, and those of the
-compact derivative from run R25, one `make signoff` from a clean
-checkout of commit df7f624, and those of revision 2 from run R28, one
-`make signoff` from a clean checkout of commit 8121579, and those of revision 3 from run R30, one
+Release 1.6 is delivered in three forms: release 1.0's block at 115 MHz
+for the IHP SG13G2 kit as installed and for its update, which bans seven
+cells and adds 10% to the wire capacitance of Metal1 to Metal5
+(specification, section 7), and the 130 MHz grade on the update
+(section 9). The compact derivative is built on the update (section
+10). Unless another run is named, the figures of release 1.6 are from
+run R35, one `signoff run --record` on each of its layouts after its
+own checks, committed with its record at b68a28e, whose clean checkout
+rebuilt the same layouts and passed in R36; those of the compact
+derivative are
+from run R25, one `make signoff` from a clean checkout of commit
+df7f624, those of revision 2 from run R28, one `make signoff` from a
+clean checkout of commit 8121579, those of revision 3 from run R30, one
 `make signoff` from a clean checkout of commit 83d149b, and those of
 revision 4 from run R33, one `make signoff` from a clean checkout of
 commit 28324e2 (in which the 130 MHz grade's lane was killed for memory
-and run again), each followed by `signoff run --release`. Timing is at the
+and run again), each followed by `signoff run --release`. Releases 1.0
+and 1.1, which release 1.6 replaces, were signed off in R17 and R20. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
 
-| Target | Limit | 1.0, current kit | 1.0, kit update | 1.1, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 | 1.5, compact revision 4 |
+| Target | Limit | 1.6, current kit | 1.6, kit update | 1.6, 130 MHz grade | 1.2, compact | 1.3, compact revision 2 | 1.4, compact revision 3 | 1.5, compact revision 4 |
 |---|---|---|---|---|---|---|---|---|
-| `clk` / `clk_cfg` period | | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 32 checks (R33) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (R30) | PASS (R33) |
+| `clk` / `clk_cfg` period |  | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 7.692 / 15.384 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns | 8.696 / 17.392 ns |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS, 31 checks (R35, R36) | PASS, 32 checks (R35, R36) | PASS, 31 checks (R35, R36) | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks (R30) | PASS, 32 checks (R33) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS (R36) | PASS (R36) | PASS (R36) | PASS | PASS | PASS (R30) | PASS (R33) |
 | Setup slack, every mode and corner | >= 0 | +0.710 ns | +0.693 ns | +0.394 ns | +1.016 ns | +1.016 ns | +0.827 ns | +0.827 ns |
 | Hold slack, every mode and corner | >= 0 | +0.114 ns | +0.110 ns | +0.115 ns | +0.122 ns | +0.122 ns | +0.116 ns | +0.116 ns |
 | Clock insertion, `clk` / `clk_cfg`, slow | <= 3.0 ns | 1.779 / 1.575 ns | 1.818 / 1.592 ns | 2.203 / 1.850 ns | 1.812 / 1.745 ns | 1.812 / 1.745 ns | 2.073 / 1.982 ns | 2.073 / 1.982 ns |
 | Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns | 0.345 / 0.059 ns | 0.345 / 0.055 ns |
 | Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) | 0.091% (VDD) | 0.091% (VDD) |
 | DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 (R32) |
-| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 after the ECO | 0 | 0 | 0 | 0 | 0 |
-| Power, workload at typical | reported | 59.5 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 | 34.0 mW (goal 50.3 mW) |
-| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | 52.0% / 58.6% | 52.0% / 59.2% | 52.5% / 60.2% | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) | release 1.4's cells less four flops, 72.1% routed |
+| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | not run on revision 5 (release 1.0: 0) | not run on revision 5 (release 1.0: 0) | not run on revision 5 (release 1.1: 0) | 0 | 0 | 0 | 0 (R32) |
+| Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 | 0 | 0 | 0 | 0 | 0 |
+| Power, workload at typical | reported | 59.4 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 | 34.0 mW (goal 50.3 mW) |
+| Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | release 1.0's cells less four flops and with one more, 58.6% routed | release 1.0's, 59.2% routed | the grade's, 60.2% routed | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) | release 1.4's cells less four flops, 72.1% routed |
 | Die area, width x height | 3,851,173 um2, 2315.52 x 1663.20 um (3,120,000 for the compact) | same | same | same | 3,104,692 um2, 2079.36 x 1493.10 um | release 1.2's | release 1.2's | release 1.2's |
 | Die aspect, width over height | 1.37 to 1.42 (compact) | 1.392 | 1.392 | 1.392 | 1.393 | 1.393 | 1.393 | 1.393 |
-| Pins against release 1.0's routed layout | unchanged | the reference | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged | release 1.2's pins, unchanged | release 1.4's pins, unchanged |
-| Scan chains, flush on the routed netlist | 8, balanced | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops | 8 x 1,258 flops | 4 x 1,257 and 4 x 1,258 flops |
+| Pins against release 1.0's routed layout | unchanged | unchanged | unchanged | unchanged | same edges and order | release 1.2's pins, unchanged | release 1.2's pins, unchanged | release 1.4's pins, unchanged |
+| Scan chains, flush on the routed netlist | 8, balanced | 4 x 1,249 and 4 x 1,250 flops | 4 x 1,249 and 4 x 1,250 flops | 4 x 1,249 and 4 x 1,250 flops | 8 x 1,258 flops | 8 x 1,258 flops | 8 x 1,258 flops | 4 x 1,257 and 4 x 1,258 flops |
 | Hand-off views read back | every item | pass | pass | pass | pass | pass | pass | pass |
 | `window_cycles` | <= 16 | 16 | 16 | 16 | 16 | 16 | 16 | 16 |
 | `decision_latency` | <= 21 | 17 | 17 | 17 | 17 | 17 | 17 | 17 |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% | 99.7% / 99.5% |
-| Mutants, all / control | >= 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 16 of 20 |
-| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,361 | 57,361 | 56,793 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare | 53,969 with 704 spare, the reference; the layout's cells are revision 3's |
+| Coverage, lines / branches | >= 90% | 99.6% / 99.2% | 99.6% / 99.2% | 99.6% / 99.2% | 99.7% / 99.4% | 99.7% / 99.4% | 99.7% / 99.5% | 99.7% / 99.5% |
+| Mutants, all / control | >= 85% / 70% | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 16 of 20 |
+| Synthesized cells (planned 57,141, R01) | <= 96,000 (1.5 times the locked 64,000) | 57,204 | 57,204 | 56,688 | 57,315 with 704 spare | 57,179 with 704 spare, the resynthesized reference | 51,602 with 704 spare | 53,969 with 704 spare, the reference; the layout's cells are revision 3's |
 | Full pyramid, cycles a camera frame | about 1.5 million before late-stage stalls, 77% of the two cameras' 1,916,667 (1,475,833) | **missed**: 1,688,608 (88.1%), R04 and R34 | same RTL | **missed**: 77.9% of 2,166,667 at 130 MHz | same RTL as 1.0 | same datapath as 1.0 | same datapath as 1.0 | same datapath as 1.0 |
-| Cells added, removed, resized, moved against release 1.2 | 0 | | | | | 0, 0, 0, 0 (28 nets rerouted) | a new layout | against release 1.4: 0, 4, 0, 0 (33 nets rerouted) |
-| Layers changed against release 1.2 | signal layers, Metal1 to Metal5 at most | | | | | Metal1 to Metal4, Via1 to Via3 | every layer | against release 1.4: fill in four flops' sites, Metal1 to Metal4, Via1 to Via3 |
+| Cells added, removed, resized, moved against the layout changed | 0 | against release 1.0: 1, 4, 0, 0 (39 nets rerouted) | against its kit-update layout: 1, 4, 0, 0 (39 nets rerouted) | against release 1.1: 1, 4, 0, 0 (39 nets rerouted) |  | 0, 0, 0, 0 (28 nets rerouted) | a new layout | against release 1.4: 0, 4, 0, 0 (33 nets rerouted) |
+| Layers changed against the layout changed | signal layers, Metal1 to Metal5 at most | against release 1.0: every layer at the new cell's sites, Metal1 to Metal4, Via1 to Via3 | the same | the same |  | Metal1 to Metal4, Via1 to Via3 | every layer | against release 1.4: fill in four flops' sites, Metal1 to Metal4, Via1 to Via3 |
 
 The planned size is 57,141 cells at `STUMP_UNITS` = 4 (R01), the first
 synthesis's correction of the plan's estimate of about 32,000 instances.
@@ -141,7 +158,24 @@ as follows.
 
 ## Status
 
-Releases 1.0 to 1.5 are **signed off**. Release 1.0 was signed off for both
+Release 1.6 (revision 5) is **signed off**. It printed `SIGNOFF PASS`
+in all three of its forms in [R35](runs/R35_revision5_eco.rst): `fulmar` (release 1.0's
+layout on the kit as installed, 31 checks), `fulmar_eco` (on the kit
+update, 32 checks) and `fulmar_130` (the 130 MHz grade, 31
+checks), each after its own checks with their planted faults on the
+changed layout. In [R36](runs/R36_release_1_6_run.rst) a clean
+checkout of b68a28e rebuilt the three layouts with routed DEFs equal to
+R35's by sha256 and printed `SIGNOFF PASS` in each through its `make
+REVISION=5 signoff` (the grade's sign-off command run again after the
+kernel killed it for memory), and `signoff run --release` then passed
+on all three. It replaces releases 1.0 and 1.1, and
+release 1.5 replaces releases 1.2 to 1.4. Every release keeps the
+`signoff/pending` row of the full pyramid's throughput, which the
+requirement sets at about 1.5 million cycles and every release misses
+(Open, below); it is the project's own check, so sign-off's verdicts
+do not show it.
+
+Releases 1.0 to 1.5 were **signed off** as follows. Release 1.0 was signed off for both
 kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
 was signed off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
@@ -183,8 +217,8 @@ printed `SIGNOFF PASS` for all seven configurations; the 130 MHz grade's
 lane was killed for memory, with four sign-off runs side by side, and
 passed when run again in the same build. `signoff run --release` then
 passed on `fulmar_compact_r4` ([R33](runs/R33_release_1_5_run.rst)).
-`make signoff` now runs three lanes at a time. The pending list
-(`signoff/pending`) is empty.
+`make signoff` now runs three lanes at a time, and its first two lanes
+sign off release 1.6 in place of releases 1.0 and 1.1.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
@@ -255,7 +289,20 @@ Closed:
   control whose state misses a reset in a window, and 97, a top record
   slot that drops the frame-end record; the draw's other survivors are
   revision 3's (R32);
-- hand-off views of all seven and the integration notes
+- revision 5, release 1.6 (`make REVISION=5`, with `R5_KIT=update` or
+  `GRADE=130`): revision 4's reset change as an RTL patch on the frozen
+  RTL with its own bench patch, made as an ECO on the routed layouts of
+  releases 1.0 and 1.1. The difference is held to an expected list and
+  proved; the `ID` bit, with no spare cells, is one new cell on former
+  fill sites; the chains are restitched; and in the grade two port
+  registers take their clears nearer the reset tree's root. The crossing
+  query, the reset-assertion run and the window run fail on each
+  unchanged layout and pass on its changed one, every own check of the
+  three layouts runs on the changed ones with its planted faults, the
+  three routed netlists are proved against revision 5's RTL, and unit
+  benches catch the two new survivors of sign-off's mutant draw (`make
+  REVISION=5 r5-draw-mutants`) (R35);
+- hand-off views of all ten layouts and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
 Open:
@@ -273,9 +320,11 @@ Open:
   which a release of this size leaves out, were run once on release
   1.0's two layouts with `make drc-extra` (R15) and on the grade's with
   `make GRADE=130 drc-extra` (R21) and on the compact derivative's
-  with `make GRADE=compact drc-extra` (R26), and on revisions 2 and 3
-  with `make REVISION=2 drc-extra` and `make REVISION=3 drc-extra` (R29),
-  and found nothing;
+  with `make GRADE=compact drc-extra` (R26), on revisions 2 and 3
+  with `make REVISION=2 drc-extra` and `make REVISION=3 drc-extra` (R29)
+  and on revision 4 (R32), and found nothing. They have not been run on
+  revision 5's layouts (`make REVISION=5 drc-extra`, with `R5_KIT` or
+  `GRADE`);
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the proof of revision 3's routed netlist against revision 2's
@@ -383,34 +432,33 @@ Known weaknesses:
   to 823 um at global placement), since each chain takes exactly eight
   spares; and the spare groups of the grid's top three rows stand below
   the cell store, up to 418 um from their grid points (R24);
-- in releases 1.0 to 1.4, `busy`, `aborted` and the `DONE` event take
-  `core_released` as data, which falls at once with `rst_n`. A fall of
-  `rst_n` in a window before a `clk_cfg` edge, 4.120 to 0.250 ns at the
-  slow corner in revision 2 (3.104 to 0.211 ns in release 1.2), can
-  leave one of them or `irq` metastable, or raise `irq` for a `DONE`
-  event that `DONE` misses. The fix needs a register of `core_released`
-  in the `clk_cfg` domain, which a metal change cannot add without
-  changing the clock tree, so revision 2 keeps it (specification,
-  section 11.5; integration notes, section 11.6). Revision 3 keeps it
-  too, since the fix changes when `ABORTED` and the events are seen,
-  which the locked bench checks cycle for cycle: its window is 2.971 ns
-  before to 0.251 ns after the edge at the slow corner (R29). The
-  crossing query finds 3,139 such crossings in revision 3's synthesized
-  netlist. Revision 4 closes the hazard: only the synchronizers' first
-  stages take a reset pin between clock edges (R32);
-- in revision 4, registers without a clear and gate enables of a
+- releases 1.0 to 1.4 keep a reset hazard in both directions, which
+  revisions 4 and 5 remove: each domain's view of the other's reset
+  clears between clock edges and is data to that domain's registers. A
+  fall of `rst_n` reaches `busy`, `aborted`, the `DONE` event and `irq`
+  among up to 496 control-domain endpoints, and a fall of `rst_cfg_n`
+  alone reaches the core control's `state`, `core_busy`, `level_start`
+  and the toggles among up to 463 core endpoints, inside windows of 3.1
+  to 5.2 ns before the capturing edge to 0.7 to 1.1 ns after it at the
+  slow corner (R35). A control reset in a capture's confirmation cycle
+  can open a level for a discarded set and leave `BUSY` set. Releases
+  1.6 and 1.5 replace them; a chip that keeps one asserts both resets
+  together or each in step with the other clock outside its window
+  (specification, section 14.3; integration notes, section 14.4);
+- in revisions 4 and 5, registers without a clear and gate enables of a
   reset's own domain are timed against two cycles from the reset's
-  assertion, not one: the core's reset tree takes 2.7 ns to its clear
-  pins and one cycle is missed by up to 2.075 ns at the slow corner, on
+  assertion, not one: the core's reset tree takes 2.1 to 2.7 ns to its
+  clear pins and one cycle is missed by up to 2.075 ns at the slow
+  corner in revision 4 and 2.716 ns in revision 5's 130 MHz grade, on
   registers whose contents are unused until the domain leaves reset
-  (specification, section 13.1; R32). The argument rests on the
+  (specification, section 13.1; R32, R35). The argument rests on the
   four-state reset check and the reset's minimum length, not on a proof
   of each register;
 - revision 4's two clock-tree leaf buffers whose only sinks were the
   removed view flops stay in place and drive no sink;
-- in revision 4 a reset is taken only while `scan_en` is low, since the
-  synchronizers' first stages are scan flops; the chip must hold
-  `scan_en` low through a reset's minimum length (R32);
+- in revisions 4 and 5 a reset is taken only while `scan_en` is low,
+  since the synchronizers' first stages are scan flops; the chip must
+  hold `scan_en` low through a reset's minimum length (R32);
 - in revision 3 a fall of `rst_n` can reach a gate's enable as it does a
   register's: the set copy's gate, whose enable follows
   `control_released`, can give the copy a short clock pulse, which the
@@ -424,9 +472,14 @@ Known weaknesses:
 ## Rebuilding
 
 `make signoff` from a clean checkout rebuilds everything and runs every
-check of all six configurations (R30: 4 h 29 min on 15 cores and 48 GB
-with other runs beside it, its largest process 9.2 GiB; 8 threads a
-tool, set by `THREADS`). `build/`
+check of all seven configurations (R33: 2 h 35 min on 15 cores and
+48 GB in three lanes, its largest process 9.1 GiB; 8 threads a tool,
+set by `THREADS`). Its first two lanes sign off release 1.6 through
+`make REVISION=5 signoff`, `make REVISION=5 R5_KIT=update signoff` and
+`make GRADE=130 REVISION=5 signoff`, each of which builds the unchanged
+layout, makes revision 5's change on it and runs its own checks and the
+sign-off command; release 1.0's and 1.1's own sign-off ran at commit
+3fca09a. `build/`
 may be a link to a cache folder. Release 1.0 builds into `build/`, the
 130 MHz grade into `build/grade_130/` and the compact derivative into
 `build/grade_compact/`, selected by `GRADE=130` or `GRADE=compact` on
@@ -455,17 +508,29 @@ revision 3's word FIFO against revision 2's. `make REVISION=4 signoff`
 runs revision 4's ECO and its own checks, among them the reset crossing
 query (`r4-reset-crossings`), the reset-assertion run
 (`r4-reset-assertion`) and the window run (`r4-reset-window`), and
-`make REVISION=4 drc-extra` the kit's extra DRC rules. The test command
+`make REVISION=4 drc-extra` the kit's extra DRC rules. `REVISION=5`
+works in the same way on release 1.0's layout, with `R5_KIT=update` on
+its kit-update layout and with `GRADE=130` on the grade's, each into a
+folder of its own (`build/r5/change`, `build/r5/update`,
+`build/grade_130/r5/change`), with the targets `r5-difference`,
+`r5-changes`, `r5-eco`, `r5-gds`, `r5-views`, `r5-checks` (the crossing
+query, reset-assertion and window runs among them), `r5-picture`, and
+`r5-mutants` and `r5-draw-mutants` (run by hand). The test command
 is `make ci` (CI runs it through `.ci/run`): model tests, unit benches,
-sign-off's function groups, the reset check, and revisions 2's, 3's and
-4's patched sources with their design and bench checks and revision 4's
-crossing query on the synthesized netlists, beside the flow of release 1.0, of the
-grade and of the compact derivative through placement with the early
-sign-off run, the floorplan check and the equivalence proof, and the
-derivatives' read-register checks; the grade and the derivative run
-side by side once release 1.0's routed layout is built, since it gives
-them their pins. Its 19 steps passed in a clean clone of e574a18 with an
-empty HOME in 14 min 55 s. `tests/pyramid/run.sh` runs the full-pyramid simulation.
+sign-off's function groups on revision 5 (through `fulmar`), the frozen
+RTL's design and bench checks, the reset check, and revisions 2's, 3's
+and 4's patched sources with their design and bench checks and revision
+4's crossing query on the synthesized netlists, beside the flow of
+release 1.0, of the grade and of the compact derivative through
+placement with the early sign-off run, the floorplan check and the
+equivalence proof, revision 5's crossing query on its synthesized
+netlist against release 1.0's, and the derivatives' read-register
+checks; the grade and the derivative run side by side once release
+1.0's routed layout is built, since it gives them their pins. Its 21
+steps passed in a clean clone of 5884322 with an empty HOME in 11 min
+28 s, and in one of fced24d in 33 min beside three sign-off runs.
+`tests/pyramid/run.sh` runs the full-pyramid simulation, which fails on
+the throughput target (Open).
 
 The project needs the sign-off command `signoff` (configured in
 `signoff/`), the IHP SG13G2 kit, OpenROAD, KLayout, Magic, Netgen,
@@ -482,8 +547,9 @@ two layouts bit for bit the same (R20). It delivers the block at
 115 MHz for the IHP SG13G2 kit as installed and for its update, each
 with its GDS, abstract LEF, Liberty and SPEF at three corners, routed
 netlist and the SDC of both modes (built by make, not committed), and
-the integration notes. Both print SIGNOFF PASS in `make signoff` and
-with `--release`, and the pending list is empty.
+the integration notes. Both printed SIGNOFF PASS in `make signoff` and
+with `--release` at that commit. Release 1.6 replaces it, since it keeps
+the reset hazard listed under Status.
 
 ## Release 1.1
 
@@ -494,11 +560,9 @@ GRADE=130` and signed off as `fulmar_130`, with its GDS, abstract LEF,
 Liberty and SPEF at three corners, routed netlist and mode SDCs, and its
 section of the integration notes (section 9). Its outline, ports, pins
 and pin order are release 1.0's, checked against release 1.0's routed
-layout. It prints SIGNOFF PASS in `make signoff` and with `--release`,
-and the pending list is empty. What stays open is listed under Status:
-metal density, which the chip checks after its fill, the SRAMs' insides, MAC product bits left to
-random cycles, and two surviving mutants; R31 has since proved the
-product bits and settled both mutants.
+layout. It printed SIGNOFF PASS in `make signoff` and with `--release`
+at that commit. Release 1.6 replaces it, since it keeps the reset hazard
+listed under Status.
 
 ## Release 1.2
 
@@ -513,7 +577,7 @@ integration notes (section 10). Its outline (2079.36 x 1493.10 um,
 new; its ports stand on release 1.0's edges in release 1.0's order. It
 carries 64 spare cell groups (704 cells) for metal-only changes, whose
 use the integration notes describe. It prints SIGNOFF PASS in `make
-signoff` and with `--release`, and the pending list is empty. What
+signoff` and with `--release`, and the pending list was empty then. What
 stays open is listed under Status: metal density, the SRAMs' insides,
 MAC product bits left to random cycles, and two surviving mutants; R31
 has since proved the product bits and settled both mutants.
@@ -533,7 +597,7 @@ modes, the change list (`eco/r2/changes.txt`) and its sections of the
 specification (section 11) and the integration notes (section 11),
 with the masks that change: Metal1 to Metal4 and Via1 to Via3. It
 prints SIGNOFF PASS in `make signoff` and with `--release`, and the
-pending list is empty. What stays open is listed under Status: metal
+pending list was empty then. What stays open is listed under Status: metal
 density, the SRAMs' insides, MAC product bits left to random cycles,
 two surviving mutants, and the reset hazard that both revisions keep;
 R31 has since proved the product bits and settled both mutants.
@@ -554,7 +618,7 @@ SDC of both modes, and its sections of the specification (section 12)
 and the integration notes (section 12), which tell the two revisions
 apart by their views. Releases 1.0 to 1.3 rebuild as before. It
 prints SIGNOFF PASS in `make signoff` and with `--release` (R30), and
-the pending list is empty.
+the pending list was empty then.
 What stays open is listed under Status.
 
 ## Release 1.5
@@ -564,7 +628,7 @@ release run R33 ran. It is revision 4 of the compact derivative, built
 by `make REVISION=4` and signed off as `fulmar_compact_r4`: revision 3
 with reset synchronizers that take their pin as data and no reset views
 (`eco/r4/rtl.patch`), made as an ECO on release 1.4's routed layout by
-`eco/r4/eco.tcl` with the change list `eco/r4/changes.txt`. `ID` reads
+`eco/eco_change.tcl` with the change list `eco/r4/changes.txt`. `ID` reads
 `0x464D0003`. Each reset now asserts and releases its domain just after
 an edge of its own clock, so both clocks must run, and `scan_en` must
 be low, while a reset is held (specification, section 13; integration
@@ -575,7 +639,31 @@ routed netlist, the SDC of both modes, the crossing list
 (`signoff/reset_crossings_compact_r4.toml`) and its sections of the
 specification and the integration notes. Releases 1.0 to 1.4 rebuild
 bit for bit. It prints SIGNOFF PASS in `make signoff` and with
-`--release` (R33), and the pending list is empty.
+`--release` (R33). It replaces releases 1.2 to 1.4.
+
+## Release 1.6
+
+Release 1.6 is revision 5, at commit b68a28e, on which the release run
+R36 ran: release 1.0's block and
+its 130 MHz grade with the reset synchronizers of revision 4, made as an
+ECO on each of the three routed layouts of releases 1.0 and 1.1 and
+signed off under their configurations, `fulmar`, `fulmar_eco` and
+`fulmar_130` (R35). Its RTL is the frozen RTL with `eco/r5/rtl.patch`,
+its bench the locked bench with `eco/r5/bench.patch`, and its change
+lists are `eco/r5/changes_current.txt`, `changes_update.txt` and
+`changes_130.txt`. `ID` reads `0x464D0005` and `irq` keeps release
+1.0's rule. Each reset asserts and releases its domain just after an
+edge of its own clock, so both clocks must run, and `scan_en` must be
+low, while a reset is held (specification, sections 13 and 14;
+integration notes, section 14). The outline, pins, pin order, macro
+places and LEF geometry of each form are those of the layout it is made
+on, whose placement it keeps less four flops and with one new cell. It
+delivers for each form the GDS, the LEF, Liberty and SPEF at three
+corners, the routed netlist and the SDC of both modes (built by make),
+and its sections of the specification and the integration notes. It
+replaces releases 1.0 and 1.1. It prints SIGNOFF PASS in its `make
+REVISION=5 signoff` targets and with `--release` (R36). Later
+commits build its layouts bit for bit the same (R36).
 
 ## Contents
 
@@ -588,8 +676,8 @@ bit for bit. It prints SIGNOFF PASS in `make signoff` and with
 | `tests/` | generated cases, unit benches, pyramid, scan and reset checks, mutant tests of each revision |
 | `constraints/` | SDC of both modes |
 | `flow/` | Tcl flow in OpenROAD commands, stage by stage, the views, and the settings of the 130 MHz grade and the compact derivative |
-| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list; `eco/r3/`: revision 3's RTL patch and design file; `eco/r4/`: revision 4's patches, design file, expected difference, difference finder, change list generator, ECO script and change list; `eco/held_route.tcl`: the route of touched nets with the others held |
+| `eco/` | kit-update derivation, ECO script and its check; `eco/r2/`: revision 2's patches, design file, logic difference and ECO scripts, and its change list; `eco/r3/`: revision 3's RTL patch and design file; `eco/r4/`: revision 4's patches, design file, expected difference, difference finder, change list generator and change list; `eco/r5/`: revision 5's patches, design file, expected difference and its three change lists; `eco/eco_change.tcl`: the ECO script of revisions 4 and 5, with new cells placed on fill sites; `eco/held_route.tcl`: the route of touched nets with the others held |
 | `tools/` | tool commands, synthesis script, versions |
 | `scripts/` | CI driver, floorplan, clock, view, read-register, spare-cell and SRAM clock checks, reset crossing query, reset-assertion and window runs, corner rules, congestion map, clock power, power by part |
-| `signoff/` | sign-off configurations, locked limits, revision 4's reset crossing list |
+| `signoff/` | sign-off configurations, locked limits, the reset crossing list of revisions 4 and 5, the pending list |
 | `runs/` | table and records of the runs |

@@ -527,8 +527,8 @@ equivalence proof, revision 5's crossing query on its synthesized
 netlist against release 1.0's, and the derivatives' read-register
 checks; the grade and the derivative run side by side once release
 1.0's routed layout is built, since it gives them their pins. Its 21
-steps passed in a clean clone of 5884322 with an empty HOME in 11 min
-28 s, and in one of fced24d in 33 min beside three sign-off runs.
+steps passed in a clean clone of c7a60f5 with an empty HOME in 8 min
+29 s; the commit after it changes only the README.
 `tests/pyramid/run.sh` runs the full-pyramid simulation, which fails on
 the throughput target (Open).
 

@@ -464,6 +464,9 @@ Known weaknesses:
   `control_released`, can give the copy a short clock pulse, which the
   design discards as it discards a mixed copy (specification, section
   12.2);
+- revision 5's two unit benches of the draw's new survivors repeat
+  revision 4's but for the `scan_en` port that release 1.0's modules
+  lack, so a change to one pair must be made in both;
 - revision 3's hold repair after routing adds some 2,400 buffers, most
   of them on scan paths from ungated to gated flops in `shift`, and
   their route left 117 antenna faults that one round of repair cured

@@ -531,7 +531,7 @@ netlist against release 1.0's, and the derivatives' read-register
 checks; the grade and the derivative run side by side once release
 1.0's routed layout is built, since it gives them their pins. Its 21
 steps passed in a clean clone of c7a60f5 with an empty HOME in 8 min
-29 s; the commit after it changes only the README.
+29 s; the commits after it change only the README.
 `tests/pyramid/run.sh` runs the full-pyramid simulation, which fails on
 the throughput target (Open).
 

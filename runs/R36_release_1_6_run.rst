@@ -84,3 +84,19 @@ Commit 1a0ee71 replaces the ECO scripts of revisions 4 and 5 by one,
 ``eco/eco_change.tcl``. Rebuilt with it in the working checkout,
 revision 4's routed DEF equals R32's and R33's (``3762c2bd...``) and the
 three DEFs of revision 5 equal those above.
+
+5 The kit's extra DRC rules
+===========================
+
+``make REVISION=5 drc-extra``, with ``R5_KIT=update`` and with
+``GRADE=130``, then ran sign-off's DRC check with the kit's extra rules
+on the three changed layouts in the working checkout at commit 60783ec,
+side by side, in 46 to 48 minutes each:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2738 s   (fulmar)
+   PASS  drc          3 of 3 items passed, 2788 s   (fulmar_eco)
+   PASS  drc          3 of 3 items passed, 2848 s   (fulmar_130)
+
+Each ran 862 rules and left no marker.

@@ -124,7 +124,7 @@ fast corner, with extracted parasitics. The run records are in
 | Clock skew, `clk` / `clk_cfg`, slow | <= 0.6 ns | 0.256 / 0.015 ns | 0.258 / 0.016 ns | 0.534 / 0.012 ns | 0.236 / 0.030 ns | 0.236 / 0.030 ns | 0.345 / 0.059 ns | 0.345 / 0.055 ns |
 | Static IR drop, worse rail | <= 3% | 0.085% (VSS) | 0.083% (VSS) | 0.095% (VDD) | 0.096% (VDD) | 0.096% (VDD) | 0.091% (VDD) | 0.091% (VDD) |
 | DRC markers, LVS, router violations | 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| DRC markers with the kit's extra rules, R15, R21, R26 and R29 | 0 | not run on revision 5 (release 1.0: 0) | not run on revision 5 (release 1.0: 0) | not run on revision 5 (release 1.1: 0) | 0 | 0 | 0 | 0 (R32) |
+| DRC markers with the kit's extra rules, R15, R21, R26, R29 and R36 | 0 | 0 (R36) | 0 (R36) | 0 (R36) | 0 | 0 | 0 | 0 (R32) |
 | Banned cells of the kit update | 0 | 12,420 (not banned on this kit) | 0 | 0 | 0 | 0 | 0 | 0 |
 | Power, workload at typical | reported | 59.4 mW | 60.1 mW | 67.2 mW | 59.2 mW | 59.2 mW | 34.1 mW (goal 50.3 mW); 39.5 mW over the frame alone, against 66.7 mW in 1.2 | 34.0 mW (goal 50.3 mW) |
 | Utilization, synthesized / routed | 52% at synthesis (65% to 66% compact) | release 1.0's cells less four flops and with one more, 58.6% routed | release 1.0's, 59.2% routed | the grade's, 60.2% routed | 65.5% / 74.0% | release 1.2's cells | 62.7% / 72.1% (band 62% to 63%) | release 1.4's cells less four flops, 72.1% routed |
@@ -322,9 +322,9 @@ Open:
   `make GRADE=130 drc-extra` (R21) and on the compact derivative's
   with `make GRADE=compact drc-extra` (R26), on revisions 2 and 3
   with `make REVISION=2 drc-extra` and `make REVISION=3 drc-extra` (R29)
-  and on revision 4 (R32), and found nothing. They have not been run on
-  revision 5's layouts (`make REVISION=5 drc-extra`, with `R5_KIT` or
-  `GRADE`);
+  on revision 4 (R32) and on revision 5's three layouts with `make
+  REVISION=5 drc-extra`, with `R5_KIT=update` and with `GRADE=130`
+  (R36), and found nothing;
 - the SRAMs are black boxes in DRC and LVS, as the sign-off command takes
   the kit's macros;
 - the proof of revision 3's routed netlist against revision 2's

@@ -395,7 +395,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 
 # Each release's views come from its routed database, one session for
 # the abstract and netlist, one for each corner and one for each mode;
-# GDS is the signed-off stream
+# GDS is the stream that sign-off judges
 VIEW_DIR := $(FLOW_DIR)/views
 MODES    := func shift
 
@@ -698,7 +698,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory r3-power-table
 else ifeq ($(GRADE),130)
 signoff:
-	@echo "The 130 MHz grade is signed off as revision 5: make GRADE=130 REVISION=5 signoff"; exit 1
+	@echo "The 130 MHz grade's sign-off runs on revision 5: make GRADE=130 REVISION=5 signoff"; exit 1
 else
 signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory rc-rules-test

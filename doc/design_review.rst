@@ -167,7 +167,7 @@ A second reading of the plan raised the cases below.
        synthesis on (specification, section 7).
      - the synthesis script's don't-use list; the kit-update ECO (runs
        R11 and R12) kept +0.693 ns of setup slack at the raised capacitance
-       and signed off
+       and passed sign-off
    * - S3
      - A control reset just before the core copies the set gives a mixed
        copy that the synchronized reset state flags only two cycles later.

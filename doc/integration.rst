@@ -21,8 +21,10 @@ the kit update of the specification, section 7, which bans seven cells
 and raises the wire capacitance of Metal1 to Metal5 by 10%. Release 1.6
 (revision 5, section 14) replaces releases 1.0 and 1.1 in the same
 outline, pins and macro places, and release 1.5 (section 13) replaces
-releases 1.2 to 1.4. Figures below are from run R17, the release run at
-commit 64a79fc, unless another run is named.
+releases 1.2 to 1.4. Every release passes sign-off, and none is signed
+off, since each misses the full pyramid's throughput target
+(specification, section 3.5). Figures below are from run R17, the
+release run at commit 64a79fc, unless another run is named.
 
 2 Views
 =======
@@ -37,7 +39,7 @@ committed.
 ================================  ==================================================================
 File                              Content
 ================================  ==================================================================
-``fulmar.gds``                    the signed-off stream
+``fulmar.gds``                    the stream that sign-off judged
 ``fulmar.lef``                    pins, supply straps, obstructions over Metal1 to TopMetal1
 ``fulmar_slow.lib`` and others    one timing view a corner (slow, typical, fast), each written with
                                   that corner alone loaded
@@ -53,7 +55,7 @@ Paths are under ``build/``. ``make views`` builds the current kit's set and
 both. The Liberty views are written from constraints that set no driving
 cell and no load on the ports, so the chip's timer applies its own. The
 mode SDCs keep the block's drivers and loads of the specification,
-section 4.4, as the block was signed off with them.
+section 4.4, as the block passed sign-off with them.
 
 The views' slow and fast SPEF files come from extraction rules that
 apply the kit's maximum and minimum rule sets' spread to the flow's
@@ -238,8 +240,8 @@ derived from the installed kit by ``eco/derive_kit.py``.
 ===============
 
 The 130 MHz grade is a second layout of the same RTL for a faster speed
-grade of the chip, built on the kit update and signed off as
-``fulmar_130`` (specification, section 9). It drops into release 1.0's
+grade of the chip, built on the kit update, with ``fulmar_130`` as its
+sign-off configuration (specification, section 9). It drops into release 1.0's
 place in the chip floorplan: its outline, ports, pins and pin order are
 those of release 1.0, which its sign-off run compares with release
 1.0's routed layout. Its macros stand where release 1.0 has them. Figures
@@ -299,8 +301,8 @@ routed netlist by ``make GRADE=130 scan-sim``.
 =====================
 
 The compact derivative, release 1.2, is a third layout of the same RTL
-in a smaller outline, built on the kit update and signed off as
-``fulmar_compact`` (specification, section 10). It carries 64 groups of
+in a smaller outline, built on the kit update, with ``fulmar_compact``
+as its sign-off configuration (specification, section 10). It carries 64 groups of
 spare cells for metal-only changes. Unlike the 130 MHz grade it does not
 drop into release 1.0's place, because its outline, pin places and macro
 placement are its own. Figures in this section are from run R24, the
@@ -484,8 +486,8 @@ Row  Column 0      Column 1      Column 2      Column 3      Column 4      Colum
 =======================================
 
 Revision 2 of the compact derivative, release 1.3, is a metal-only
-change of release 1.2's layout, signed off as ``fulmar_compact_r2``
-(specification, section 11). Its outline, pins, LEF, clocks, budgets
+change of release 1.2's layout, with ``fulmar_compact_r2`` as its
+sign-off configuration (specification, section 11). Its outline, pins, LEF, clocks, budgets
 and power grid are release 1.2's, and the chip takes it in release
 1.2's place with new masks for Metal1 to Metal4 and Via1 to Via3 alone.
 Figures in this section are from run R27, the ECO's first full sign-off,
@@ -628,8 +630,8 @@ remove it, because the fix needs registers that the spare flops, as
 =======================================
 
 Revision 3 of the compact derivative, release 1.4, is a new layout on
-every layer of revision 2's function, for power, signed off as
-``fulmar_compact_r3`` (specification, section 12). The chip takes it in
+every layer of revision 2's function, for power, with
+``fulmar_compact_r3`` as its sign-off configuration (specification, section 12). The chip takes it in
 release 1.3's place with a full mask set. Figures in this section are
 from run R29, the layout of record, unless another run is named; the
 release run, R30, rebuilt the same layout.
@@ -816,8 +818,8 @@ Revision 3 keeps the hazard of section 11.6 (section 14.4).
 =======================================
 
 Revision 4 of the compact derivative, release 1.5, is revision 3 with
-reset synchronizers that assert at a clock edge, signed off as
-``fulmar_compact_r4`` (specification, section 13). It is made as an ECO
+reset synchronizers that assert at a clock edge, with
+``fulmar_compact_r4`` as its sign-off configuration (specification, section 13). It is made as an ECO
 on release 1.4's routed layout: four flops are removed, a few pins
 change nets, two spare cells are connected and the touched nets are
 routed on Metal1 to Metal4. The chip takes it in release 1.4's place

@@ -289,7 +289,8 @@ Level    ``W_l``  ``H_l``  Cycles
 total                      1,655,654
 =======  =======  =======  ===========
 
-The design misses the limit. The estimate alone is 86.4% of the
+The design misses the limit, so no release is signed off, though each
+passes the sign-off command. The estimate alone is 86.4% of the
 1,916,667 cycles, and a full pyramid measures 1,688,608 cycles, 88.1%
 (runs R04 and R34). Because each input row costs the largest of its own
 figures, a row that gives no output row still costs its 128 input beats
@@ -682,7 +683,7 @@ TopMetal1 straps, taken as east-west straps every 150 um for each net
 ===============
 
 The 130 MHz grade is a second layout of the same RTL (commit e011a2b),
-signed off as ``fulmar_130``. It is built on the updated kit of section
+with ``fulmar_130`` as its sign-off configuration. It is built on the updated kit of section
 7, not as a change to release 1.0's layout. The banned cells are
 don't-use from synthesis on, and every corner is extracted with the
 raised wire capacitance.
@@ -694,7 +695,7 @@ raised wire capacitance.
 ns), still divided by two from one source. Scan shift stays at 25 MHz
 (40 ns). The setup uncertainty is 3% of each period (0.231 ns on
 ``clk``, 0.462 ns on ``clk_cfg``) and the hold uncertainty 50 ps. Setup
-is signed off at the slow corner and hold at the fast corner, with 5%
+is judged at the slow corner and hold at the fast corner, with 5%
 OCV. The delay from each reset input is bounded to one functional
 ``clk`` period, 7.692 ns. The workload for the power and IR drop figures
 is simulated at 7.692 ns.
@@ -752,7 +753,7 @@ every other class     listed from the grade's placed run (run R18)  fixed at its
 =====================
 
 The compact derivative, release 1.2, is a third layout of the same RTL
-(commit e011a2b), signed off as ``fulmar_compact``. It runs at release
+(commit e011a2b), with ``fulmar_compact`` as its sign-off configuration. It runs at release
 1.0's periods, with the port budgets, uncertainties, drivers and loads
 of section 4.4, in an outline 19.4% smaller than release 1.0's, and it
 carries 64 groups of spare cells for metal-only changes. Like the
@@ -1513,7 +1514,7 @@ pin as data, with no clear, and each domain reads the other domain's
 synchronized reset net as a timed path (section 13). It replaces
 releases 1.0 and 1.1 and is made as an ECO on each of their three
 routed layouts: release 1.0 on the kit as installed (``make
-REVISION=5``, signed off as ``fulmar``), release 1.0 on the kit update
+REVISION=5``, sign-off configuration ``fulmar``), release 1.0 on the kit update
 (``make REVISION=5 R5_KIT=update``, ``fulmar_eco``) and the 130 MHz
 grade (``make GRADE=130 REVISION=5``, ``fulmar_130``). Its RTL is the
 frozen RTL with ``eco/r5/rtl.patch``, which make applies to copies in

@@ -3,7 +3,7 @@ R36 Release 1.6: revision 5 from a clean checkout
 =====================================================================
 
 .. ------------------------------------------------------------------
-.. R36_release_1_6_run.rst : release 1.6 built and signed off anew
+.. R36_release_1_6_run.rst : release 1.6 built anew and passed through sign-off
 .. ------------------------------------------------------------------
 
 A fresh clone of commit b68a28e with an empty build folder built release

@@ -108,7 +108,7 @@ clean checkout of commit 8121579, those of revision 3 from run R30, one
 revision 4 from run R33, one `make signoff` from a clean checkout of
 commit 28324e2 (in which the 130 MHz grade's lane was killed for memory
 and run again), each followed by `signoff run --release`. Releases 1.0
-and 1.1, which release 1.6 replaces, were signed off in R17 and R20. Timing is at the
+and 1.1, which release 1.6 replaces, passed sign-off in R17 and R20. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 3% uncertainty, hold at the
 fast corner, with extracted parasitics. The run records are in
 [runs/](runs/runs.rst).
@@ -158,8 +158,11 @@ as follows.
 
 ## Status
 
-Release 1.6 (revision 5) is **signed off**. It printed `SIGNOFF PASS`
-in all three of its forms in [R35](runs/R35_revision5_eco.rst): `fulmar` (release 1.0's
+Release 1.6 (revision 5) passes sign-off in all three of its forms. It
+is **not signed off**: the full pyramid misses its throughput target
+(Open, below), which the project's own pyramid script judges and the
+sign-off command does not. It printed `SIGNOFF PASS`
+in all three forms in [R35](runs/R35_revision5_eco.rst): `fulmar` (release 1.0's
 layout on the kit as installed, 31 checks), `fulmar_eco` (on the kit
 update, 32 checks) and `fulmar_130` (the 130 MHz grade, 31
 checks), each after its own checks with their planted faults on the
@@ -169,28 +172,28 @@ R35's by sha256 and printed `SIGNOFF PASS` in each through its `make
 REVISION=5 signoff` (the grade's sign-off command run again after the
 kernel killed it for memory), and `signoff run --release` then passed
 on all three. It replaces releases 1.0 and 1.1, and
-release 1.5 replaces releases 1.2 to 1.4. Every release keeps the
-`signoff/pending` row of the full pyramid's throughput, which the
-requirement sets at about 1.5 million cycles and every release misses
-(Open, below); it is the project's own check, so sign-off's verdicts
-do not show it.
+release 1.5 replaces releases 1.2 to 1.4. The miss stands in
+`signoff/pending` under the pyramid script's own key, `pyramid`, with
+its figure and cause; the requirement sets the target at about 1.5
+million cycles, and every release misses it.
 
-Releases 1.0 to 1.5 were **signed off** as follows. Release 1.0 was signed off for both
-kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
-was signed off in R20 at commit d559c9b: one `make signoff` from a clean
+Releases 1.0 to 1.5 passed sign-off as follows, and none of them is
+**signed off**, since each misses the same target. Release 1.0 passed
+sign-off for both kit releases in R17 at commit 64a79fc. The 130 MHz grade of release 1.1
+passed sign-off in R20 at commit d559c9b: one `make signoff` from a clean
 checkout rebuilt release 1.0 and its kit-update ECO with the figures of
 R17, then the grade from synthesis to GDS, ran every project check of
 all three with its planted faults, and printed `SIGNOFF PASS fulmar`,
 `SIGNOFF PASS fulmar_eco` and `SIGNOFF PASS fulmar_130`; `signoff run
 --release` then passed on all three configurations. The compact
-derivative of release 1.2 was signed off in R25 at commit df7f624: one
+derivative of release 1.2 passed sign-off in R25 at commit df7f624: one
 `make signoff` from a clean checkout rebuilt release 1.0, its ECO and the
 grade with the figures of R17 and R20, then the derivative from
 synthesis to GDS, ran every project check of all four with its planted
 faults, and printed `SIGNOFF PASS` for `fulmar`, `fulmar_eco`,
 `fulmar_130` and `fulmar_compact`; `signoff run --release` then passed
 on `fulmar_compact`. Revision 2 of the compact derivative, release 1.3,
-was signed off in R28 at commit 8121579: one `make signoff` from a
+passed sign-off in R28 at commit 8121579: one `make signoff` from a
 clean checkout rebuilt every earlier configuration with the figures of
 R25, release 1.2's routed DEF equal by checksum to R25's, then made the
 change on it, ran every project check of the derivative on the changed
@@ -199,7 +202,7 @@ configurations; `signoff run --release` then passed on
 `fulmar_compact_r2`. Revision 3 of the compact derivative, release 1.4,
 printed SIGNOFF PASS as `fulmar_compact_r3` in R29 at commit d5a9093
 (its record row committed at 83d149b), with 34.07 mW of workload power
-against the goal's 50.3 mW, and was signed off in R30 at commit
+against the goal's 50.3 mW, and passed sign-off in R30 at commit
 83d149b: one `make signoff` from a clean checkout rebuilt every earlier
 configuration with every routed DEF equal to R28's by sha256, then
 revision 3 from synthesis to GDS with its DEF equal to R29's, ran every
@@ -208,7 +211,7 @@ PASS` for all six configurations; `signoff run --release` then passed
 on `fulmar_compact_r3` ([R30](runs/R30_release_1_4_run.rst)). Revision 4
 of the compact derivative, release 1.5, printed `SIGNOFF PASS` as
 `fulmar_compact_r4` in [R32](runs/R32_revision4_eco.rst) at commit
-62ffaa2, with 34.04 mW of workload power, and was signed off in R33 at
+62ffaa2, with 34.04 mW of workload power, and passed sign-off in R33 at
 commit 28324e2: one `make signoff` from a clean checkout, in four lanes,
 rebuilt every earlier configuration with every routed DEF equal to
 R30's by sha256 and made revision 4's ECO with its DEF equal to R32's,
@@ -218,7 +221,7 @@ lane was killed for memory, with four sign-off runs side by side, and
 passed when run again in the same build. `signoff run --release` then
 passed on `fulmar_compact_r4` ([R33](runs/R33_release_1_5_run.rst)).
 `make signoff` now runs three lanes at a time, and its first two lanes
-sign off release 1.6 in place of releases 1.0 and 1.1.
+run release 1.6's sign-off in place of releases 1.0 and 1.1.
 
 Closed:
 - specification, interface, reference model and generated bench cases;
@@ -477,7 +480,7 @@ Known weaknesses:
 `make signoff` from a clean checkout rebuilds everything and runs every
 check of all seven configurations (R33: 2 h 35 min on 15 cores and
 48 GB in three lanes, its largest process 9.1 GiB; 8 threads a tool,
-set by `THREADS`). Its first two lanes sign off release 1.6 through
+set by `THREADS`). Its first two lanes run release 1.6's sign-off through
 `make REVISION=5 signoff`, `make REVISION=5 R5_KIT=update signoff` and
 `make GRADE=130 REVISION=5 signoff`, each of which builds the unchanged
 layout, makes revision 5's change on it and runs its own checks and the
@@ -551,7 +554,8 @@ two layouts bit for bit the same (R20). It delivers the block at
 with its GDS, abstract LEF, Liberty and SPEF at three corners, routed
 netlist and the SDC of both modes (built by make, not committed), and
 the integration notes. Both printed SIGNOFF PASS in `make signoff` and
-with `--release` at that commit. Release 1.6 replaces it, since it keeps
+with `--release` at that commit. Neither is signed off, since both miss
+the full pyramid's throughput target (Status). Release 1.6 replaces it, since it keeps
 the reset hazard listed under Status.
 
 ## Release 1.1
@@ -559,12 +563,13 @@ the reset hazard listed under Status.
 Release 1.1 is the implementation of commit d559c9b, on which the
 release run R20 ran, with the same RTL. It adds the 130 MHz grade
 (`clk` 7.692 ns, `clk_cfg` 15.384 ns) on the kit update, built by `make
-GRADE=130` and signed off as `fulmar_130`, with its GDS, abstract LEF,
+GRADE=130` with `fulmar_130` as its sign-off configuration, with its GDS, abstract LEF,
 Liberty and SPEF at three corners, routed netlist and mode SDCs, and its
 section of the integration notes (section 9). Its outline, ports, pins
 and pin order are release 1.0's, checked against release 1.0's routed
 layout. It printed SIGNOFF PASS in `make signoff` and with `--release`
-at that commit. Release 1.6 replaces it, since it keeps the reset hazard
+at that commit. It is not signed off, since it misses the full pyramid's throughput
+target (Status). Release 1.6 replaces it, since it keeps the reset hazard
 listed under Status.
 
 ## Release 1.2
@@ -572,7 +577,7 @@ listed under Status.
 Release 1.2 is the implementation of commit df7f624, on which the
 release run R25 ran, with the same RTL. It adds the compact derivative
 (`clk` 8.696 ns, `clk_cfg` 17.392 ns) on the kit update, built by `make
-GRADE=compact` and signed off as `fulmar_compact`, with its GDS,
+GRADE=compact` with `fulmar_compact` as its sign-off configuration, with its GDS,
 abstract LEF, Liberty and SPEF at three corners, routed netlist and mode
 SDCs, and its sections of the specification (section 10) and the
 integration notes (section 10). Its outline (2079.36 x 1493.10 um,
@@ -580,7 +585,8 @@ integration notes (section 10). Its outline (2079.36 x 1493.10 um,
 new; its ports stand on release 1.0's edges in release 1.0's order. It
 carries 64 spare cell groups (704 cells) for metal-only changes, whose
 use the integration notes describe. It prints SIGNOFF PASS in `make
-signoff` and with `--release`, and the pending list was empty then. What
+signoff` and with `--release`, and the pending list was empty then. It is not signed off, since it misses the full pyramid's throughput
+target (Status). What
 stays open is listed under Status: metal density, the SRAMs' insides,
 MAC product bits left to random cycles, and two surviving mutants; R31
 has since proved the product bits and settled both mutants.
@@ -589,7 +595,7 @@ has since proved the product bits and settled both mutants.
 
 Release 1.3 is the implementation of commit 8121579, on which the
 release run R28 ran. It is revision 2 of the compact derivative, built
-by `make REVISION=2` and signed off as `fulmar_compact_r2`: a
+by `make REVISION=2` with `fulmar_compact_r2` as its sign-off configuration: a
 metal-only change of release 1.2's layout, in which `irq` also signals
 `START_ERROR`, `FRAMING_ERROR` and `ABORTED`, and `ID` reads
 `0x464D0002` (interface, section 3.2). Its RTL and bench are release
@@ -600,7 +606,8 @@ modes, the change list (`eco/r2/changes.txt`) and its sections of the
 specification (section 11) and the integration notes (section 11),
 with the masks that change: Metal1 to Metal4 and Via1 to Via3. It
 prints SIGNOFF PASS in `make signoff` and with `--release`, and the
-pending list was empty then. What stays open is listed under Status: metal
+pending list was empty then. It is not signed off, since it misses the full pyramid's throughput
+target (Status). What stays open is listed under Status: metal
 density, the SRAMs' insides, MAC product bits left to random cycles,
 two surviving mutants, and the reset hazard that both revisions keep;
 R31 has since proved the product bits and settled both mutants.
@@ -609,7 +616,7 @@ R31 has since proved the product bits and settled both mutants.
 
 Release 1.4 is the implementation of commit 83d149b, on which the
 release run R30 ran. It is revision 3 of the compact derivative, built
-by `make REVISION=3` and signed off as `fulmar_compact_r3`: revision 2's
+by `make REVISION=3` with `fulmar_compact_r3` as its sign-off configuration: revision 2's
 function laid out anew on every layer, with 98 more clock gates in an
 RTL patch (`eco/r3/rtl.patch`) and a clock tree of drive-2 leaves, at
 34.07 mW of workload power against release 1.2's 59.21 mW and the
@@ -621,14 +628,15 @@ SDC of both modes, and its sections of the specification (section 12)
 and the integration notes (section 12), which tell the two revisions
 apart by their views. Releases 1.0 to 1.3 rebuild as before. It
 prints SIGNOFF PASS in `make signoff` and with `--release` (R30), and
-the pending list was empty then.
+the pending list was empty then. It is not signed off, since it misses the full pyramid's throughput
+target (Status).
 What stays open is listed under Status.
 
 ## Release 1.5
 
 Release 1.5 is the implementation of commit 28324e2, on which the
 release run R33 ran. It is revision 4 of the compact derivative, built
-by `make REVISION=4` and signed off as `fulmar_compact_r4`: revision 3
+by `make REVISION=4` with `fulmar_compact_r4` as its sign-off configuration: revision 3
 with reset synchronizers that take their pin as data and no reset views
 (`eco/r4/rtl.patch`), made as an ECO on release 1.4's routed layout by
 `eco/eco_change.tcl` with the change list `eco/r4/changes.txt`. `ID` reads
@@ -642,7 +650,8 @@ routed netlist, the SDC of both modes, the crossing list
 (`signoff/reset_crossings_compact_r4.toml`) and its sections of the
 specification and the integration notes. Releases 1.0 to 1.4 rebuild
 bit for bit. It prints SIGNOFF PASS in `make signoff` and with
-`--release` (R33). It replaces releases 1.2 to 1.4.
+`--release` (R33). It is not signed off, since it misses the full pyramid's throughput
+target (Status). It replaces releases 1.2 to 1.4.
 
 ## Release 1.6
 
@@ -650,7 +659,7 @@ Release 1.6 is revision 5, at commit b68a28e, on which the release run
 R36 ran: release 1.0's block and
 its 130 MHz grade with the reset synchronizers of revision 4, made as an
 ECO on each of the three routed layouts of releases 1.0 and 1.1 and
-signed off under their configurations, `fulmar`, `fulmar_eco` and
+judged under their sign-off configurations, `fulmar`, `fulmar_eco` and
 `fulmar_130` (R35). Its RTL is the frozen RTL with `eco/r5/rtl.patch`,
 its bench the locked bench with `eco/r5/bench.patch`, and its change
 lists are `eco/r5/changes_current.txt`, `changes_update.txt` and
@@ -665,7 +674,8 @@ delivers for each form the GDS, the LEF, Liberty and SPEF at three
 corners, the routed netlist and the SDC of both modes (built by make),
 and its sections of the specification and the integration notes. It
 replaces releases 1.0 and 1.1. It prints SIGNOFF PASS in its `make
-REVISION=5 signoff` targets and with `--release` (R36). Later
+REVISION=5 signoff` targets and with `--release` (R36). It is not signed off, since it misses the full pyramid's throughput
+target (Status). Later
 commits build its layouts bit for bit the same (R36).
 
 ## Contents

@@ -133,4 +133,8 @@ R36    b68a28e     release 1.6: clean    +0.710    0        +0.114  0         0 
                    checkout, revision 5  +0.693             +0.110  0                1,244,593      grade's sign-off run again after
                    in three lanes, then  +0.394             +0.115  0                1,283,434      an OOM kill), DEFs equal R35's,
                    --release                                                                        and with --release; see record
+R37    40a7840     --release on the      +0.710    0        +0.114  0         0      1,221,948      SIGNOFF PASS all three with the
+                   three layouts of      +0.693             +0.110  0                1,244,593      pyramid miss under its own
+                   revision 5, pending   +0.394             +0.115  0                1,283,434      pending key; see record
+                   key pyramid
 =====  ==========  ====================  ========  =======  ======  ========  =====  =============  =================================

@@ -30,7 +30,8 @@ domain's registers between edges, and `ID` reads `0x464D0003`. Release
 each of their routed layouts, with `ID` reading `0x464D0005`. Releases
 1.0 to 1.4 keep a reset hazard listed under Status: release 1.6
 replaces releases 1.0 and 1.1, and release 1.5 replaces releases 1.2 to
-1.4.
+1.4. Every release passes sign-off, and none is signed off, since each
+misses the full pyramid's throughput target (Status).
 
 ![Routed layout, release 1.0](runs/fulmar_routed.png)
 
@@ -171,7 +172,8 @@ checkout of b68a28e rebuilt the three layouts with routed DEFs equal to
 R35's by sha256 and printed `SIGNOFF PASS` in each through its `make
 REVISION=5 signoff` (the grade's sign-off command run again after the
 kernel killed it for memory), and `signoff run --release` then passed
-on all three. It replaces releases 1.0 and 1.1, and
+on all three, as it did again in [R37](runs/R37_release_runs_pyramid_key.rst)
+at 40a7840 with the miss under its own pending key. It replaces releases 1.0 and 1.1, and
 release 1.5 replaces releases 1.2 to 1.4. The miss stands in
 `signoff/pending` under the pyramid script's own key, `pyramid`, with
 its figure and cause; the requirement sets the target at about 1.5
@@ -533,8 +535,8 @@ equivalence proof, revision 5's crossing query on its synthesized
 netlist against release 1.0's, and the derivatives' read-register
 checks; the grade and the derivative run side by side once release
 1.0's routed layout is built, since it gives them their pins. Its 21
-steps passed in a clean clone of c7a60f5 with an empty HOME in 8 min
-29 s; the commits after it change only the README.
+steps passed in a clean clone of 40a7840 with an empty HOME in 9 min
+33 s; the commits after it change only the README and the run records.
 `tests/pyramid/run.sh` runs the full-pyramid simulation, which fails on
 the throughput target (Open).
 
